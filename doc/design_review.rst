@@ -1,0 +1,114 @@
+==========================================
+Loach-PTM Design Review
+==========================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work from the requirements and the plan
+alone. Each finding was worked through a concrete case and the plan was
+corrected. The specification in the plan document carries the corrections.
+Each finding is covered by a testbench run or a flow report, named in the last
+column. Runs of the testbench are named by their ``+test`` argument.
+
+2 Findings
+==========
+
+The findings, their fixes and their coverage are listed below.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - SRAM clock pins 60 ps later than the flops that drive them need
+       60 + 55 + 8 = 123 ps of hold against about 30 ps of clock-to-output at
+       FF, so every one of the 592 SRAM inputs misses hold by about 90 ps.
+     - high
+     - The SRAM clock pins are tapped about 60 ps early on the register tree,
+       with no clock gate in front of a macro (plan, section 6.3).
+     - Clock-tree report of SRAM clock-pin latency against the driving flops,
+       and hold at FF in the sign-off run with the hold-buffer count in runs/.
+   * - R2
+     - A synchronous reset that clears ENABLE shuts the chain gate from the
+       second edge, so output flops keep their last code through reset, and
+       at power-up no gated flop sees the reset.
+     - high
+     - Every gate is open while the synchronized core reset is asserted. The
+       valid pipeline, residues and output flops are reset, and ``clk_core``
+       runs for eight cycles in reset (plan, sections 11 and 12.3).
+     - Four-state reset simulation, and ``core_reset``.
+   * - R3
+     - Zero forcing with the valid bit before the delay drops the last eight
+       aligned samples of a burst at D = 128 and zeroes pair j - 4 at a
+       one-cycle gap at pair j.
+     - high
+     - Valid passes through the alignment history, and the aligned valid
+       drives zero forcing and residue clearing (plan, section 8).
+     - ``align`` with D = 0, 1, 16, 127 and 128 and bursts that end and
+       restart.
+   * - R4
+     - Every commit swapped the banks, so a select-only commit after a swap
+       returned to a stale table.
+     - high
+     - The bank flips only when SWAP is written with COMMIT (plan, section 7).
+     - ``commit``: a swap, then a select-only and a delay-only commit.
+   * - R5
+     - The commit was sampled at two stages, so a COMMIT between them changed
+       the delay alone and two close strobes flipped the bank twice.
+     - medium
+     - The change is decided once, at the table address rank, the delay
+       travels with every pair, and accesses are refused while COMMIT is
+       pending (plan, section 7).
+     - ``commit``: COMMIT swept across every offset to a strobe, and strobes
+       1 to 10 cycles apart.
+   * - R6
+     - The active SRAM stopped at the disable while the tail of the burst
+       still needed table reads.
+     - medium
+     - The active SRAM's chip enable follows the chain's running state,
+       drain included (plan, sections 6.3 and 11).
+     - ``drain``: a chain disabled in mid-burst, every sample of the drain
+       checked.
+   * - R7
+     - D = 128 read a(n - 9), outside the ten-sample history, which gave X in
+       RTL and a mismatch with the netlist.
+     - medium
+     - With f = 0 the aligned amplitude is a(n - k) alone (plan, section 8).
+     - ``align`` at D = 128, and gate simulation from random starts.
+   * - R8
+     - Four SRAMs in a row did not fit a quadrant with their halos and took
+       the east edge where the 144 output flops sit.
+     - high
+     - SRAM pairs face each other across a pin-access channel, the outline and
+       arrangement follow from the first synthesis by region, and an east
+       strip of at least 12 um holds no macro (plan, floorplan section).
+     - Region table in the plan, the floorplan check in CI, and the
+       congestion map and density by region in runs/.
+   * - R9
+     - With LVT and SLVT both offered, mapping and repair pick SLVT wherever
+       timing is tight, and nothing holds the share under 28%.
+     - high
+     - Synthesis, placement and repair use LVT only, and a Vt stage swaps the
+       worst paths to SLVT up to 26% of cells.
+     - The SLVT share script on every final database, with the share in the
+       README's targets table.
+   * - R10
+     - 8% of the free area over the estimated width was 21.47 rows, so whole
+       rows gave 56.1% or 55.6%, and SE SRAMs sat inside the band.
+     - medium
+     - The core width is chosen so that 8% of the free area is a whole number
+       of rows, and no macro lies within the band plus 2 um.
+     - The utilization script on both revisions and the floorplan check.
+   * - R11
+     - The kit's SRAM model ORs each write into the old word and drives X on
+       a read with the chip enable low.
+     - note
+     - The project's own model of the macro is named in the sign-off
+       configuration.
+     - ``registers``: table writes that clear bits, read back.

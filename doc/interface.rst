@@ -1,0 +1,184 @@
+==========================================
+Loach-PTM Interface
+==========================================
+
+1 Ports
+=======
+
+All ports are listed below by interface. Sample 0 is the earlier sample of a
+cycle, and C is the chain, 0 or 1. Every ``clk_core`` input is captured at the
+rising edge into a flop by its pin, and every ``clk_core`` output is launched
+by a flop by its pin.
+
+.. table:: Ports
+
+   =====================================  ===  ====  ==========  =============
+   Port                                   Dir  Bits  Clock       Edge
+   =====================================  ===  ====  ==========  =============
+   ``fe_ch0_valid``, ``fe_ch1_valid``     in   1     clk_core    west
+   ``fe_chC_i0``, ``fe_chC_q0``           in   16    clk_core    west
+   ``fe_chC_i1``, ``fe_chC_q1``           in   16    clk_core    west
+   ``fe_frame``                           in   1     clk_core    west
+   ``dac_chC_therm0``, ``dac_chC_therm1`` out  31    clk_core    east
+   ``dac_chC_bin0``, ``dac_chC_bin1``     out  5     clk_core    east
+   ``pm_ch1_phase0``, ``pm_ch1_phase1``   out  12    clk_core    notch, vertical
+   ``pm_ch0_phase0``, ``pm_ch0_phase1``   out  12    clk_core    notch, horizontal
+   ``reg_req``, ``reg_we``                in   1     clk_reg     south
+   ``reg_addr``                           in   12    clk_reg     south
+   ``reg_wdata``                          in   32    clk_reg     south
+   ``reg_ack``                            out  1     clk_reg     south
+   ``reg_rdata``                          out  32    clk_reg     south
+   ``clk_core``, ``clk_reg``              in   1                 south
+   ``rst_core_n``, ``rst_reg_n``          in   1     async       south
+   ``scan_en``, ``scan_mode``             in   1                 south
+   ``scan_in``                            in   17                south
+   ``scan_out``                           out  17                south
+   =====================================  ===  ====  ==========  =============
+
+The west edge has 131 pins, the east edge 144, each notch edge 24 and the south
+edge 119. The north edge has none.
+
+2 Sample interface
+==================
+
+A chain's pair is taken when ``fe_chC_valid`` is high at a rising edge of
+``clk_core`` and the chain is enabled. There is no backpressure. I and Q are
+signed, full scale 2^15. ``fe_frame`` is a one-cycle strobe for both chains and
+is taken at every edge at which the chain runs, whether or not the pair is
+valid.
+
+Both samples of a pair leave at the edge L = 20 edges after the capture (at
+N = 14, with zero programmed delay), on ``dac_chC_therm0``, ``dac_chC_bin0`` and
+``pm_chC_phase0`` for sample 0 and the ``*1`` ports for sample 1. With delay D
+the amplitude of sample n is formed from samples n - k and n - k - 1, as the
+plan specifies. Where the aligned valid is low the ``dac_`` lines of that
+sample are low. Where the valid is low the ``pm_`` words hold.
+
+3 Register port
+===============
+
+3.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds all
+four until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high,
+and is zero after a write. The master then lowers ``reg_req``, and ``reg_ack``
+falls at the next ``clk_reg`` edge. One access is outstanding at a time. A new
+request may be raised once ``reg_ack`` is low, and the bridge takes it when the
+core has ended the previous access.
+
+Addresses are 32-bit word addresses.
+
+.. table:: Address map
+
+   ================  =================================================  ==========
+   Range             Content                                            Clock
+   ================  =================================================  ==========
+   0x000 to 0x00F    bridge registers                                   clk_reg
+   0x010 to 0x01F    chain 0 registers                                  clk_core
+   0x020 to 0x02F    chain 1 registers                                  clk_core
+   0x400 to 0x7FF    chain 0 table window                               clk_core
+   0x800 to 0xBFF    chain 1 table window                               clk_core
+   other             reads return zero, writes are ignored              clk_core
+   ================  =================================================  ==========
+
+Every address above 0x00F is answered by the core, so it waits while the core
+is in reset.
+
+3.2 Bridge registers
+--------------------
+
+.. table:: Bridge registers
+
+   =======  ===========  ====  ==========================================
+   Address  Name         Bits  Content
+   =======  ===========  ====  ==========================================
+   0x000    ID           31:0  0x4C50544D, read only
+   0x001    CORE_STATUS  0     1 while ``rst_core_n`` is low, read only
+   =======  ===========  ====  ==========================================
+
+The other bridge addresses read zero. Writes to the bridge range are ignored.
+
+3.3 Chain registers
+-------------------
+
+Chain C has its registers at 0x010 + 0x010 x C plus the offset below. Fields not
+listed read zero, and writes to them are ignored. Every field resets to zero.
+
+.. table:: Chain registers
+
+   ======  =======  =====  ======  ===============================================
+   Offset  Name     Bits   Access  Content
+   ======  =======  =====  ======  ===============================================
+   0x0     CTRL     0      RW      ENABLE
+   0x1     COMMIT   0      W       1 requests a commit
+                    1      W       SWAP, taken with a commit request
+                    0      R       commit pending
+                    1      R       swap pending
+   0x2     SELECT   1:0    RW      staged select
+   0x3     DELAY    7:0    RW      staged delay D, a write above 128 stores 128
+   0x4     STATUS   0      R       active bank, 0 for A and 1 for B
+                    1      R       commit pending
+                    2      R/W1C   sticky error, a refused access
+                    3      R       chain runs (enabled or draining)
+                    5:4    R       active select
+                    15:8   R       carried delay, the last one applied
+   ======  =======  =====  ======  ===============================================
+
+3.4 Table window
+----------------
+
+The table window of chain C starts at 0x400 x (C + 1). Within it the word
+address holds the lane in bit 9, the entry in bits 8:1 and the half in bit 0.
+The low half is bits 31:0 of the entry, {GS, GV}, and the high half is bits
+63:32, {PS, PV}.
+
+.. table:: Table window accesses
+
+   ===========  ======================================================
+   Access       Effect
+   ===========  ======================================================
+   write, low   stores the word in the chain's staging register
+   write, high  writes {word, staging} to the entry in the shadow SRAMs
+                of both lanes of the chain; the lane bit is ignored
+   read         reads the half of the entry from the shadow SRAM of
+                the lane that bit 9 names
+   ===========  ======================================================
+
+4 Ordering and outcomes
+=======================
+
+Where two requests can meet on one register, table or resource, the outcome is
+given below.
+
+.. table:: Outcomes
+
+   ==========================================  ===============================================
+   Case                                        Outcome
+   ==========================================  ===============================================
+   table write or read while COMMIT pending    refused, sticky error set, read returns zero
+   SELECT or DELAY write while COMMIT pending  refused, sticky error set
+   COMMIT write with bit 0 while pending       refused, sticky error set, SWAP unchanged
+   COMMIT write and strobe pair at one edge    the strobe pair does not see the write; the
+                                               next strobe pair applies the commit
+   strobe pair after COMMIT write              applies the commit: bank flips with SWAP,
+                                               select and delay change, COMMIT clears
+   two strobes any distance apart              the first after the COMMIT write applies it,
+                                               the second changes nothing
+   commit while the chain does not run         applied at the edge of the write
+   chain stops running with COMMIT pending     applied at the edge at which it stops
+   ENABLE cleared during a burst               pairs captured up to and including the edge
+                                               of the write are sent in full, at any D
+   ENABLE set                                  pairs are captured from the next edge on
+   low half written, then another entry's      the high-half write uses the last low half
+   high half                                   staged, whatever its entry
+   access in flight at ``rst_core_n``          performed after the core leaves reset
+   access in flight at ``rst_reg_n``           performed in the core if its request had
+                                               reached the core, else lost; no acknowledge
+   access in the first cycle after either      accepted as in normal operation
+   reset
+   ==========================================  ===============================================
+
+Firmware should treat an access in flight at ``rst_reg_n`` as unknown and
+repeat it after the reset.

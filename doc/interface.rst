@@ -167,18 +167,30 @@ given below.
    two strobes any distance apart              the first after the COMMIT write applies it,
                                                the second changes nothing
    commit while the chain does not run         applied at the edge of the write
-   chain stops running with COMMIT pending     applied at the edge at which it stops
+   chain stops running with COMMIT pending     applied at the first edge at which the chain
+                                               no longer runs, DRAIN_CYCLES + 1 edges after
+                                               the write of ENABLE = 0
    ENABLE cleared during a burst               pairs captured up to and including the edge
                                                of the write are sent in full, at any D
    ENABLE set                                  pairs are captured from the next edge on
    low half written, then another entry's      the high-half write uses the last low half
    high half                                   staged, whatever its entry
-   access in flight at ``rst_core_n``          performed after the core leaves reset
+   access in flight at ``rst_core_n``          performed after the core leaves reset, and
+                                               possibly also before the reset
    access in flight at ``rst_reg_n``           performed in the core if its request had
                                                reached the core, else lost; no acknowledge
    access in the first cycle after either      accepted as in normal operation
    reset
    ==========================================  ===============================================
+
+The strobe pair enters the table address rank 2 + R edges after ``fe_frame``
+is captured (9 edges at N = 14). A COMMIT write performed by the core up to
+1 + R edges after that capture is applied by that strobe pair. The core's
+write edge follows the register port's handshake and is not under firmware
+control, so firmware reads COMMIT back to learn when the change was applied.
+
+A DELAY write stores bits 7:0 of the word, with values from 129 to 255 stored
+as 128.
 
 Firmware should treat an access in flight at ``rst_reg_n`` as unknown and
 repeat it after the reset.

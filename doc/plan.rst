@@ -244,7 +244,7 @@ this sequence:
 A strobe pair that reaches the table address rank without COMMIT changes
 nothing. A chain that is not running applies a commit at the edge of the
 COMMIT write. A running chain with COMMIT pending that stops running applies
-it at the edge at which it stops. After a swap the shadow holds the previous
+it at the first edge at which it no longer runs. After a swap the shadow holds the previous
 table.
 
 While COMMIT is pending, writes to the chain's SELECT and DELAY, table writes
@@ -393,8 +393,10 @@ bridge is then performed. In the first ``clk_reg`` cycle after ``rst_reg_n`` is
 released at the bridge, a request at the pins is accepted.
 
 An access whose acknowledge has not reached ``reg_ack`` when ``rst_core_n`` is
-asserted is performed after the core leaves reset. A register write performed
-before the reset is then performed again, on cleared registers. A table write
+asserted is performed after the core leaves reset. It may also have been
+performed before the reset, and a register write is then performed again, on
+cleared registers. A read acknowledged just before the reset returns the word
+read before it, because the core's read-data register is not reset. A table write
 performed twice writes the same entry, because the staging register is not
 reset.
 

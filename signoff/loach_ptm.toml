@@ -34,3 +34,20 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ---------------------------------------------------------------- shift budgets
+
+# The specification gives no budget for the scan ports or for any port in the
+# shift mode. The tester is taken to use 40% of the period outside the block,
+# as the register port does in the functional mode.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["fe_*", "dac_*", "pm_*", "reg_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]

@@ -1,0 +1,127 @@
+# ============================================================================
+# Makefile  Loach-PTM implementation flow
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD     := build/loach_ptm
+LOGS      := $(BUILD)/logs
+RTL       := $(sort $(wildcard rtl/*.sv))
+SDC       := constraints/loach_ptm_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SESSION   := flow/session.tcl
+
+OPENROAD  := openroad -exit -no_init -threads $(THREADS)
+STAGE_ENV := BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
+TIMED     := /usr/bin/time -f "wall %e s, peak %M kB"
+
+.PHONY: all synth floorplan pdn scan place flow-ci check-floorplan test-check-floorplan image ir-estimate FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, whatever their
+# dates, because the checkout is laid anew while build/ is kept.
+define content_stamp
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) flow/config.mk))
+$(eval $(call content_stamp,floorplan,$(BUILD)/synth.hash flow/floorplan.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,pdn,$(BUILD)/floorplan.hash flow/pdn.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,scan,$(BUILD)/pdn.hash flow/scan.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,global_place,$(BUILD)/scan.hash flow/global_place.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,repair_place,$(BUILD)/global_place.hash flow/repair_place.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,detail_place,$(BUILD)/repair_place.hash flow/detail_place.tcl $(SESSION) $(SDC_FILES)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	rm -rf $(BUILD)/orfs
+	$(TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS) \
+	  $(CURDIR)/$(BUILD)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v > $(LOGS)/synth.log 2>&1
+	cp $(BUILD)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/asap7/loach_ptm/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# OpenROAD stages
+# ----------------------------------------------------------------------------
+
+# Each stage reads the database of the one before, which is built first but
+# whose date is not compared. A constraint that matches nothing only warns
+# in OpenSTA, so its message fails the stage here.
+define openroad_stage
+$(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(2)
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) $(TIMED) $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LOGS)/$(1).log; then \
+	  rm -f $$@; echo "$(1): a constraint matches nothing"; exit 1; fi
+	@tail -1 $(LOGS)/$(1).log
+endef
+
+$(eval $(call openroad_stage,floorplan,$(BUILD)/synth.v))
+$(eval $(call openroad_stage,pdn,$(BUILD)/floorplan.odb))
+$(eval $(call openroad_stage,scan,$(BUILD)/pdn.odb))
+$(eval $(call openroad_stage,global_place,$(BUILD)/scan.odb))
+$(eval $(call openroad_stage,repair_place,$(BUILD)/global_place.odb))
+$(eval $(call openroad_stage,detail_place,$(BUILD)/repair_place.odb))
+
+floorplan: $(BUILD)/floorplan.odb
+pdn:       $(BUILD)/pdn.odb
+scan:      $(BUILD)/scan.odb
+place:     $(BUILD)/detail_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+CHECK_STAGE ?= global_place
+
+check-floorplan: $(BUILD)/scan.odb $(BUILD)/$(CHECK_STAGE).odb
+	openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --floorplan $(BUILD)/scan.odb --placed $(BUILD)/$(CHECK_STAGE).odb
+
+test-check-floorplan: $(BUILD)/scan.odb $(BUILD)/global_place.odb
+	bash tests/test_check_floorplan.sh
+
+flow-ci: $(BUILD)/global_place.odb
+	$(MAKE) check-floorplan CHECK_STAGE=global_place
+	$(MAKE) test-check-floorplan
+
+# ----------------------------------------------------------------------------
+# Static drop estimate
+# ----------------------------------------------------------------------------
+
+ir-estimate: $(BUILD)/detail_place.odb
+	$(STAGE_ENV) $(OPENROAD) flow/ir_estimate.tcl > $(LOGS)/ir_estimate.log 2>&1
+	grep -A9 "IR report" $(LOGS)/ir_estimate.log
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,$\
+        $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef,$\
+        $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+image: $(BUILD)/detail_place.odb
+	@mkdir -p runs/img
+	klayout -zz -r flow/image.py -rd placed=$(BUILD)/detail_place.def \
+	  -rd lefs=$(LEFS) -rd out=runs/img/loach_ptm_placed.png

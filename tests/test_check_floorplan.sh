@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_check_floorplan.sh  The floorplan check passes once and fails thrice
+# ============================================================================
+
+set -uo pipefail
+
+build=build/loach_ptm
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+passes=0
+failures=0
+
+check() {
+  openroad -exit -no_init -python scripts/check_floorplan.py --floorplan "$1" --placed "$2" > "$scratch/check.log" 2>&1
+}
+
+expect() {
+  local verdict=$1 label=$2
+  if [ "$verdict" = yes ]; then
+    echo "PASS $label"
+    passes=$((passes + 1))
+  else
+    echo "FAIL $label"
+    cat "$scratch/check.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Clean placement
+check $build/scan.odb $build/global_place.odb
+expect "$([ $? -eq 0 ] && echo yes)" "clean placement passes"
+
+# One SRAM moved into the east strip
+openroad -exit -no_init -python tests/cases/move_sram_east.py \
+  $build/global_place.odb "$scratch/moved.odb" > "$scratch/move.log" 2>&1
+check $build/scan.odb "$scratch/moved.odb"
+status=$?
+expect "$([ $status -eq 1 ] && grep -q 'reaches into the east strip' "$scratch/check.log" && echo yes)" \
+  "SRAM in the east strip fails"
+
+# A database that is not there
+check $build/scan.odb "$scratch/missing.odb"
+expect "$([ $? -ne 0 ] && grep -q 'cannot read' "$scratch/check.log" && echo yes)" "missing database fails"
+
+# Floorplan without its scan flops
+check $build/pdn.odb $build/pdn.odb
+expect "$([ $? -ne 0 ] && grep -q 'is not a scan flop' "$scratch/check.log" && echo yes)" "plain flops fail"
+
+echo "$passes passed, $failures failed"
+[ $failures -eq 0 ]

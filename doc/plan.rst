@@ -365,9 +365,16 @@ frame pipelines, the shaper residues, the ``dac_`` and ``pm_`` output flops, the
 core registers and the bridge are reset.
 
 ``clk_core`` must run for at least eight cycles while ``rst_core_n`` is low, and
-``clk_reg`` for at least four cycles while ``rst_reg_n`` is low. Every clock gate
-is open while the synchronized core reset is asserted, so every gated flop
-sees the reset and the alignment history fills with zeros.
+``clk_reg`` for at least four cycles while ``rst_reg_n`` is low. Every lane and
+back-end clock gate is open while the synchronized core reset is asserted, so
+every gated flop that has a reset sees it and the alignment history fills
+with zeros. The staging gates stay closed, because the staging registers are
+not reset.
+
+The request level that the bridge sends to the core is masked by the bridge's
+synchronized reset, which is asserted asynchronously. At power-up the core can
+leave reset before ``clk_reg`` has cleared the bridge, and an unknown level
+would otherwise start a core access with an unknown address.
 
 .. table:: Reset of one domain alone
 

@@ -52,7 +52,9 @@ module ptm_reg_bridge (
   logic accept;
   logic local_hit;
 
-  assign accept    = rst_n && reg_req && !reg_ack && !core_request && !acknowledge_synced;
+  logic request_level;
+
+  assign accept    = rst_n && reg_req && !reg_ack && !request_level && !acknowledge_synced;
   assign local_hit = (reg_addr[11:4] == 8'h00);
 
   always_ff @(posedge clk) begin
@@ -85,27 +87,32 @@ module ptm_reg_bridge (
   // core can finish its side while the master still holds reg_req.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_request <= 1'b0;
-      reg_ack      <= 1'b0;
-      reg_rdata    <= 32'd0;
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= 32'd0;
     end else begin
       if (accept) begin
         if (local_hit) begin
           reg_ack   <= 1'b1;
           reg_rdata <= reg_we ? 32'd0 : local_value;
         end else begin
-          core_request <= 1'b1;
+          request_level <= 1'b1;
         end
       end
-      if (core_request && acknowledge_synced) begin
-        core_request <= 1'b0;
-        reg_ack      <= 1'b1;
-        reg_rdata    <= held_write ? 32'd0 : core_read_data;
+      if (request_level && acknowledge_synced) begin
+        request_level <= 1'b0;
+        reg_ack       <= 1'b1;
+        reg_rdata     <= held_write ? 32'd0 : core_read_data;
       end
       if (reg_ack && !reg_req) begin
         reg_ack <= 1'b0;
       end
     end
   end
+
+  // The level is masked by the asynchronously asserted bridge reset, because
+  // at power-up the core can leave reset before clk_reg has ever cleared the
+  // flop, and an unknown level would start a core access.
+  assign core_request = request_level && rst_n;
 
 endmodule

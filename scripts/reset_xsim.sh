@@ -8,7 +8,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=""
 rtl_dir=""
-build=$root/build/reset_xsim
+build=""
 jobs=${RESET_XSIM_JOBS:-4}
 
 fail() {
@@ -27,12 +27,17 @@ done
 
 cd "$root" || fail "cannot enter $root"
 
+if [ -z "$build" ]; then
+  build=$root/build/reset_xsim/${netlist:+netlist}
+  build=${build%/}
+fi
+
 for tool in iverilog vvp python3 timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 
 mkdir -p "$build" || fail "cannot create $build"
-rm -f "$build"/*.log "$build"/sim.vvp
+rm -f "$build"/*.log "$build"/*.status "$build"/sim.vvp
 
 # ============================================================================
 # Sources
@@ -47,7 +52,7 @@ if [ -n "$netlist" ]; then
 
   # The kit ships Verilog for its RVT cells only, so the LVT cells of the
   # netlist are modelled from their Liberty functions.
-  liberty=("$FLOW_HOME"/platforms/asap7/lib/NLDM/*_LVT_TT_*)
+  liberty=("${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/lib/NLDM/*_LVT_TT_*)
   [ -f "${liberty[0]}" ] || fail "no LVT Liberty under \$FLOW_HOME/platforms/asap7/lib/NLDM"
   python3 scripts/liberty_cell_models.py --netlist "$netlist" --output "$build/cells.v" \
     --skip ICGx1_ASAP7_75t_L --skip fakeram_256x64 "${liberty[@]}" > "$build/cells.log" 2>&1 \
@@ -113,12 +118,11 @@ simulate() {
   local name=$1
   shift
   local begin=$(date +%s)
-  timeout 1800 vvp -n "$build/sim.vvp" "$@" > "$build/$name.log" 2>&1
+  timeout 1200 vvp -n "$build/sim.vvp" "$@" > "$build/$name.log" 2>&1
   local status=$?
   echo "$status $(( $(date +%s) - begin ))" > "$build/$name.status"
 }
 
-rm -f "$build"/*.status
 for run in "${runs[@]}"; do
   read -r name plusargs <<< "$run"
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do

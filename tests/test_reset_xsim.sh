@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_reset_xsim.sh  The reset simulation fails on broken RTL copies
+# ============================================================================
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.." || exit 1
+
+work=build/reset_xsim/test
+passes=0
+failures=0
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# Copy the RTL, apply one edit and make sure that it took
+patched_rtl() {
+  local name=$1 file=$2 edit=$3
+  mkdir -p "$work/$name"
+  cp rtl/*.sv "$work/$name/"
+  sed -i "$edit" "$work/$name/$file"
+  if cmp -s "rtl/$file" "$work/$name/$file"; then
+    echo "edit of $file for $name did not apply"
+    return 1
+  fi
+}
+
+run() {
+  local name=$1
+  shift
+  bash scripts/reset_xsim.sh --build "$work/$name/build" "$@" > "$work/$name.log" 2>&1
+}
+
+expect() {
+  local verdict=$1 label=$2 name=$3
+  if [ "$verdict" = yes ]; then
+    echo "PASS $label"
+    passes=$((passes + 1))
+  else
+    echo "FAIL $label"
+    tail -15 "$work/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Clean RTL
+mkdir -p "$work/clean"
+run clean
+expect "$([ $? -eq 0 ] && tail -1 "$work/clean.log" | grep -qx 'RESET XSIM PASS' && echo yes)" \
+  "clean RTL passes" clean
+
+# pm_ output flops without their reset
+patched_rtl phase_reset ptm_chain_back.sv "/phase[01] *<= '0;/d" || exit 1
+run phase_reset --rtl "$work/phase_reset"
+status=$?
+expect "$([ $status -ne 0 ] && grep -q 'pm_ch0_phase0 is .*x' "$work/phase_reset.log" && echo yes)" \
+  "pm_ output flops without reset fail" phase_reset
+
+# Chain gates that stay shut in reset
+patched_rtl gate_shut ptm_chain_ctrl.sv "s/assign gate_enable = running || !rst_n;/assign gate_enable = running;/" || exit 1
+run gate_shut --rtl "$work/gate_shut"
+status=$?
+expect "$([ $status -ne 0 ] && grep -q 'gate passed 0 clock edges' "$work/gate_shut.log" && echo yes)" \
+  "chain gates shut in reset fail" gate_shut
+
+# RTL that does not compile
+patched_rtl broken ptm_encoder.sv "s/^endmodule\$//" || exit 1
+run broken --rtl "$work/broken"
+status=$?
+expect "$([ $status -ne 0 ] && grep -q 'RESET XSIM FAIL: compile error' "$work/broken.log" && echo yes)" \
+  "compile error fails" broken
+
+echo "$passes passed, $failures failed"
+[ $failures -eq 0 ]

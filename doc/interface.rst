@@ -47,8 +47,8 @@ signed, full scale 2^15. ``fe_frame`` is a one-cycle strobe for both chains and
 is taken at every edge at which the chain runs, whether or not the pair is
 valid.
 
-Both samples of a pair leave at the edge L = 20 edges after the capture (at
-N = 14, with zero programmed delay), on ``dac_chC_therm0``, ``dac_chC_bin0`` and
+Both samples of a pair leave at the edge L = 19 edges after the capture (at
+N = 12, with zero programmed delay), on ``dac_chC_therm0``, ``dac_chC_bin0`` and
 ``pm_chC_phase0`` for sample 0 and the ``*1`` ports for sample 1. With delay D
 the amplitude of sample n is formed from samples n - k and n - k - 1, as the
 plan specifies. Where the aligned valid is low the ``dac_`` lines of that
@@ -184,7 +184,7 @@ given below.
    ==========================================  ===============================================
 
 The strobe pair enters the table address rank 2 + R edges after ``fe_frame``
-is captured (9 edges at N = 14). A COMMIT write performed by the core up to
+is captured (8 edges at N = 12). A COMMIT write performed by the core up to
 1 + R edges after that capture is applied by that strobe pair. The core's
 write edge follows the register port's handshake and is not under firmware
 control, so firmware reads COMMIT back to learn when the change was applied.

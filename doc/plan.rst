@@ -46,10 +46,10 @@ figures follow from it. They are package constants in ``rtl/ptm_pkg.sv``.
    ============================  ==========  =================================
    Constant                      Value       Rule
    ============================  ==========  =================================
-   ``CORDIC_ITERATIONS`` (N)     14          12 to 16
-   ``CORDIC_RANKS`` (R)          7           ceil(N / 2), two iterations a rank
-   ``LATENCY`` (L)               20          13 + R, at most 24
-   ``DRAIN_CYCLES``              25          L + 5
+   ``CORDIC_ITERATIONS`` (N)     12          12 to 16
+   ``CORDIC_RANKS`` (R)          6           ceil(N / 2), two iterations a rank
+   ``LATENCY`` (L)               19          13 + R, at most 24
+   ``DRAIN_CYCLES``              24          L + 5
    ============================  ==========  =================================
 
 3 Number formats
@@ -91,34 +91,41 @@ Registers are counted by rank. Rank 0 is the input register that captures a
 sample pair at the ``fe_`` pins. Rank L is the output register that launches the
 result at the ``dac_`` and ``pm_`` pins. The latency L is the number of
 ``clk_core`` edges from capture to launch, and is equal for amplitude and phase
-and for both chains. The ranks of one lane are listed below for N = 14.
+and for both chains. The ranks of one lane are listed below for N = 12.
 
-.. table:: Lane ranks (N = 14, R = 7)
+.. table:: Lane ranks (N = 12, R = 6)
 
    ======  ===================  =============================================
    Rank    Stage                Content
    ======  ===================  =============================================
    0       Input                I, Q, valid and frame strobe, by the west pins
    1       CORDIC fold          rotate into the right half plane, preset z
-   2 to 8  CORDIC iterations    two iterations per rank
-   9       Table address        a = (3 x x) >> 4, address, select, bank
-   10      SRAM                 the macro's own input register
-   11      Read data            bank mux into the read-data register
-   12      Interpolation 1      slope x fraction, AM-AM and AM-PM
-   13      Interpolation 2      G = sat(value + product), P = value + product
-   14      Correction 1         a x G in two 16x8 partial products, q = p + P
-   15      Correction 2         c = sat((a x G) >> 14), phase word rounding
-   16      Transport            amplitude zeroed when invalid, history input
-   17      Alignment 1          select a(n - k) and a(n - k - 1)
-   18      Alignment 2          fractional interpolation
-   19      Noise shaper         both samples of the cycle in one clock
-   20      Output               encoder into the output flops at the pins
+   2 to 7  CORDIC iterations    two iterations per rank
+   8       Table address        a = (3 x x) >> 4, address, select, bank
+   9       SRAM                 the macro's own input register
+   10      Read data            bank mux into the read-data register
+   11      Interpolation 1      slope x fraction, AM-AM and AM-PM
+   12      Interpolation 2      G = sat(value + product), P = value + product
+   13      Correction 1         a x G in two 16x8 partial products, q = p + P
+   14      Correction 2         c = sat((a x G) >> 14), phase word rounding
+   15      Transport            amplitude zeroed when invalid, history input
+   16      Alignment 1          select a(n - k) and a(n - k - 1)
+   17      Alignment 2          fractional interpolation
+   18      Noise shaper         both samples of the cycle in one clock
+   19      Output               encoder into the output flops at the pins
    ======  ===================  =============================================
 
-For other N the ranks after the iterations shift by R - 7. The phase of a lane
+For other N the ranks after the iterations shift by R - 6. The phase of a lane
 leaves the CORDIC at rank 1 + R, is corrected at rank 7 + R, rounded at
 rank 8 + R and then carried by plain registers to the output rank, so that it
 leaves at the same edge as the amplitude.
+
+N was set from the first synthesis of the complete RTL. At N = 14 it gave
+63,738 cells, and each iteration costs about 300 cells in each of the four
+lanes, so N = 12, the smallest accepted count, comes nearest the planned
+50,000 cells. The run record of the first placement gives the figures.
+N = 12 leaves a phase error of at most atan(2^-11), 0.3 LSB of the 12-bit
+phase word.
 
 The table read takes three ranks because the SRAM registers its address inside
 the macro. The address register of rank 9 is placed beside the macro and the
@@ -131,7 +138,7 @@ room for the wire across the die at the slow corner.
 
 The CORDIC is the vectoring form described in "Obvious and non-obvious aspects
 of digital Self-Excited-Loops for SRF cavity control", section "CORDIC". Its
-gain A (1.64676 for N = 14) is not removed in the lane. The AM-AM values in the
+gain A (1.64676 for any N from 12 to 16) is not removed in the lane. The AM-AM values in the
 tables absorb it together with the 0.75 scaling.
 
 The fold at rank 1 moves the input into the right half plane.

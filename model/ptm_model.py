@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 # Constants
 # ============================================================================
 
-CORDIC_ITERATIONS = 14
+CORDIC_ITERATIONS = 12
 CORDIC_ANGLES     = (32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
                      163, 81, 41, 20, 10, 5, 3, 1)
 CORDIC_WIDTH      = 20

@@ -8,7 +8,7 @@ package ptm_pkg;
   // Pipeline sizing
   // ==========================================================================
 
-  localparam int CORDIC_ITERATIONS = 14;
+  localparam int CORDIC_ITERATIONS = 12;
   localparam int CORDIC_RANKS      = (CORDIC_ITERATIONS + 1) / 2;
   localparam int LATENCY           = 13 + CORDIC_RANKS;
   localparam int DRAIN_CYCLES      = LATENCY + 5;

@@ -22,25 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "loach_ptm_tb",
-    "files": ["tb/ptm_reference_pkg.sv", "tb/ptm_model_pkg.sv", "tb/loach_ptm_tb.sv"],
+    "files": [
+      "tb/ptm_reference_pkg.sv",
+      "tb/ptm_model_pkg.sv",
+      "tb/loach_ptm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=commit",
+      "+test=align",
+      "+test=drain",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=gaps",
+      "+test=saturation"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ptm_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/loach_ptm_func.sdc"]},
-  "goal": {"figure": "bench_ch0_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Obvious and non-obvious aspects of digital Self-Excited-Loops for SRF cavity control"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/loach_ptm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ch0_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Obvious and non-obvious aspects of digital Self-Excited-Loops for SRF cavity control"
+    ]
+  }
 }

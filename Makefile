@@ -20,7 +20,8 @@ OPENROAD  := openroad -exit -no_init -threads $(THREADS)
 STAGE_ENV := BUILD_DIR=$(BUILD) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
 TIMED     := /usr/bin/time -f "wall %e s, peak %M kB"
 
-.PHONY: all synth floorplan pdn scan place flow-ci check-floorplan test-check-floorplan image ir-estimate FORCE
+.PHONY: all synth floorplan pdn scan place scan_stitch cts vt_swap route eco final gds layout \
+        flow-ci check-floorplan test-check-floorplan image image-routed ir-estimate ir-final FORCE
 
 all: place
 
@@ -44,6 +45,14 @@ $(eval $(call content_stamp,scan,$(BUILD)/pdn.hash flow/scan.tcl $(SESSION) $(SD
 $(eval $(call content_stamp,global_place,$(BUILD)/scan.hash flow/global_place.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,repair_place,$(BUILD)/global_place.hash flow/repair_place.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,detail_place,$(BUILD)/repair_place.hash flow/detail_place.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,scan_stitch,$(BUILD)/detail_place.hash flow/scan_stitch.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,cts,$(BUILD)/scan_stitch.hash flow/cts.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,vt_swap,$(BUILD)/cts.hash flow/vt_swap.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,global_route,$(BUILD)/vt_swap.hash flow/global_route.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,detail_route,$(BUILD)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,eco,$(BUILD)/detail_route.hash flow/eco.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,final,$(BUILD)/eco.hash flow/final.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,gds,$(BUILD)/final.hash))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -83,10 +92,56 @@ $(eval $(call openroad_stage,global_place,$(BUILD)/scan.odb))
 $(eval $(call openroad_stage,repair_place,$(BUILD)/global_place.odb))
 $(eval $(call openroad_stage,detail_place,$(BUILD)/repair_place.odb))
 
-floorplan: $(BUILD)/floorplan.odb
-pdn:       $(BUILD)/pdn.odb
-scan:      $(BUILD)/scan.odb
-place:     $(BUILD)/detail_place.odb
+$(eval $(call openroad_stage,scan_stitch,$(BUILD)/detail_place.odb))
+$(eval $(call openroad_stage,cts,$(BUILD)/scan_stitch.odb))
+$(eval $(call openroad_stage,vt_swap,$(BUILD)/cts.odb))
+$(eval $(call openroad_stage,global_route,$(BUILD)/vt_swap.odb))
+$(eval $(call openroad_stage,detail_route,$(BUILD)/global_route.odb))
+$(eval $(call openroad_stage,eco,$(BUILD)/detail_route.odb))
+$(eval $(call openroad_stage,final,$(BUILD)/eco.odb))
+
+$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+
+floorplan:   $(BUILD)/floorplan.odb
+pdn:         $(BUILD)/pdn.odb
+scan:        $(BUILD)/scan.odb
+place:       $(BUILD)/detail_place.odb
+scan_stitch: $(BUILD)/scan_stitch.odb
+cts:         $(BUILD)/cts.odb
+vt_swap:     $(BUILD)/vt_swap.odb
+route:       $(BUILD)/detail_route.odb
+eco:         $(BUILD)/eco.odb
+final:       $(BUILD)/final.odb
+gds:         $(BUILD)/final.gds
+layout:      $(BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEF files of its technology relative to the DEF's own
+# folder, and a DEF streamed from elsewhere loses its vias with a warning
+# only, so the technology file is written next to the DEF. The SRAM has no
+# layout and stays an empty cell.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash | $(BUILD)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=loach_ptm \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
+	@if grep -E '^\[ERROR\]|Cannot determine|not found|[Uu]nable to|[Nn]o such file' $(LOGS)/gds.log; then \
+	  rm -f $@; echo "gds: a via, a cell or a file is missing"; exit 1; fi
+	@tail -1 $(LOGS)/gds.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -113,6 +168,10 @@ ir-estimate: $(BUILD)/detail_place.odb
 	$(STAGE_ENV) $(OPENROAD) flow/ir_estimate.tcl > $(LOGS)/ir_estimate.log 2>&1
 	grep -A9 "IR report" $(LOGS)/ir_estimate.log
 
+ir-final: $(BUILD)/final.odb
+	$(STAGE_ENV) IR_STAGE=final $(OPENROAD) flow/ir_estimate.tcl > $(LOGS)/ir_final.log 2>&1
+	grep -A9 "IR report" $(LOGS)/ir_final.log
+
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
@@ -125,3 +184,10 @@ image: $(BUILD)/detail_place.odb
 	@mkdir -p runs/img
 	klayout -zz -r flow/image.py -rd placed=$(BUILD)/detail_place.def \
 	  -rd lefs=$(LEFS) -rd out=runs/img/loach_ptm_placed.png
+
+image-routed: $(BUILD)/final.gds
+	@mkdir -p runs/img
+	klayout -zz -r scripts/routed_image.py -rd gds=$(BUILD)/final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/img/loach_ptm_routed.png
+
+include tests.mk

@@ -355,9 +355,12 @@ period and have no hold check.
 ORFS synthesizes the RTL, read by the slang front end. The project's own
 OpenROAD stages follow, each reading the database of the stage before and
 writing its own under ``build/loach_ptm/``, with a report in ``reports/`` of
-the timing at the slow corner with ideal clocks, the areas and the
-utilization of the free area. Every stage uses the LVT libraries alone. The
-stages are listed below.
+the timing, the areas and the utilization of the free area. The stages up to
+detailed placement time the slow corner with ideal clocks and the LVT
+libraries alone. From the clock tree on, the slow and fast corners are timed
+together with propagated clocks, and from the Vt stage on the SLVT libraries
+are loaded as well, though no repair may use them. The stages are listed
+below.
 
 .. table:: Stages
 
@@ -372,6 +375,19 @@ stages are listed below.
                                                                        timing-driven placement, regions
    repair_place  ``flow/repair_place.tcl``       ``repair_place.odb``  port buffers, electrical and setup repair
    detail_place  ``flow/detail_place.tcl``       ``detail_place.odb``  legal placement
+   scan_stitch   ``flow/scan_stitch.tcl``        ``scan_stitch.odb``   17 chains by placement, tie and mode pin
+                                                                       repair (section 18)
+   cts           ``flow/cts.tcl``                ``cts.odb``           clock trees, SRAM clocks, chain ends,
+                                                                       repair at SS and FF (section 19)
+   vt_swap       ``flow/vt_swap.tcl``            ``vt_swap.odb``       SLVT twins on the worst paths, hold
+                                                                       repair (section 20)
+   global_route  ``flow/global_route.tcl``       ``global_route.odb``  notch obstruction, global routes, repair
+                                                                       with their parasitics (section 21)
+   detail_route  ``flow/detail_route.tcl``       ``detail_route.odb``  routing on M2 to M7, extraction
+   eco           ``flow/eco.tcl``                ``eco.odb``           last repair with extracted parasitics
+   final         ``flow/final.tcl``              ``final.odb``         fill, chain check, DEF, netlist, SPEF
+   gds           ``Makefile`` (KLayout)          ``final.gds``         the final DEF streamed with the cells'
+                                                                       layouts
    ============  ==============================  ====================  ==========================================
 
 Synthesis maps without the stock adder map and without Yosys's own ABC pass,
@@ -383,12 +399,16 @@ SDFH twin, because ``scan_replace`` crashes on ASAP7. SE follows
 ``scan_en``, and SI takes the flop's own QN until the chains are stitched.
 The reset synchronizers keep their asynchronous-reset flops.
 
-``make place`` runs every stage, and ``make flow-ci`` runs through global
-placement and then the floorplan check and its test. A stage reruns when the
-content of its inputs or of a stage before it changes, whatever the file
-dates. ``THREADS`` (default 8) sets the threads of OpenROAD and of the ORFS
-synthesis. ``make image`` draws the placed block, and ``make ir-estimate``
-runs the drop estimate of section 15.
+``make place`` runs every stage through detailed placement, ``make layout``
+runs on to the GDS, and ``make flow-ci`` runs through global placement and
+then the floorplan check and its test. ``make scan_stitch``, ``cts``,
+``vt_swap``, ``route``, ``eco``, ``final`` and ``gds`` stop after their stage.
+A stage reruns when the content of its inputs or of a stage before it
+changes, whatever the file dates. ``THREADS`` (default 8) sets the threads of
+OpenROAD and of the ORFS synthesis. ``make image`` draws the placed block and
+``make image-routed`` the routed one. ``make ir-estimate`` runs the drop
+estimate of section 15 on the placed block, and ``make ir-final`` runs it on
+the final block with its extracted parasitics.
 
 17.2 Checks
 -----------
@@ -466,3 +486,295 @@ one rank, as listed below.
 The depth counts the cells from the launching flop to the endpoint. The
 worst path starts at ``predistort.amplitude_read`` and ends at
 ``predistort.phase_step``, the AM-PM slope times the fraction.
+
+18 Scan chains
+==============
+
+18.1 Stitching
+--------------
+
+The scan stage swaps every plain flop for its SDFH twin before placement,
+and the scan_stitch stage connects the twins into 17 chains once detailed
+placement has fixed their places. Stitching after placement lets each chain
+follow the rows, and the port and repair buffers that stitching adds are
+legalised in the same stage. Chains 0 to 15 hold the 4,465 scan flops on
+``clk_core`` and chain 16 the 83 on ``clk_reg``. The four flops of the two
+reset synchronizers have no scan twin and stay off the chains.
+
+The ``clk_core`` flops are sorted along a Hilbert curve over the die and cut
+into 16 runs of equal length, 279 or 280 flops, so that each chain takes one
+compact patch. Within a chain the order starts at the flop nearest the
+chain's ``scan_in`` pin and steps to the nearest flop not yet taken. A
+synchronizer stage (a flop with ``first_stage``, ``request_sync``,
+``acknowledge_sync`` or ``core_reset_sync`` in its name) never ends a chain,
+because its output would then also drive ``scan_out``, and the crossing check
+allows a synchronizer stage no load but the next stage. A stage that would
+end a chain moves in front of the nearest other flop.
+
+Each SI pin takes the QN net of the flop before it. The ``scan_out`` buffers of
+the synthesized netlist stay as the port buffers and move from their tie
+cell to the last flop of their chain, and each ``scan_in`` port gets a
+BUFx2_ASAP7_75t_L. Every chain starts at the southwest corner and ends on the
+south edge east of ``clk_core``, which gives 540 to 830 um of wire a chain.
+
+The last flop of a chain is the port register of its ``scan_out``, and the
+order is set before the clock tree exists. The clock tree stage therefore
+moves, where the last flop lies more than 15 ps from the mean register
+arrival at either corner, the flop closest to the mean among the last twenty
+of the chain to its end (section 19.3).
+
+18.2 Chain record
+-----------------
+
+Every SDFH flop has an inverting output only, so each flop inverts. The
+scan_stitch stage writes ``build/loach_ptm/scan_chains.txt`` for the scan shift
+simulation, and the clock tree stage writes it again after moving chain
+ends. It holds one line for each stop of a chain, with the columns below.
+
+.. table:: Chain record
+
+   ============  ============================================================
+   Column        Content
+   ============  ============================================================
+   chain         0 to 15 on ``clk_core``, 16 on ``clk_reg``
+   position      0 for the flop at ``scan_in``, counting toward ``scan_out``
+   inverted      inversions between ``scan_in`` and this stop, modulo 2
+   flop or port  flat instance name, or ``scan_out[k]`` as the last stop
+   ============  ============================================================
+
+A value applied at ``scan_in[k]`` with ``scan_en`` high is stored by the flop
+at position p after p + 1 rising edges of the chain's clock, inverted where
+the third column is 1. The last line of a chain gives the number of flops
+and the inversion seen at ``scan_out[k]``.
+
+Each stage that writes the record first traces every chain from its
+``scan_in`` port to its ``scan_out`` port through buffers and inverters, and
+fails on a break, a loop, a flop on no chain or on two, a flop on the wrong
+clock, or a chain that ends on a synchronizer stage. The final stage traces
+the chains again after every repair and fails unless they match the record.
+
+18.3 Mode pins and tie cells
+----------------------------
+
+``repair_design`` skips every net whose value is set by case analysis, and both
+modes hold ``scan_en`` and ``scan_mode``. After detailed placement ``scan_en``
+still reached every scan flop from one BUFx2, with 4,582 slew violations. The
+scan_stitch stage lifts the case analysis of both pins for its own repair,
+which buffers their nets, and sets it again. The tie cells of the synthesis
+drove up to nine inputs across a lane each, and each input gets its own tie
+cell.
+
+19 Clock trees
+==============
+
+19.1 Structure
+--------------
+
+``clk_core`` enters at the middle of the south edge and drives one tree. Its
+first levels feed the eight clock gates, one for each lane, each chain's back
+end and each chain's table staging, and the 151 ungated registers of the
+core registers, the chain controls and the reset synchronizers. Each gate
+drives a tree of its own, and the tree builder balances the gated branches
+against the ungated ones with delay buffers on the ungated branch.
+``clk_reg`` drives a small tree for the bridge in the SW region. Both trees
+use BUFx12_ASAP7_75t_L alone. Clock wires are estimated with the resistance
+and capacitance of M5 (19 ohm/um), the middle of the clock layers M4 to M7,
+because the platform's default of 51 ohm/um fits none of them.
+
+The latencies of the run of section 21.5 are listed below. They are taken
+midway between early and late arrival with placement parasitics, as the
+port budgets measure them.
+
+.. table:: Register clock latency after the clock tree stage
+
+   ============  ======  =========  ===================  ================
+   Clock         Corner  Mean (ps)  Registers (ps)       Tree cells
+   ============  ======  =========  ===================  ================
+   ``clk_core``  SS      286.0      261.1 to 338.7       484 BUFx12, 12
+                                                         delay buffers,
+                                                         371 dummy loads
+   ``clk_core``  FF      170.5
+   ``clk_reg``   SS      80.3       79.2 to 81.5
+   ``clk_reg``   FF      46.8
+   ============  ======  =========  ===================  ================
+
+19.2 SRAM clocks
+----------------
+
+The SRAM clock is not gated in the RTL, because each SRAM has its own chip
+enable. The clock tree stage takes the eight SRAM clock pins off
+``clk_core`` before the tree is built, since the tree builder would give them
+a macro tree of its own with an arrival of its choosing. Each facing pair is
+then hung back on the tree ahead of the clock gates through two BUFx12, one
+at the tap, so that the tree sees one input pin, and one beside the pins,
+which drives the pair's 50 fF.
+
+The tap is chosen so that the pins arrive 60 ps ahead of the mean of the
+pair's 89 driving flops (address, write data, write enable and chip enable)
+at the fast corner. There the SRAM hold of 55 ps (50 ps and the 10% derate of
+its typical-only view) and 8 ps of uncertainty meet about 30 ps of
+clock-to-output, and an SRAM clock that came late would need several hold
+buffers on each of its 75 inputs. The read path gains the same lead. The
+stage tries up to five taps for each pair and keeps the closest. The
+results of the run of section 21.5 are listed below.
+
+.. table:: SRAM clock pins against their driving flops (ps)
+
+   ==============  ==========  ==========  ===========  ==========  ==========  ===========
+   Pair            SS pin      SS flops    SS ahead     FF pin      FF flops    FF ahead
+   ==============  ==========  ==========  ===========  ==========  ==========  ===========
+   chain 0 lane 0  190.6-192.0 285.7       93.8-95.2    109.6-110.9 167.7       56.7-58.0
+   chain 0 lane 1  175.9-176.8 286.2       109.3-110.3  105.1-106.0 167.9       61.9-62.7
+   chain 1 lane 0  233.1-236.6 292.9       56.3-59.8    155.8-159.0 173.5       14.5-17.7
+   chain 1 lane 1  206.9-207.7 292.3       84.7-85.5    143.1-143.9 173.1       29.2-30.0
+   ==============  ==========  ==========  ===========  ==========  ==========  ===========
+
+The chain 1 pairs miss the 60 ps. Their clock pins lie at the top of their
+pin channels against the north edge, 70 um and more from the nearest net
+ahead of the gates, and no tap brought them nearer than about 145 ps at the
+fast corner. Every path into an SRAM input still passes logic after its
+flop, and one hold buffer in the whole design drives an SRAM input after the
+repair of section 19.4.
+
+19.3 Port registers
+-------------------
+
+Registers on port paths must sit within 30 ps of their clock's mean arrival
+at every corner. The clock tree stage moves chain ends as section 18.1
+describes and reports every port group against the mean. The run of section
+21.5 moved the ends of chains 9 and 14, whose last flops lay 15.9 ps and
+32.9 ps from the mean, and gave the figures below.
+
+.. table:: Port registers against the mean arrival, after the clock tree (ps)
+
+   ===============================  =========  ==============  ==============
+   Ports                            Registers  SS              FF
+   ===============================  =========  ==============  ==============
+   ``fe_*`` inputs                  132        -4.1 to +23.1   -2.2 to +21.1
+   ``dac_*`` outputs                144        -3.0 to +0.8    -2.4 to +3.5
+   ``pm_*`` outputs                 48         -12.1 to -5.2   -12.1 to -4.8
+   ``scan_in`` bits 0-15            16         -6.7 to +21.1   -4.5 to +19.2
+   ``scan_out`` bits 0-15           16         -12.1 to +7.8   -12.2 to +7.0
+   ``reg_*`` inputs                 79         -1.1 to +1.3    -1.1 to +1.0
+   ``reg_*`` outputs                33         -1.1 to +0.3    -1.1 to +0.4
+   ===============================  =========  ==============  ==============
+
+19.4 Repair
+-----------
+
+Once the trees are built, ``::clock_tree_built`` is set and the constraints are
+read again, so that the port budgets count from the mean register arrival.
+``repair_timing`` then repairs setup and hold at the slow and fast corners
+together, with the LVT libraries alone and 10 ps of hold margin for the
+routed parasitics. Every later stage sets the same flag before it reads the
+constraints. The hold buffers of each stage are listed below.
+
+.. table:: Hold buffers by stage
+
+   ============  ============  ==========================================
+   Stage         Hold buffers  Endpoints
+   ============  ============  ==========================================
+   cts           1,733         937, mostly SI pins of neighbouring flops
+                               on different leaves of the tree
+   vt_swap       4             paths that the SLVT swaps shortened
+   global_route  64            route parasitics
+   ============  ============  ==========================================
+
+The shift paths from one flop's QN to the next flop's SI carry no logic, so
+they take most of the hold buffers. OpenSTA times the SI checks in the
+functional mode too, with ``scan_en`` held at 0, so the flow repairs them
+without a session of the shift mode.
+
+20 Threshold voltage
+====================
+
+The Vt stage follows the clock tree, so that it sees propagated clocks and
+the repaired netlist. Every LVT data cell on a path with less than 80 ps of
+setup slack at the slow corner takes its SLVT twin of the same footprint
+(``*_ASAP7_75t_L`` to ``*_ASAP7_75t_SL``), worst path first, until no such path
+has a cell left to swap or 26% of the cells are SLVT. The 26% keeps 2 points
+below the specification's cap of 28%, so that later sizing of an SLVT cell
+cannot cross it. Flops, clock gates, tie cells and the clock tree keep their
+flavour, so that the tree and the hold repair stand. The 80 ps guard is
+twice what the global route cost the worst paths against the placement
+estimate in a trial on the 14-iteration RTL. The share counts every
+standard cell but the taps and the fill. The stage then repairs hold with LVT
+buffers, since the faster cells also shorten some hold paths.
+
+.. table:: Vt stage of the run of section 21.5
+
+   ====================================  ===================
+   Figure                                Value
+   ====================================  ===================
+   Cells swapped to SLVT                 3,858
+   SLVT share                            6.21% of 62,135
+   Setup WNS before and after, SS        +4.8 ps, +36.4 ps
+   Hold buffers                          4
+   ====================================  ===================
+
+The stage reads the SLVT LEF into the database, so every later stage has the
+SLVT masters, and the later stages load the SLVT libraries of both corners.
+Only this stage spends the share. The repairs after it hold the SLVT cells
+back as don't-use.
+
+21 Routing and final views
+==========================
+
+21.1 Global routing
+-------------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, as the limits of the
+specification allow. M8 and M9 carry the supplies alone. The routers see the
+bounding box of the die, and without a block they took the phase word nets
+through the notch to their pins on its edges, so the global route stage puts
+an obstruction over the notch on every routing layer. A quarter of every
+layer's tracks is held back for the detailed router.
+
+After the routes, the stage repairs slew, load, setup and hold with the
+route parasitics at both corners, again with the LVT libraries alone, and
+legalises the new cells within 60 um inside an incremental route. The
+resizer legalises its own buffers within 27 um, which a repeater on a route
+over the chain 1 SRAMs cannot meet, since the SRAMs are 42 um tall against
+the north edge. The stage passes over that one error of the resizer and
+legalises with the wider reach.
+
+21.2 Detailed routing and antennas
+----------------------------------
+
+The detailed router runs on 8 threads on the layers above and reports its
+violations in ``reports/detail_route_drc.rpt``. The stage writes its database
+before extraction, because extraction drops the router's patches, and then
+times both corners with parasitics extracted by OpenRCX from the platform's
+rules. ASAP7's technology LEF carries no antenna rules, so no antenna repair
+runs and ``check_antennas`` has nothing to find.
+
+21.3 ECO
+--------
+
+The ECO stage extracts the routed block and counts the setup, hold, slew and
+load misses left at both corners and the router's violations. With none, it
+writes the database unchanged. Otherwise it repairs inside an incremental
+global route, with pin swaps and buffer removal held back because they would
+rewire cells that keep their place. Cells that the repair left alone are
+locked while the new and resized ones are legalised. Every net of a new,
+resized or moved cell loses its wires, and the detailed router then routes
+them and clears any violation left.
+
+21.4 Final views
+----------------
+
+The final stage fills every row gap with FILLER_ASAP7_75t_L and
+FILLERxp5_ASAP7_75t_L. Decap cells are left out, because cells dropped in after
+routing can break spacing to the wires already there. The stage traces the
+scan chains once more, writes ``final.odb``, ``final.def``, the netlist
+``final.v`` without fill and taps, an abstract ``loach_ptm.lef`` and the
+constraints as read, ``final.sdc``, and then extracts ``final.spef``.
+
+The GDS is streamed by KLayout from ``final.def`` with the platform's
+technology file and the LVT and SLVT cell layouts, as the stock flow does.
+KLayout finds the LEF files of its technology relative to the DEF's folder,
+and a DEF read from elsewhere loses its vias with a warning only, so the
+technology file is written next to the DEF with relative paths. The stream
+fails on any such warning. The SRAM has no layout and stays an empty cell.
+Pins are drawn on datatype 251 and labelled on datatype 2, as the platform's
+layer map gives them.

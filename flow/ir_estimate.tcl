@@ -1,20 +1,31 @@
 # ============================================================================
-# ir_estimate.tcl  Static drop of the placed block at the typical corner
+# ir_estimate.tcl  Static drop of a placed or routed block at typical
 # ============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(BUILD_DIR)
+set stage        [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "detail_place"}]
 
 source $platform_dir/liberty_suppressions.tcl
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_LVT_TT_nldm_*]
+foreach flavour {LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*]
+  }
 }
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 
-read_db $build_dir/detail_place.odb
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# A routed stage brings its built tree and its extracted parasitics.
+read_db $build_dir/$stage.odb
+if {[file exists $build_dir/$stage.spef]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  read_spef $build_dir/$stage.spef
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The platform gives M8 and M9 no resistance, and the drop analysis stops
 # without one. These are the values of the kit's extraction rules.
@@ -35,5 +46,5 @@ report_power
 
 set_pdnsim_net_voltage -net VDD -voltage 0.70
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-analyze_power_grid -net VDD -voltage_file $build_dir/reports/ir_vdd.csv
-analyze_power_grid -net VSS -voltage_file $build_dir/reports/ir_vss.csv
+analyze_power_grid -net VDD -voltage_file $build_dir/reports/ir_${stage}_vdd.csv
+analyze_power_grid -net VSS -voltage_file $build_dir/reports/ir_${stage}_vss.csv

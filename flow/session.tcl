@@ -9,15 +9,32 @@ set report_dir   $build_dir/reports
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
-# Slow corner libraries, LVT only
+# Libraries
 # ----------------------------------------------------------------------------
+
+# The stages up to detailed placement time the slow corner in LVT alone. A
+# later stage names its corners and flavours before it sources this file.
+if {![info exists corners]} {
+  set corners {SS}
+}
+if {![info exists flavours]} {
+  set flavours {LVT}
+}
 
 source $platform_dir/liberty_suppressions.tcl
 
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_*]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour $flavours {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$scope [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*]
+    }
+  }
+  read_liberty {*}$scope $platform_dir/lib/NLDM/fakeram_256x64.lib
+}
 
 # ----------------------------------------------------------------------------
 # Stage helpers
@@ -29,22 +46,30 @@ proc read_stage {stage} {
 }
 
 proc read_constraints {} {
-  global platform_dir
+  global platform_dir flavours
   read_sdc $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 
+  # The platform estimates clock wires at 51 ohm/um, which fits none of the
+  # clock layers. M5, the middle of them, has 19.
+  set_wire_rc -clock -layer M5
+
   # Flops without a scan twin and the weak cells stay out of every repair.
-  # The clock gates are instantiated in the RTL and keep their size.
+  # The clock gates are instantiated in the RTL and keep their size. Only the
+  # Vt stage may spend the SLVT share.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_L}
+  if {"SLVT" in $flavours} {
+    set_dont_use *_ASAP7_75t_SL
+  }
 }
 
-# Cell area at the floorplan: every standard cell but the taps
+# Cell area: every standard cell but the taps and the fill
 proc cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
@@ -76,10 +101,10 @@ proc core_area {} {
   return [expr {abs($twice) / 2 / double([ord::microns_to_dbu 1]) ** 2}]
 }
 
-# Timing with ideal clocks at the slow corner, and the area figures
+# Timing at the stage's corners, and the area figures
 proc report_stage {stage {parasitics none}} {
   global report_dir
-  if {$parasitics ne "none"} {
+  if {$parasitics in {placement global_routing}} {
     estimate_parasitics -$parasitics
   }
   set file $report_dir/$stage.rpt
@@ -99,8 +124,15 @@ proc report_stage {stage {parasitics none}} {
   puts $channel [format "%-28s %.1f" "worst setup slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $channel [format "%-28s %.1f" "total negative slack (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $channel [format "%-28s %d" "setup violations" [sta::endpoint_violation_count max]]
+  puts $channel [format "%-28s %.1f" "worst hold slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $channel [format "%-28s %d" "hold violations" [sta::endpoint_violation_count min]]
+  if {$parasitics ne "none"} {
+    puts $channel [format "%-28s %d %d" "slew, load violations" [sta::max_slew_violation_count] \
+      [sta::max_capacitance_violation_count]]
+  }
   close $channel
   report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 1 >> $file
+  report_checks -path_delay min -fields {fanout} -digits 1 >> $file
   report_design_area >> $file
   puts [exec cat $file]
 }
@@ -208,4 +240,121 @@ proc check_macros {} {
 # Square microns in database units
 proc um2 {value} {
   return [expr {$value * double([ord::microns_to_dbu 1]) ** 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The clock port that reaches a clock net, through clock gates, buffers and
+# inverters
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        foreach pin {CLK A} {
+          set input [$inst findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# The scan inputs and scan ports that a net reaches through buffers and
+# inverters, each with the number of inversions on the way
+proc scan_loads {net} {
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net parity
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [$bterm getName] $parity]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list $inst $parity]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$parity ^ [string match *INV* $master]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Every chain traced from its scan_in port to its scan_out port, one line per
+# stop: chain, position, inversions since scan_in (modulo 2) and the flop or
+# port. A break, a loop, a flop left out or on two chains, a chain on the
+# wrong clock or one that ends on a synchronizer fails the stage.
+proc scan_chain_table {chains core_chains} {
+  set block [ord::get_db_block]
+  set lines {}
+  set seen [dict create]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set clock [expr {$chain < $core_chains ? "clk_core" : "clk_reg"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set parity 0
+    set position 0
+    set last ""
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        error "scan chain $chain: [llength $loads] scan loads after position $position"
+      }
+      lassign [lindex $loads 0] stop inversions
+      set parity [expr {$parity ^ $inversions}]
+      if {[string match scan_out* $stop]} {
+        if {$stop ne "scan_out\[$chain\]"} {
+          error "scan chain $chain ends at $stop"
+        }
+        if {[regexp {first_stage|request_sync|acknowledge_sync|core_reset_sync} $last]} {
+          error "scan chain $chain ends on the synchronizer flop $last"
+        }
+        lappend lines [list $chain $position $parity $stop]
+        break
+      }
+      set name [string map {\\ {}} [$stop getName]]
+      if {[dict exists $seen $name]} {
+        error "scan chain $chain: $name is already on chain [dict get $seen $name]"
+      }
+      dict set seen $name $chain
+      set source [clock_source [[$stop findITerm CLK] getNet]]
+      if {$source ne $clock} {
+        error "scan chain $chain: $name is clocked by $source"
+      }
+      lappend lines [list $chain $position $parity $name]
+      set parity [expr {$parity ^ 1}]
+      set net [[$stop findITerm QN] getNet]
+      set last $name
+      incr position
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]
+        && ![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
+      error "scan flop [$inst getName] is on no chain"
+    }
+  }
+  return $lines
 }

@@ -499,10 +499,12 @@ package ptm_model_pkg;
       end
 
       if (land) begin
-        landed     = 1'b1;
-        land_time  = now;
-        read_value = read_register(access.address, unknown);
-        read_unknown = unknown && !access.write;
+        landed    = 1'b1;
+        land_time = now;
+        if (!access.write) begin
+          read_value   = read_register(access.address, unknown);
+          read_unknown = unknown;
+        end
       end
 
       for (int c = 0; c < 2; c++)
@@ -652,6 +654,7 @@ package ptm_model_pkg;
       ptm_model kept [$];
       bit       match;
       string    seen;
+      bit       values [bit [31:0]];
 
       if (!active) return;
       active = 1'b0;
@@ -679,14 +682,15 @@ package ptm_model_pkg;
       end
 
       if (kept.size() == 0) begin
-        seen = "";
         foreach (hypotheses[i]) begin
           if (access_forks && hypotheses[i].landed && !access.write)
-            seen = {seen, $sformatf(" %08h", hypotheses[i].read_value)};
+            values[hypotheses[i].read_value] = 1'b1;
           foreach (hypotheses[i].read_set[k])
             if (hypotheses[i].read_set_time[k] < ack_time - ACK_MARGIN_NS)
-              seen = {seen, $sformatf(" %08h", hypotheses[i].read_set[k])};
+              values[hypotheses[i].read_set[k]] = 1'b1;
         end
+        seen = "";
+        foreach (values[v]) seen = {seen, $sformatf(" %08h", v)};
         if (access.write)
           fail($sformatf("write %03h <= %08h: no edge in its window could take it (%0d hypotheses)",
                          access.address, access.data, hypotheses.size()));

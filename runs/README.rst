@@ -1,0 +1,46 @@
+==========================================
+Loach-PTM Runs
+==========================================
+
+1 Run table
+===========
+
+Each run is listed below with the last stage it reached. Setup and hold are
+the worst slacks of the stage report at SS (setup) and at SS and FF (hold),
+with the parasitics of that stage. Cell area excludes the SRAMs. A dash marks
+a figure that the stage does not produce.
+
+.. table:: Runs
+
+   ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
+   #   RTL         N     Stage reached   WNS (ps)   TNS (ps)  Hold      Overflow  DRC  Cell area   Record
+                                                                (ps)                   (um2)
+   ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
+   1   7b36622     14    detail_place    +20.0      0         -         -         -    7,712.75    first synthesis and placement
+   2   7b36622     14    global route    -30.5      -506      -         0         -    -           Vt stage guard band
+                         (trial on cts)
+   3   5cb260c     12    detail_place    +16.5      0         -         -         -    7,195.90    -
+   4   5cb260c     12    cts             +4.8       0         +9.8      -         -    7,526.05    clock tree stage
+   5   5cb260c     12    vt_swap         +36.4      0         +10.0     -         -    7,526.34    Vt stage guard band
+   ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
+
+Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
+the built tree at SS and FF with placement parasitics. Run 2 used global
+route parasitics.
+
+2 Records
+=========
+
+The records of the runs that decided something are listed below.
+
+.. table:: Records
+
+   ====================================  ==============================================
+   Record                                Decision
+   ====================================  ==============================================
+   ``2026-12-20_first_placement.rst``    CORDIC iterations set to 12 from the cell count
+   ``2026-12-20_scan_stitch.rst``        tie cells split and scan_en buffered in the
+                                         stitch stage
+   ``2026-12-20_cts.rst``                SRAM clock taps and chain-end registers
+   ``2026-12-20_vt_swap.rst``            80 ps guard band of the Vt stage
+   ====================================  ==============================================

@@ -1,0 +1,29 @@
+# ============================================================================
+# routed_image.py  Picture of the routed block for the records
+# ============================================================================
+
+import pya
+
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(layers)
+view.max_hier()
+
+# Signal metal M2 to M7 and the outline. The cells' own layers and the M8
+# and M9 supply straps would hide the routing at 800 pixels.
+layout = view.cellview(0).layout()
+shown = {20, 30, 40, 50, 60, 70, 235}
+for properties in view.each_layer():
+    info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
+    properties.visible = info is not None and info.layer in shown and info.datatype == 0
+    if properties.visible:
+        properties.transparent = True
+        properties.dither_pattern = 1
+
+for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
+                   ("grid-show-ruler", "false"), ("text-visible", "false"),
+                   ("ghost-cells-visible", "false")):
+    view.set_config(key, value)
+width = 800
+box = view.cellview(0).cell.dbbox()
+view.save_image(out, width, int(width * box.height() / box.width()))

@@ -12,28 +12,28 @@ by a flop by its pin.
 
 .. table:: Ports
 
-   =====================================  ===  ====  ==========  =============
-   Port                                   Dir  Bits  Clock       Edge
-   =====================================  ===  ====  ==========  =============
-   ``fe_ch0_valid``, ``fe_ch1_valid``     in   1     clk_core    west
-   ``fe_chC_i0``, ``fe_chC_q0``           in   16    clk_core    west
-   ``fe_chC_i1``, ``fe_chC_q1``           in   16    clk_core    west
-   ``fe_frame``                           in   1     clk_core    west
-   ``dac_chC_therm0``, ``dac_chC_therm1`` out  31    clk_core    east
-   ``dac_chC_bin0``, ``dac_chC_bin1``     out  5     clk_core    east
-   ``pm_ch1_phase0``, ``pm_ch1_phase1``   out  12    clk_core    notch, vertical
-   ``pm_ch0_phase0``, ``pm_ch0_phase1``   out  12    clk_core    notch, horizontal
-   ``reg_req``, ``reg_we``                in   1     clk_reg     south
-   ``reg_addr``                           in   12    clk_reg     south
-   ``reg_wdata``                          in   32    clk_reg     south
-   ``reg_ack``                            out  1     clk_reg     south
-   ``reg_rdata``                          out  32    clk_reg     south
-   ``clk_core``, ``clk_reg``              in   1                 south
-   ``rst_core_n``, ``rst_reg_n``          in   1     async       south
-   ``scan_en``, ``scan_mode``             in   1                 south
-   ``scan_in``                            in   17                south
-   ``scan_out``                           out  17                south
-   =====================================  ===  ====  ==========  =============
+   =======================================  ===  ====  ==========  =============
+   Port                                     Dir  Bits  Clock       Edge
+   =======================================  ===  ====  ==========  =============
+   ``fe_ch0_valid``, ``fe_ch1_valid``       in   1     clk_core    west
+   ``fe_chC_i0``, ``fe_chC_q0``             in   16    clk_core    west
+   ``fe_chC_i1``, ``fe_chC_q1``             in   16    clk_core    west
+   ``fe_frame``                             in   1     clk_core    west
+   ``dac_chC_therm0``, ``dac_chC_therm1``   out  31    clk_core    east
+   ``dac_chC_bin0``, ``dac_chC_bin1``       out  5     clk_core    east
+   ``pm_ch1_phase0``, ``pm_ch1_phase1``     out  12    clk_core    notch, vertical
+   ``pm_ch0_phase0``, ``pm_ch0_phase1``     out  12    clk_core    notch, horizontal
+   ``reg_req``, ``reg_we``                  in   1     clk_reg     south
+   ``reg_addr``                             in   12    clk_reg     south
+   ``reg_wdata``                            in   32    clk_reg     south
+   ``reg_ack``                              out  1     clk_reg     south
+   ``reg_rdata``                            out  32    clk_reg     south
+   ``clk_core``, ``clk_reg``                in   1                 south
+   ``rst_core_n``, ``rst_reg_n``            in   1     async       south
+   ``scan_en``, ``scan_mode``               in   1                 south
+   ``scan_in``                              in   17                south
+   ``scan_out``                             out  17                south
+   =======================================  ===  ====  ==========  =============
 
 The west edge has 131 pins, the east edge 144, each notch edge 24 and the south
 edge 119. The north edge has none.

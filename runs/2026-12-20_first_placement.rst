@@ -17,15 +17,15 @@ stage reports gave the figures below (8 threads).
 
 .. table:: Stages at N = 14
 
-   ============  ========  ==============  ===========  ================
-   Stage         Wall (s)  Cell area (um2) Utilization  Worst setup (ps)
-   ============  ========  ==============  ===========  ================
-   synth         131       7,341.83        49.29%       +167.7
-   scan          17        7,690.29        51.63%       +149.7
-   global_place  382       7,665.42        51.46%       +30.0
-   repair_place  68        7,712.75        51.78%       +30.0
-   detail_place  33        7,712.75        51.78%       +20.0
-   ============  ========  ==============  ===========  ================
+   ============  ========  ===============  ===========  ================
+   Stage         Wall (s)  Cell area (um2)  Utilization  Worst setup (ps)
+   ============  ========  ===============  ===========  ================
+   synth         131       7,341.83         49.29%       +167.7
+   scan          17        7,690.29         51.63%       +149.7
+   global_place  382       7,665.42         51.46%       +30.0
+   repair_place  68        7,712.75         51.78%       +30.0
+   detail_place  33        7,712.75         51.78%       +20.0
+   ============  ========  ===============  ===========  ================
 
 The synthesis report counted the netlist as follows::
 

@@ -41,7 +41,7 @@ see the bounding box of the die.
 Every routing layer now has an obstruction over the notch. The guides of
 the 48 pins still reach into the notch by part of a routing cell, so the
 wires themselves must be checked in the routed database (section 21 of the
-back-end plan).
+specification).
 
 .. table:: Global route stage, 12-iteration RTL
 

@@ -22,11 +22,16 @@ a figure that the stage does not produce.
    3   5cb260c     12    detail_place    +16.5      0         -         -         -    7,195.90    -
    4   5cb260c     12    cts             +4.8       0         +9.8      -         -    7,526.05    clock tree stage
    5   5cb260c     12    vt_swap         +36.4      0         +10.0     -         -    7,526.34    Vt stage guard band
+   6   5cb260c     12    global_route    +5.4       0         +9.8      0         -    7,532.19    global route repair
+   7   5cb260c     12    detail_route    +34.9      0         +1.5      0         0    7,532.19    -
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
-the built tree at SS and FF with placement parasitics. Run 2 used global
-route parasitics.
+the built tree at SS and FF with placement parasitics. Runs 2 and 6 used
+global route parasitics, and run 7 parasitics extracted by the flow from the
+routed block. Run 7 is the detailed router's own count of violations, and
+its report lists two slew violations. None of these figures is a sign-off
+figure.
 
 2 Records
 =========
@@ -43,4 +48,6 @@ The records of the runs that decided something are listed below.
                                          stitch stage
    ``2026-12-20_cts.rst``                SRAM clock taps and chain-end registers
    ``2026-12-20_vt_swap.rst``            80 ps guard band of the Vt stage
+   ``2026-12-20_global_route.rst``       resizer legalisation error passed over, notch
+                                         obstructed on every routing layer
    ====================================  ==============================================

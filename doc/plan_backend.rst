@@ -1,780 +1,0 @@
-14 Floorplan
-============
-
-14.1 Outline
-------------
-
-The block is a rectangle of W x H with its northeast quarter, W/2 x H/2, cut
-away for the loop filter of the phase modulator. The core is the same
-L-shape inset by 1.08 um (four rows) on every edge, the notch edges included.
-OpenROAD takes the L-shape directly as a polygon die and core, and builds its
-rows, tracks, taps and power grid inside it. Only the global placer spreads
-cells over the bounding box, so a placement blockage covers the notch.
-
-The outline follows from the synthesized cell area. The starting utilization
-is the cell area at the floorplan, scan flops included and taps excluded,
-over the free area, which is the core area less the macro footprints. Every
-plain flop becomes its scan twin in the scan stage, which adds 0.27 x 0.27 um
-each, so that growth is counted before sizing. The B0 band must remove
-exactly 8% of the free area in whole rows of 0.27 um across the full core
-width. The band therefore sets the core width once its row count is chosen,
-and the core height then gives the free area for 51.5%.
-
-The row count is the largest that keeps the block wide enough for its SRAM
-rows (section 14.3). The SE quarter must hold two facing SRAM pairs
-(80.88 um), the 16 um east strip and a 2 um halo, which gives a narrowest
-outline of 199.92 um. The width is rounded up to two sites (0.108 um) and the
-height to the nearest two rows (0.54 um), so that the notch corner lies on
-the row and site grid. The floorplan stage computes all of this from the
-netlist it reads and prints the outline, so the outline follows the RTL until
-it is frozen. At the freeze the outline is fixed for the B0 refit.
-
-The figures below come from the synthesis of the RTL as of this plan (flat,
-LVT, slow corner, 63,738 cells including the eight SRAMs) and the floorplan
-built from it. The first synthesis of the complete RTL gave 54,761 cells and
-an outline of 200.448 x 131.220 um by the same rules, with a 20-row band.
-
-.. table:: Floorplan derivation
-
-   ==============================  ====================  ========================================
-   Figure                          Value                 Rule
-   ==============================  ====================  ========================================
-   Standard cell area, synthesis   7,341.83 um2          LEF areas, before taps
-   Plain flops to scan             4,780                 DFFHQNx1 to SDFHx1, +0.0729 um2 each
-   Cell area at the floorplan      7,690.29 um2          with the scan growth
-   Free area target                14,932.61 um2         cell area / 0.515
-   Macro area                      5,617.92 um2          8 x 16.72 x 42.00 um
-   B0 band                         22 rows, 5.94 um      most rows with W above 199.92 um
-   Outline W x H                   203.364 x 139.320 um  width from the band, height from the area
-   Notch                           101.682 x 69.660 um   northeast quarter
-   Core area                       20,513.97 um2         L-shape inset 1.08 um
-   Free area                       14,896.05 um2         core less macros
-   Utilization                     51.63%                target 51.5%
-   B0 band area                    1,195.15 um2          8.02% of the free area
-   B0 utilization                  56.13%                target 56%
-   ==============================  ====================  ========================================
-
-The rounding of width and height leaves the utilization 0.13 points over
-51.5% and the band 0.02 points over 8%. The floorplan check holds the
-utilization to 51.5% within 0.5 points and the band to 8% within 0.05 points.
-
-14.2 Regions
-------------
-
-The data flows from west to east. Each chain's samples enter at the west
-edge, pass the CORDICs by the west pins, read their tables and leave as
-amplitude lines at the east edge and as phase words at the chain's notch
-edge. The three quarters are shared out so that each quarter's cells at
-51.5% and its macros fit its area. The planned cell areas are the block
-shares of a synthesis that kept every module (CORDIC 53%, predistorter 32%,
-alignment, shaper and encoder 12%, control 3%), applied to the 7,690 um2
-above. Each quarter holds about 6,800 um2 of core, so a quarter with four
-SRAMs has room for about 2,060 um2 of cells and the SW quarter for 3,550 um2.
-
-.. table:: Regions
-
-   ======  =========================================================  ==========  ======
-   Region  Content                                                    Cells       SRAMs
-   ======  =========================================================  ==========  ======
-   NW      chain 1 input registers and CORDICs by the west pins;      2,040 um2   4
-           chain 1 SRAM pairs against the north edge, which has no
-           pins; chain 1 phase output at the upright notch edge
-   SW      chain 0 input registers and CORDICs by the west pins;      3,500 um2   0
-           chain 1 predistorters by the inner corner; register
-           bridge, reset synchronizers and core registers by the
-           south pins
-   SE      chain 0 SRAM pairs above the B0 band and clear of the      2,150 um2   4
-           east strip; chain 0 predistorters between them and the
-           inner corner; chain 0 phase output at the level notch
-           edge; alignment, shaper and encoder of both chains in the
-           east strip
-   ======  =========================================================  ==========  ======
-
-The global placement stage reports the cell area against the row area of each
-quarter and the quarter in which each block's flops landed. The run of
-section 17.3 placed cells at 60.6% of the rows in NW, 61.2% in SW and 55.6%
-in SE. Chain 0's CORDICs sat in SW (all 814 flops), chain 1's were split
-between NW and SW (437 and 377 flops), the predistorters lay on both sides of
-the inner corner, and the back ends of both chains sat mainly in SE (683 of
-978 flops).
-
-14.3 Macros
------------
-
-The eight SRAMs are found by their master, ``fakeram_256x64``, and sorted by
-their hierarchical names, which orders them by chain, lane and bank. Their
-pins lie on M4 along the west edge in R0, and their obstruction covers M1 to
-M4 only, so M5 to M7 pass over them. Both SRAMs of a lane face each other
-across a 5 um pin channel. Bank A is mirrored (MY), so that its pins lie on
-its east edge, and bank B is in R0 with its pins on its west edge. The read
-data of both banks and the shared write data meet in the channel, which
-opens toward the lane's logic. The
-two lanes of a chain stand side by side, 4 um apart. Rows shorter than 3 um
-are dropped, which leaves the channels and the lane gaps without cells.
-
-A row of two pairs is 80.88 um wide and 42 um tall. It fits a quarter of
-this outline with room for the east strip. A square outline of the same
-area (168 um) would give quarters of 83 um, which hold the row but not the
-16 um east strip beside it. This is why the outline is 1.46 times wider than
-it is tall.
-
-Macro origins lie on a grid of 2.16 um in y, so that the SRAM pins meet the
-M4 tracks and the macro edges meet the rows, and of 0.432 um in x, the
-common step of sites and M5 tracks. The placements of the run of section
-17.3 are listed below.
-
-.. table:: SRAM placement
-
-   =====  ====  ====  ========  =======  ===========
-   Chain  Lane  Bank  x (um)    y (um)   Orientation
-   =====  ====  ====  ========  =======  ===========
-   0      0     A     104.976   10.800   MY
-   0      0     B     126.696   10.800   R0
-   0      1     A     147.416   10.800   MY
-   0      1     B     169.136   10.800   R0
-   1      0     A     19.440    95.040   MY
-   1      0     B     41.160    95.040   R0
-   1      1     A     61.880    95.040   MY
-   1      1     B     83.600    95.040   R0
-   =====  ====  ====  ========  =======  ===========
-
-Chain 1 sits against the north edge and against the upright notch edge,
-which leaves an 18 um strip by the west pins for its input registers.
-Chain 0 starts at the first grid step above the B0 band and its 2 um margin
-(9.02 um from the die edge), and ends 16 um short of the east core edge, so
-that the east strip holds no macro.
-
-14.4 Pins
----------
-
-Every pin is placed by the floorplan script in the order below, spread
-evenly along its stretch of edge and snapped to the track grid. Pins on
-upright edges are on M4 and pins on level edges on M5, each 0.2 um deep. No
-west, east or notch pin lies within the B0 band and its margin. The stretches
-are those of the run of section 17.3.
-
-.. table:: Pin placement
-
-   ==============  ===================================================  =====  ===================
-   Edge            Order (first to last)                                Layer  Stretch (um)
-   ==============  ===================================================  =====  ===================
-   West            ``fe_ch0`` q1, i1, q0, i0, valid; ``fe_frame``;      M4     y 10.02 to 137.24
-                   ``fe_ch1`` valid, i0, q0, i1, q1 (south to north)
-   East            ``dac_ch0`` therm0, bin0, therm1, bin1, then         M4     y 10.02 to 67.58
-                   ``dac_ch1`` alike (south to north)
-   Notch, upright  ``pm_ch1_phase0``, ``pm_ch1_phase1`` from the        M4     y 70.66 to 82.66
-                   inner corner
-   Notch, level    ``pm_ch0_phase0``, ``pm_ch0_phase1`` from the        M5     x 102.68 to 114.68
-                   inner corner
-   South, west     ``scan_in``, register port inputs and outputs,       M5     x 2.08 to 99.68
-                   ``rst_reg_n``, ``clk_reg``
-   South, east     ``clk_core`` at the middle, ``rst_core_n``,          M5     x 101.68 to 201.28
-                   ``scan_en``, ``scan_mode``, ``scan_out``
-   ==============  ===================================================  =====  ===================
-
-Buses run from bit 0. The north edge has no pin. In the B0 revision the south
-pins move north by the band height in the same order, and every other pin
-keeps its position.
-
-15 Power grid
-=============
-
-The grid feeds the M1 rails of every row from straps on M5, M6 and M7, which
-lead up to M8 and M9. M8 and M9 carry nothing but the two supplies, and the
-M9 straps are the block's supply pins. The M5 straps cross the SRAMs and drop
-onto their M4 supply bars, which run across each macro every 0.768 um. The
-rails stop 2 um short of each SRAM, which keeps them out of the pin channels.
-The grid layers are listed below, with one VDD and one VSS strap per pitch.
-
-.. table:: Grid layers
-
-   =====  =========  ==========  ==========  ==========================
-   Layer  Direction  Width (um)  Pitch (um)  Use
-   =====  =========  ==========  ==========  ==========================
-   M1     level      0.018       0.54        rails along the rows
-   M2     level      0.018       0.54        rails along the rows
-   M5     upright    0.12        5.4         rails and SRAM supply bars
-   M6     level      0.288       10.8        current to M7
-   M7     upright    0.544       10.8        current to M8
-   M8     level      1.6         10.8        supplies only
-   M9     upright    1.6         10.8        supplies only, block pins
-   =====  =========  ==========  ==========  ==========================
-
-The vias between M6 and M7 use a cut pitch of 0.078 um, because the default
-array leaves 34 nm between cuts where the rule asks for 45 nm. The vias
-between M8 and M9 use 0.114 um for the cut rules of the GDS.
-
-The pitches were chosen from OpenROAD's static analysis of the placed block
-at the typical corner (``make ir-estimate``), with 20% activity on every net,
-5 mW for each SRAM and M8 and M9 given the resistance of the kit's extraction
-rules. The figures below are estimates: the clock is ideal, the parasitics
-come from placement, and the SRAM has a typical-only view. The M8 and M9
-pitch of 10.8 um cut the median drop by a third against 21.6 um, at no cost
-to the signal layers. Halving the M5 or the M6 and M7 pitch lowered it further, at a
-cost of 9% of M5 or 20% of M7 to signals, and was not taken.
-
-.. table:: Static drop estimate, VDD at 0.70 V
-
-   ===============================  =========  ================
-   Figure                           Drop (mV)  Share of supply
-   ===============================  =========  ================
-   Median over cell supply pins     4.7        0.7%
-   99th percentile                  11.8       1.7%
-   Worst                            29.7       4.2%
-   ===============================  =========  ================
-
-Of the 390 cells over 2% (of 66,017), 383 lie within 40 um of the eight clock
-gates, which the placer put close together near the inner corner. Before the clock tree each gate drives its
-whole gated clock net, about 600 flops, so its switching power sits in one
-spot. The clock tree spreads that load over its buffers, and the drop is to
-be measured again on the routed block, where the specification's 2% applies.
-
-16 Constraints
-==============
-
-16.1 Files and modes
---------------------
-
-The constraints are written in ps and fF, the units of the ASAP7 Liberty
-files. Each mode has its own file, which creates the clocks, sets the mode
-pins by case analysis and gives the port budgets. A shared file holds what
-the modes have in common. The files are listed below.
-
-.. table:: Constraint files
-
-   ======================================  ===========================================
-   File                                    Content
-   ======================================  ===========================================
-   ``constraints/loach_ptm_func.sdc``      functional mode, clk_core at 941 ps
-   ``constraints/loach_ptm_shift.sdc``     scan shift, both clocks at 10 ns
-   ``constraints/loach_ptm_shared.sdc``    uncertainty, derates, drivers and loads,
-                                           crossings and resets, sourced by both
-   ======================================  ===========================================
-
-Port budgets are set with ``at_mean_arrival`` from the sign-off tool's
-``sdc.tcl``, so that after the clock tree they count from the mean clock
-arrival at the registers. The SDC names ports and leaf pins only, because
-the layout is timed flat.
-
-16.2 Clocks and margins
------------------------
-
-Both clocks come from their pins and are asynchronous to each other.
-
-.. table:: Clocks
-
-   ============  =================  ==================  ==================
-   Clock         func period (ps)   shift period (ps)   Uncertainty (ps)
-   ============  =================  ==================  ==================
-   ``clk_core``  941                10,000              30 setup, 8 hold
-   ``clk_reg``   10,000             10,000              30 setup, 8 hold
-   ============  =================  ==================  ==================
-
-Cells and nets are derated by 5% early and late. The SRAM has a typical view
-only, so its arcs are derated by 10% either way and its setup and hold checks
-grow by 10%. Every input but the clocks is driven by BUFx2_ASAP7_75t_L, the
-clocks by BUFx4_ASAP7_75t_L, and every output drives 10 fF.
-
-16.3 Port budgets
------------------
-
-In the functional mode the budgets are the specification's, and ``scan_en``
-and ``scan_mode`` are held at 0. Scan chains 0 to 15 run on ``clk_core`` and
-chain 16 on ``clk_reg``. The chain ends have no function in this mode and get
-40% of their clock's period outside the block, so that no endpoint is left
-unconstrained. The functional budgets are listed below.
-
-.. table:: Functional mode budgets
-
-   ====================================  ========  ========  ========
-   Ports                                 Clock     Max (ps)  Min (ps)
-   ====================================  ========  ========  ========
-   ``fe_*`` inputs                       clk_core  330       0
-   ``dac_*`` outputs                     clk_core  375       0
-   ``pm_*`` outputs                      clk_core  470       0
-   ``reg_*`` inputs and outputs          clk_reg   4,000     0
-   ``scan_in``, ``scan_out`` bits 0-15   clk_core  376.4     0
-   ``scan_in``, ``scan_out`` bit 16      clk_reg   4,000     0
-   ====================================  ========  ========  ========
-
-In the shift mode ``scan_en`` and ``scan_mode`` are held at 1, and both clocks
-run at 10 ns from their pins. The specification gives no shift budget, so the
-tester is taken to drive and sample every data pin with 40% of the shift
-period outside the block, as the register port does in the functional mode.
-That leaves 6 ns inside, which any pin path meets, and keeps every pin
-constrained. The shift budgets are listed below.
-
-.. table:: Shift mode budgets
-
-   =================================================  ========  ========  ========
-   Ports                                              Clock     Max (ps)  Min (ps)
-   =================================================  ========  ========  ========
-   ``fe_*``, ``scan_in`` bits 0-15                    clk_core  4,000     0
-   ``dac_*``, ``pm_*``, ``scan_out`` bits 0-15        clk_core  4,000     0
-   ``reg_*``, ``scan_in[16]``, ``scan_out[16]``       clk_reg   4,000     0
-   =================================================  ========  ========  ========
-
-These project budgets also stand as port limits in the sign-off
-configuration: 40% of the period for the scan chain ends in both modes, and
-for every ``fe_``, ``dac_``, ``pm_`` and ``reg_`` pin in the shift mode.
-
-16.4 Exceptions
----------------
-
-Every exception bounds a path rather than cutting it, and each names the
-registers it covers. They apply in both modes and are listed below.
-
-.. table:: Exceptions
-
-   ============================================  ===========================================
-   Paths                                         Constraint
-   ============================================  ===========================================
-   clk_reg to the request synchronizer and the   max delay 941 ps without clock latency,
-   core's captured address, write enable and     no hold check
-   write data
-   clk_core to the acknowledge synchronizer and  max delay 941 ps without clock latency,
-   the bridge's read data register               no hold check
-   ``rst_core_n``, ``rst_reg_n`` to the reset    max delay 941 ps without clock latency,
-   synchronizers and the bridge's core reset     no hold check
-   synchronizer
-   ============================================  ===========================================
-
-The held words do not change while they are read, because the request and
-acknowledge levels reach the reading side only through two synchronizer
-stages. One functional ``clk_core`` period bounds their skew against the
-level. The reset pins have no port budget. They are asserted asynchronously
-and released through their synchronizers, so they are bounded by the same
-period and have no hold check.
-
-17 Implementation flow
-======================
-
-17.1 Stages
------------
-
-ORFS synthesizes the RTL, read by the slang front end. The project's own
-OpenROAD stages follow, each reading the database of the stage before and
-writing its own under ``build/loach_ptm/``, with a report in ``reports/`` of
-the timing, the areas and the utilization of the free area. The stages up to
-detailed placement time the slow corner with ideal clocks and the LVT
-libraries alone. From the clock tree on, the slow and fast corners are timed
-together with propagated clocks, and from the Vt stage on the SLVT libraries
-are loaded as well, though no repair may use them. The stages are listed
-below.
-
-.. table:: Stages
-
-   ============  ==============================  ====================  ==========================================
-   Stage         Script                          Database              Content
-   ============  ==============================  ====================  ==========================================
-   synth         ``flow/config.mk`` (ORFS)       ``synth.v``           flat synthesis, LVT, SS
-   floorplan     ``flow/floorplan.tcl``          ``floorplan.odb``     outline, tracks, SRAMs, pins, taps
-   pdn           ``flow/pdn.tcl``                ``pdn.odb``           power grid, supply connections
-   scan          ``flow/scan.tcl``               ``scan.odb``          plain flops to SDFH, SE and SI tied
-   global_place  ``flow/global_place.tcl``       ``global_place.odb``  constraint and supply checks,
-                                                                       timing-driven placement, regions
-   repair_place  ``flow/repair_place.tcl``       ``repair_place.odb``  port buffers, electrical and setup repair
-   detail_place  ``flow/detail_place.tcl``       ``detail_place.odb``  legal placement
-   scan_stitch   ``flow/scan_stitch.tcl``        ``scan_stitch.odb``   17 chains by placement, tie and mode pin
-                                                                       repair (section 18)
-   cts           ``flow/cts.tcl``                ``cts.odb``           clock trees, SRAM clocks, chain ends,
-                                                                       repair at SS and FF (section 19)
-   vt_swap       ``flow/vt_swap.tcl``            ``vt_swap.odb``       SLVT twins on the worst paths, hold
-                                                                       repair (section 20)
-   global_route  ``flow/global_route.tcl``       ``global_route.odb``  notch obstruction, global routes, repair
-                                                                       with their parasitics (section 21)
-   detail_route  ``flow/detail_route.tcl``       ``detail_route.odb``  routing on M2 to M7, extraction
-   eco           ``flow/eco.tcl``                ``eco.odb``           last repair with extracted parasitics
-   final         ``flow/final.tcl``              ``final.odb``         fill, chain check, DEF, netlist, SPEF
-   gds           ``Makefile`` (KLayout)          ``final.gds``         the final DEF streamed with the cells'
-                                                                       layouts
-   ============  ==============================  ====================  ==========================================
-
-Synthesis maps without the stock adder map and without Yosys's own ABC pass,
-and the flow's ABC pass maps the whole design against the 941 ps period.
-Yosys would map every flop to DFFHQx4, which has no scan twin, so that cell
-is held back. The synthesis is flat, because a trial that kept every module
-boundary came out 54% larger. The scan stage rebuilds every plain flop as its
-SDFH twin, because ``scan_replace`` crashes on ASAP7. SE follows
-``scan_en``, and SI takes the flop's own QN until the chains are stitched.
-The reset synchronizers keep their asynchronous-reset flops.
-
-``make place`` runs every stage through detailed placement, ``make layout``
-runs on to the GDS, and ``make flow-ci`` runs through global placement and
-then the floorplan check and its test. ``make scan_stitch``, ``cts``,
-``vt_swap``, ``route``, ``eco``, ``final`` and ``gds`` stop after their stage.
-A stage reruns when the content of its inputs or of a stage before it
-changes, whatever the file dates. ``THREADS`` (default 8) sets the threads of
-OpenROAD and of the ORFS synthesis. ``make image`` draws the placed block and
-``make image-routed`` the routed one. ``make ir-estimate`` runs the drop
-estimate of section 15 on the placed block, and ``make ir-final`` runs it on
-the final block with its extracted parasitics.
-
-17.2 Checks
------------
-
-The global placement stage fails on an endpoint or input that no constraint
-times, on a register clock pin without a clock, on a macro outside the core,
-in the notch, overlapping another or not fixed, and on an unconnected supply
-pin. Every OpenROAD stage fails when a constraint matches no object.
-``scripts/check_floorplan.py`` holds the placed design to the rules below,
-and ``tests/test_check_floorplan.sh`` shows that it fails on an SRAM moved
-into the east strip, on a missing database and on a design without scan
-flops.
-
-.. table:: Floorplan check
-
-   ==================  ==============================================================
-   Rule                Measure
-   ==================  ==============================================================
-   Outline             rectangle with its northeast quarter notched
-   Utilization         51.5% within 0.5 points, on the scan stage's database
-   B0 band             whole rows that remove 8% of the free area, within 0.05 points
-   Keep-out            no macro, and no west, east or notch pin, within the B0 band
-                       and 2 um of the south core edge
-   East strip          no macro within 12 um of the east edge
-   Macro orientation   bank A in MY and bank B in R0, facing across a 4 to 6 um
-                       channel at equal height
-   Pin sides           ``fe_`` west, ``dac_`` east, ``pm_ch1_`` upright notch edge,
-                       ``pm_ch0_`` level notch edge, all others south
-   Layers              pins on M2 to M7, no signal shape on M8 or M9, supply straps
-                       on both, signal routing set to M2 to M7
-   Scan                every flop a scan flop but the reset synchronizers, with SE
-                       and SI connected
-   ==================  ==============================================================
-
-17.3 First placement
---------------------
-
-This run placed the RTL of this plan with ``make place THREADS=8`` on
-the shared machine. Its timing uses placement parasitics, ideal clocks, the
-slow corner, 5% derates and 30 ps of setup uncertainty. The results of each
-stage are listed below.
-
-.. table:: Stage results
-
-   ============  ========  =========  ===========  ===========  ========  ========
-   Stage         Wall (s)  Instances  Cells (um2)  Utilization  WNS (ps)  TNS (ps)
-   ============  ========  =========  ===========  ===========  ========  ========
-   synth         131       63,738     7,341.83     49.29%       167.7     0
-   floorplan     15        65,907     7,341.83     49.29%       167.7     0
-   pdn           66        65,907     7,341.83     49.29%       167.7     0
-   scan          17        65,907     7,690.29     51.63%       149.7     0
-   global_place  382       65,553     7,665.42     51.46%       30.0      0
-   repair_place  68        66,017     7,712.75     51.78%       30.0      0
-   detail_place  33        66,017     7,712.75     51.78%       20.0      0
-   ============  ========  =========  ===========  ===========  ========  ========
-
-The synthesis row gives the cells of the netlist and the timing of the
-floorplan. Instances from the floorplan on include 1,827 taps and endcaps.
-The placement target is a worst setup slack of -47 ps or better, which the
-run meets by 67 ps. The worst paths lie in the lane arithmetic, each within
-one rank, as listed below.
-
-.. table:: Worst setup paths after detailed placement
-
-   ================================================  ==========  =====  =========
-   Endpoint (in every lane or chain)                 Slack (ps)  Depth  Endpoints
-   ================================================  ==========  =====  =========
-   ``lane.predistort.phase_step``                    20.0        23     38
-   ``lane.predistort.gain_step``                     36.1        25     30
-   ``lane.cordic.y_rank``                            43.6        24     105
-   ``lane.cordic.x_rank``, ``lane.cordic.z_rank``    48.6        26     90
-   ``chain_back.shaper.out_code1``                   55.9        26     10
-   ================================================  ==========  =====  =========
-
-The depth counts the cells from the launching flop to the endpoint. The
-worst path starts at ``predistort.amplitude_read`` and ends at
-``predistort.phase_step``, the AM-PM slope times the fraction.
-
-18 Scan chains
-==============
-
-18.1 Stitching
---------------
-
-The scan stage swaps every plain flop for its SDFH twin before placement,
-and the scan_stitch stage connects the twins into 17 chains once detailed
-placement has fixed their places. Stitching after placement lets each chain
-follow the rows, and the port and repair buffers that stitching adds are
-legalised in the same stage. Chains 0 to 15 hold the 4,465 scan flops on
-``clk_core`` and chain 16 the 83 on ``clk_reg``. The four flops of the two
-reset synchronizers have no scan twin and stay off the chains.
-
-The ``clk_core`` flops are sorted along a Hilbert curve over the die and cut
-into 16 runs of equal length, 279 or 280 flops, so that each chain takes one
-compact patch. Within a chain the order starts at the flop nearest the
-chain's ``scan_in`` pin and steps to the nearest flop not yet taken. A
-synchronizer stage (a flop with ``first_stage``, ``request_sync``,
-``acknowledge_sync`` or ``core_reset_sync`` in its name) never ends a chain,
-because its output would then also drive ``scan_out``, and the crossing check
-allows a synchronizer stage no load but the next stage. A stage that would
-end a chain moves in front of the nearest other flop.
-
-Each SI pin takes the QN net of the flop before it. The ``scan_out`` buffers of
-the synthesized netlist stay as the port buffers and move from their tie
-cell to the last flop of their chain, and each ``scan_in`` port gets a
-BUFx2_ASAP7_75t_L. Every chain starts at the southwest corner and ends on the
-south edge east of ``clk_core``, which gives 540 to 830 um of wire a chain.
-
-The last flop of a chain is the port register of its ``scan_out``, and the
-order is set before the clock tree exists. The clock tree stage therefore
-moves, where the last flop lies more than 15 ps from the mean register
-arrival at either corner, the flop closest to the mean among the last twenty
-of the chain to its end (section 19.3).
-
-18.2 Chain record
------------------
-
-Every SDFH flop has an inverting output only, so each flop inverts. The
-scan_stitch stage writes ``build/loach_ptm/scan_chains.txt`` for the scan shift
-simulation, and the clock tree stage writes it again after moving chain
-ends. It holds one line for each stop of a chain, with the columns below.
-
-.. table:: Chain record
-
-   ============  ============================================================
-   Column        Content
-   ============  ============================================================
-   chain         0 to 15 on ``clk_core``, 16 on ``clk_reg``
-   position      0 for the flop at ``scan_in``, counting toward ``scan_out``
-   inverted      inversions between ``scan_in`` and this stop, modulo 2
-   flop or port  flat instance name, or ``scan_out[k]`` as the last stop
-   ============  ============================================================
-
-A value applied at ``scan_in[k]`` with ``scan_en`` high is stored by the flop
-at position p after p + 1 rising edges of the chain's clock, inverted where
-the third column is 1. The last line of a chain gives the number of flops
-and the inversion seen at ``scan_out[k]``.
-
-Each stage that writes the record first traces every chain from its
-``scan_in`` port to its ``scan_out`` port through buffers and inverters, and
-fails on a break, a loop, a flop on no chain or on two, a flop on the wrong
-clock, or a chain that ends on a synchronizer stage. The final stage traces
-the chains again after every repair and fails unless they match the record.
-
-18.3 Mode pins and tie cells
-----------------------------
-
-``repair_design`` skips every net whose value is set by case analysis, and both
-modes hold ``scan_en`` and ``scan_mode``. After detailed placement ``scan_en``
-still reached every scan flop from one BUFx2, with 4,582 slew violations. The
-scan_stitch stage lifts the case analysis of both pins for its own repair,
-which buffers their nets, and sets it again. The tie cells of the synthesis
-drove up to nine inputs across a lane each, and each input gets its own tie
-cell.
-
-19 Clock trees
-==============
-
-19.1 Structure
---------------
-
-``clk_core`` enters at the middle of the south edge and drives one tree. Its
-first levels feed the eight clock gates, one for each lane, each chain's back
-end and each chain's table staging, and the 151 ungated registers of the
-core registers, the chain controls and the reset synchronizers. Each gate
-drives a tree of its own, and the tree builder balances the gated branches
-against the ungated ones with delay buffers on the ungated branch.
-``clk_reg`` drives a small tree for the bridge in the SW region. Both trees
-use BUFx12_ASAP7_75t_L alone. Clock wires are estimated with the resistance
-and capacitance of M5 (19 ohm/um), the middle of the clock layers M4 to M7,
-because the platform's default of 51 ohm/um fits none of them.
-
-The latencies of the run of section 21.5 are listed below. They are taken
-midway between early and late arrival with placement parasitics, as the
-port budgets measure them.
-
-.. table:: Register clock latency after the clock tree stage
-
-   ============  ======  =========  ===================  ================
-   Clock         Corner  Mean (ps)  Registers (ps)       Tree cells
-   ============  ======  =========  ===================  ================
-   ``clk_core``  SS      286.0      261.1 to 338.7       484 BUFx12, 12
-                                                         delay buffers,
-                                                         371 dummy loads
-   ``clk_core``  FF      170.5
-   ``clk_reg``   SS      80.3       79.2 to 81.5
-   ``clk_reg``   FF      46.8
-   ============  ======  =========  ===================  ================
-
-19.2 SRAM clocks
-----------------
-
-The SRAM clock is not gated in the RTL, because each SRAM has its own chip
-enable. The clock tree stage takes the eight SRAM clock pins off
-``clk_core`` before the tree is built, since the tree builder would give them
-a macro tree of its own with an arrival of its choosing. Each facing pair is
-then hung back on the tree ahead of the clock gates through two BUFx12, one
-at the tap, so that the tree sees one input pin, and one beside the pins,
-which drives the pair's 50 fF.
-
-The tap is chosen so that the pins arrive 60 ps ahead of the mean of the
-pair's 89 driving flops (address, write data, write enable and chip enable)
-at the fast corner. There the SRAM hold of 55 ps (50 ps and the 10% derate of
-its typical-only view) and 8 ps of uncertainty meet about 30 ps of
-clock-to-output, and an SRAM clock that came late would need several hold
-buffers on each of its 75 inputs. The read path gains the same lead. The
-stage tries up to five taps for each pair and keeps the closest. The
-results of the run of section 21.5 are listed below.
-
-.. table:: SRAM clock pins against their driving flops (ps)
-
-   ==============  ==========  ==========  ===========  ==========  ==========  ===========
-   Pair            SS pin      SS flops    SS ahead     FF pin      FF flops    FF ahead
-   ==============  ==========  ==========  ===========  ==========  ==========  ===========
-   chain 0 lane 0  190.6-192.0 285.7       93.8-95.2    109.6-110.9 167.7       56.7-58.0
-   chain 0 lane 1  175.9-176.8 286.2       109.3-110.3  105.1-106.0 167.9       61.9-62.7
-   chain 1 lane 0  233.1-236.6 292.9       56.3-59.8    155.8-159.0 173.5       14.5-17.7
-   chain 1 lane 1  206.9-207.7 292.3       84.7-85.5    143.1-143.9 173.1       29.2-30.0
-   ==============  ==========  ==========  ===========  ==========  ==========  ===========
-
-The chain 1 pairs miss the 60 ps. Their clock pins lie at the top of their
-pin channels against the north edge, 70 um and more from the nearest net
-ahead of the gates, and no tap brought them nearer than about 145 ps at the
-fast corner. Every path into an SRAM input still passes logic after its
-flop, and one hold buffer in the whole design drives an SRAM input after the
-repair of section 19.4.
-
-19.3 Port registers
--------------------
-
-Registers on port paths must sit within 30 ps of their clock's mean arrival
-at every corner. The clock tree stage moves chain ends as section 18.1
-describes and reports every port group against the mean. The run of section
-21.5 moved the ends of chains 9 and 14, whose last flops lay 15.9 ps and
-32.9 ps from the mean, and gave the figures below.
-
-.. table:: Port registers against the mean arrival, after the clock tree (ps)
-
-   ===============================  =========  ==============  ==============
-   Ports                            Registers  SS              FF
-   ===============================  =========  ==============  ==============
-   ``fe_*`` inputs                  132        -4.1 to +23.1   -2.2 to +21.1
-   ``dac_*`` outputs                144        -3.0 to +0.8    -2.4 to +3.5
-   ``pm_*`` outputs                 48         -12.1 to -5.2   -12.1 to -4.8
-   ``scan_in`` bits 0-15            16         -6.7 to +21.1   -4.5 to +19.2
-   ``scan_out`` bits 0-15           16         -12.1 to +7.8   -12.2 to +7.0
-   ``reg_*`` inputs                 79         -1.1 to +1.3    -1.1 to +1.0
-   ``reg_*`` outputs                33         -1.1 to +0.3    -1.1 to +0.4
-   ===============================  =========  ==============  ==============
-
-19.4 Repair
------------
-
-Once the trees are built, ``::clock_tree_built`` is set and the constraints are
-read again, so that the port budgets count from the mean register arrival.
-``repair_timing`` then repairs setup and hold at the slow and fast corners
-together, with the LVT libraries alone and 10 ps of hold margin for the
-routed parasitics. Every later stage sets the same flag before it reads the
-constraints. The hold buffers of each stage are listed below.
-
-.. table:: Hold buffers by stage
-
-   ============  ============  ==========================================
-   Stage         Hold buffers  Endpoints
-   ============  ============  ==========================================
-   cts           1,733         937, mostly SI pins of neighbouring flops
-                               on different leaves of the tree
-   vt_swap       4             paths that the SLVT swaps shortened
-   global_route  64            route parasitics
-   ============  ============  ==========================================
-
-The shift paths from one flop's QN to the next flop's SI carry no logic, so
-they take most of the hold buffers. OpenSTA times the SI checks in the
-functional mode too, with ``scan_en`` held at 0, so the flow repairs them
-without a session of the shift mode.
-
-20 Threshold voltage
-====================
-
-The Vt stage follows the clock tree, so that it sees propagated clocks and
-the repaired netlist. Every LVT data cell on a path with less than 80 ps of
-setup slack at the slow corner takes its SLVT twin of the same footprint
-(``*_ASAP7_75t_L`` to ``*_ASAP7_75t_SL``), worst path first, until no such path
-has a cell left to swap or 26% of the cells are SLVT. The 26% keeps 2 points
-below the specification's cap of 28%, so that later sizing of an SLVT cell
-cannot cross it. Flops, clock gates, tie cells and the clock tree keep their
-flavour, so that the tree and the hold repair stand. The 80 ps guard is
-twice what the global route cost the worst paths against the placement
-estimate in a trial on the 14-iteration RTL. The share counts every
-standard cell but the taps and the fill. The stage then repairs hold with LVT
-buffers, since the faster cells also shorten some hold paths.
-
-.. table:: Vt stage of the run of section 21.5
-
-   ====================================  ===================
-   Figure                                Value
-   ====================================  ===================
-   Cells swapped to SLVT                 3,858
-   SLVT share                            6.21% of 62,135
-   Setup WNS before and after, SS        +4.8 ps, +36.4 ps
-   Hold buffers                          4
-   ====================================  ===================
-
-The stage reads the SLVT LEF into the database, so every later stage has the
-SLVT masters, and the later stages load the SLVT libraries of both corners.
-Only this stage spends the share. The repairs after it hold the SLVT cells
-back as don't-use.
-
-21 Routing and final views
-==========================
-
-21.1 Global routing
--------------------
-
-Signals are routed on M2 to M7 and clocks on M4 to M7, as the limits of the
-specification allow. M8 and M9 carry the supplies alone. The routers see the
-bounding box of the die, and without a block they took the phase word nets
-through the notch to their pins on its edges, so the global route stage puts
-an obstruction over the notch on every routing layer. A quarter of every
-layer's tracks is held back for the detailed router.
-
-After the routes, the stage repairs slew, load, setup and hold with the
-route parasitics at both corners, again with the LVT libraries alone, and
-legalises the new cells within 60 um inside an incremental route. The
-resizer legalises its own buffers within 27 um, which a repeater on a route
-over the chain 1 SRAMs cannot meet, since the SRAMs are 42 um tall against
-the north edge. The stage passes over that one error of the resizer and
-legalises with the wider reach.
-
-21.2 Detailed routing and antennas
-----------------------------------
-
-The detailed router runs on 8 threads on the layers above and reports its
-violations in ``reports/detail_route_drc.rpt``. The stage writes its database
-before extraction, because extraction drops the router's patches, and then
-times both corners with parasitics extracted by OpenRCX from the platform's
-rules. ASAP7's technology LEF carries no antenna rules, so no antenna repair
-runs and ``check_antennas`` has nothing to find.
-
-21.3 ECO
---------
-
-The ECO stage extracts the routed block and counts the setup, hold, slew and
-load misses left at both corners and the router's violations. With none, it
-writes the database unchanged. Otherwise it repairs inside an incremental
-global route, with pin swaps and buffer removal held back because they would
-rewire cells that keep their place. Cells that the repair left alone are
-locked while the new and resized ones are legalised. Every net of a new,
-resized or moved cell loses its wires, and the detailed router then routes
-them and clears any violation left.
-
-21.4 Final views
-----------------
-
-The final stage fills every row gap with FILLER_ASAP7_75t_L and
-FILLERxp5_ASAP7_75t_L. Decap cells are left out, because cells dropped in after
-routing can break spacing to the wires already there. The stage traces the
-scan chains once more, writes ``final.odb``, ``final.def``, the netlist
-``final.v`` without fill and taps, an abstract ``loach_ptm.lef`` and the
-constraints as read, ``final.sdc``, and then extracts ``final.spef``.
-
-The GDS is streamed by KLayout from ``final.def`` with the platform's
-technology file and the LVT and SLVT cell layouts, as the stock flow does.
-KLayout finds the LEF files of its technology relative to the DEF's folder,
-and a DEF read from elsewhere loses its vias with a warning only, so the
-technology file is written next to the DEF with relative paths. The stream
-fails on any such warning. The SRAM has no layout and stays an empty cell.
-Pins are drawn on datatype 251 and labelled on datatype 2, as the platform's
-layer map gives them.

@@ -13,7 +13,7 @@ with an outline notched at its northeast quarter.
 ## Targets and results
 
 The table lists the specification's targets against the latest measured
-figures. The layout figures come from runs 3 to 5 of the run table
+figures. The layout figures come from runs 3 to 7 of the run table
 (`runs/README.rst`), made on the RTL of commit 5cb260c with N = 12. The
 testbench and sign-off figures come from `make ci` on that RTL. Layout
 timing is from the flow's own stage reports with placement parasitics, not
@@ -23,8 +23,8 @@ from sign-off, and is marked as such.
 |---|---|---|---|
 | Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains | bench `workload` |
 | Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | bench `workload` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +36.4 ps after the Vt stage (placement parasitics, built tree); not signed off | run 5 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +10.0 ps (placement parasitics); not signed off | run 5 |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +34.9 ps on the routed block (flow's own extraction); not signed off | run 7 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.5 ps on the routed block (flow's own extraction); not signed off | run 7 |
 | Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | in the SDC; `signoff --early` sdc, constrained and exceptions pass | CI |
 | SLVT share | at most 28% of cells | 6.21% | run 5 |
 | Starting utilization | 51.5% of the free area | 51.56% at the scan stage | run 3 |
@@ -37,8 +37,9 @@ from sign-off, and is marked as such.
 
 The block is not signed off. The specification, reference model, RTL,
 testbench, constraints and the flow through placement are done, and the
-placed timing meets the clock at the slow corner. The clock tree and Vt
-stages have run. What is closed and open is listed below.
+placed timing meets the clock at the slow corner. The clock tree, Vt stage
+and routing have run, and the router reports no violation. What is closed and
+open is listed below.
 
 | Item | State |
 |---|---|
@@ -49,7 +50,8 @@ stages have run. What is closed and open is listed below.
 | Four-state reset simulation | 8 of 8 runs pass on the RTL and the synthesized netlist |
 | Flow through placement, floorplan check | pass; worst placed setup slack +16.5 ps |
 | Clock tree, Vt stage | run, worst setup +36.4 ps and hold +10.0 ps with placement parasitics |
-| Routing, fill, final database and GDS | scripts written, not run to completion |
+| Global and detailed routing | run, no overflow, 0 router violations, 2 slew violations left |
+| ECO, final database and GDS | scripts written, not run to completion |
 | Coverage, gate simulation, equivalence, crossings, layout and deck checks | not run |
 | Scan shift simulation, SLVT share and port-skew scripts | not written |
 | B0 refit | not started |

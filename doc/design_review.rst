@@ -112,3 +112,33 @@ The findings, their fixes and their coverage are listed below.
      - The project's own model of the macro is named in the sign-off
        configuration.
      - ``registers``: table writes that clear bits, read back.
+
+3 Results
+=========
+
+The results of the covering runs that exist so far are listed below. The
+layout figures come from the flow's own stage reports on the RTL with
+N = 12, not from a sign-off run.
+
+.. table:: Coverage results
+
+   ====  ==============================================================
+   ID    Result
+   ====  ==============================================================
+   R1    Chain 0 SRAM pairs clocked 56.7 to 62.7 ps ahead of their
+         flops at FF. Chain 1 pairs only 14.5 to 30.0 ps ahead, so this
+         finding stays open. Routed hold +1.5 ps, not signed off.
+   R2    Four-state reset simulation 8 of 8 runs pass on the RTL and the
+         synthesized netlist, ``core_reset`` passes
+   R3    ``align`` passes
+   R4    ``commit`` passes
+   R5    ``commit`` passes
+   R6    ``drain`` passes
+   R7    ``align`` passes. Gate simulation not run yet.
+   R8    Floorplan check passes, and its test fails on an SRAM moved
+         into the east strip
+   R9    SLVT share 6.21% after the Vt stage
+   R10   Starting utilization 51.56%, B0 band 22 rows removing 8.02% of
+         the free area. B0 revision not built yet.
+   R11   ``registers`` passes
+   ====  ==============================================================

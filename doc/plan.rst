@@ -890,8 +890,8 @@ flops.
 17.3 First placement
 --------------------
 
-This run placed the RTL of this plan with ``make place THREADS=8`` on
-the shared machine. Its timing uses placement parasitics, ideal clocks, the
+This run placed the RTL of this plan with ``make place THREADS=8``. Its
+timing uses placement parasitics, ideal clocks, the
 slow corner, 5% derates and 30 ps of setup uncertainty. The results of each
 stage are listed below.
 

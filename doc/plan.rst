@@ -1176,7 +1176,10 @@ layer's tracks is held back for the detailed router.
 
 After the routes, the stage repairs slew, load, setup and hold with the
 route parasitics at both corners, again with the LVT libraries alone, and
-legalises the new cells within 60 um inside an incremental route. The
+legalises the new cells within 60 um inside an incremental route. Slew and
+load are repaired to 10% below their limits, because the extracted
+parasitics of the routed block put two drivers up to 6% over a limit that
+the estimate had passed. The
 resizer legalises its own buffers within 27 um, which a repeater on a route
 over the chain 1 SRAMs cannot meet, since the SRAMs are 42 um tall against
 the north edge. The stage passes over that one error of the resizer and
@@ -1197,12 +1200,14 @@ runs and ``check_antennas`` has nothing to find.
 
 The ECO stage extracts the routed block and counts the setup, hold, slew and
 load misses left at both corners and the router's violations. With none, it
-writes the database unchanged. Otherwise it repairs inside an incremental
-global route, with pin swaps and buffer removal held back because they would
-rewire cells that keep their place. Cells that the repair left alone are
-locked while the new and resized ones are legalised. Every net of a new,
-resized or moved cell loses its wires, and the detailed router then routes
-them and clears any violation left.
+writes the database unchanged. Router violations alone send the block back
+to the detailed router. Timing or slew misses are repaired inside an
+incremental global route, and cells that the repair left alone are locked
+while the new and resized ones are legalised. A detailed route over the old
+wires with only the touched nets cleared broke untouched nets and crashed,
+so every signal and clock net then loses its wires and the whole block is
+routed again on its global routes, which takes about as long as the
+detailed route stage.
 
 21.4 Final views
 ----------------

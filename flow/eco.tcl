@@ -62,12 +62,9 @@ if {$setup_misses || $hold_misses || $slew_misses} {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
-  # Pin swaps and removed buffers would rewire cells that keep their place
-  # and size, whose wires then stay behind, so the repair only adds and
-  # resizes.
   global_route -start_incremental
   run_repair repair_design
-  run_repair repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+  run_repair repair_timing -setup -repair_tns 100
   run_repair repair_timing -hold -hold_margin 5
 
   # Cells that the repair left alone are locked, so that only new and
@@ -86,21 +83,15 @@ if {$setup_misses || $hold_misses || $slew_misses} {
     $inst setPlacementStatus PLACED
   }
 
-  # The nets of every new, resized or moved cell lose their wires and are
-  # routed again.
+  # A detailed route over the old wires, with only the touched nets cleared,
+  # broke nets that the repair had not touched and then crashed
+  # ("checkConnectivity break"). Every signal and clock net therefore loses
+  # its wires, and the whole block is routed again on its global routes.
   set rerouted 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name]
-        && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
   puts "nets rerouted: $rerouted"

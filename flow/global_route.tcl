@@ -56,8 +56,11 @@ proc run_repair {args} {
   }
 }
 
+# Extraction after detailed routing found two drivers 4% and 6% over the
+# 320 ps slew limit that the global route estimate had passed, so the repair
+# keeps 10% below the limits.
 estimate_parasitics -global_routing
-run_repair repair_design
+run_repair repair_design -slew_margin 10 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}

@@ -50,4 +50,6 @@ The records of the runs that decided something are listed below.
    ``2026-12-20_vt_swap.rst``            80 ps guard band of the Vt stage
    ``2026-12-20_global_route.rst``       resizer legalisation error passed over, notch
                                          obstructed on every routing layer
+   ``2026-12-20_eco.rst``                ECO detailed route crashed; slew margins and
+                                         full reroute written, not yet run
    ====================================  ==============================================

@@ -1213,8 +1213,9 @@ detailed route stage.
 ----------------
 
 The final stage fills every row gap with FILLER_ASAP7_75t_L and
-FILLERxp5_ASAP7_75t_L. Decap cells are left out, because cells dropped in after
-routing can break spacing to the wires already there. The stage traces the
+FILLERxp5_ASAP7_75t_L, or their SLVT twins beside an SLVT cell, whose implant
+the fill must continue. Decap cells are left out, because cells dropped in
+after routing can break spacing to the wires already there. The stage traces the
 scan chains once more, writes ``final.odb``, ``final.def``, the netlist
 ``final.v`` without fill and taps, an abstract ``loach_ptm.lef`` and the
 constraints as read, ``final.sdc``, and then extracts ``final.spef``.
@@ -1227,3 +1228,81 @@ technology file is written next to the DEF with relative paths. The stream
 fails on any such warning. The SRAM has no layout and stays an empty cell.
 Pins are drawn on datatype 251 and labelled on datatype 2, as the platform's
 layer map gives them.
+
+21.5 First layout run
+---------------------
+
+This run took the RTL with 12 CORDIC iterations from synthesis to GDS with
+``make layout THREADS=8`` on the shared machine. The back-end stages were run
+again after each fix that their run records describe, and the figures below
+are those of the last run of each stage. Setup is the worst slack at SS and
+hold the worst at SS and FF, each with the parasitics named, so none of them
+is a sign-off figure.
+
+.. table:: Stage results of the first layout run
+
+   ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
+   Stage         Wall (s)  Instances  Cells (um2)  Utilization  Parasitics  WNS (ps)  TNS (ps)  Hold (ps)
+   ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
+   synth         121       -          -            -            -           -         -         -
+   floorplan     13        61,061     6,827.99     49.17%       none        -         -         -
+   global_place  367       -          -            -            placement   -         -         -
+   detail_place  33        61,443     7,195.90     51.82%       placement   +16.5     0         +10.5
+   scan_stitch   88        61,577     7,240.38     52.14%       placement   +13.9     0         +7.3
+   cts           569       64,185     7,525.83     54.20%       placement   +4.8      0         +9.8
+   vt_swap       98        64,189     7,526.12     54.20%       placement   +36.4     0         +10.0
+   global_route  300       64,265     7,533.12     54.25%       routes      +5.4      0         +9.8
+   detail_route  3,238     64,265     7,533.12     54.25%       extracted   +35.8     0         +1.5
+   eco           3,736     64,283     7,534.77     54.26%       extracted   +37.9     0         +5.3
+   final         103       221,373    7,534.77     54.26%       extracted   +37.9     0         +5.3
+   gds           14        -          -            -            -           -         -         -
+   ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
+
+Up to detailed placement the clocks are ideal. The instances of the final
+stage include 157,090 fill cells and 2,042 taps, and the cell area counts
+neither. The global route had no overflow, and the detailed router ended
+with no violation after five iterations, using up to 18.1 GB. The routed
+block had two drivers over the slew limit, whose nets run 79 um over the
+chain 1 SRAMs from address logic that the placer put by the west pins. The
+ECO stage buffered them, added 11 hold buffers for its 5 ps margin and
+routed the block again. No signal wire lies in the notch.
+
+The final block is summarized below.
+
+.. table:: Final block
+
+   ==================================  ====================================
+   Figure                              Value
+   ==================================  ====================================
+   Standard cells, taps and fill out   62,233
+   SLVT cells                          3,858 (6.20%)
+   Hold buffers                        1,812
+   Clock tree cells                    504 BUFx12, 371 dummy loads
+   Scan chains                         16 of 279 or 280 flops, 1 of 83
+   Router violations                   0
+   Antenna violations                  none found (no rules in the kit)
+   ==================================  ====================================
+
+With the parasitics extracted from the final block, the registers on port
+paths and the SRAM clocks stand as listed below.
+
+.. table:: Routed clocks, extracted parasitics (ps)
+
+   ===============================================  ==============  ==============
+   Figure                                           SS              FF
+   ===============================================  ==============  ==============
+   ``clk_core`` mean register latency               261.6           151.6
+   ``clk_core`` registers                           232.2 to 309.6  136.8 to 190.2
+   ``clk_reg`` mean register latency                71.7            41.2
+   Port registers against their mean                -14.1 to +20.4  -8.3 to +18.2
+   Chain 0 SRAM clocks ahead of their flops         90.1 to 107.8   53.4 to 59.5
+   Chain 1 SRAM clocks ahead of their flops         76.0 to 102.5   31.0 to 47.2
+   Worst hold slack at an SRAM input                -               +18.4
+   ===============================================  ==============  ==============
+
+``make ir-final`` ran the drop estimate of section 15 on the final block with
+its extracted parasitics, 20% activity and 5 mW for each SRAM at the typical
+corner. It gave a worst drop of 11.7 mV (1.67%) on VDD and 9.3 mV (1.33%) on
+VSS for 66.9 mW. These are estimates, since the SRAM has a typical-only view
+and the activity is assumed. The sign-off run, the scan shift simulation
+and the timing views of the block were not run on this database.

@@ -15,8 +15,10 @@ read_constraints
 # ----------------------------------------------------------------------------
 
 # Plain fill only. Decap cells dropped in after routing can break spacing to
-# the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the wires already there. A gap beside an SLVT cell takes SLVT fill, which
+# continues its implant.
+set fill {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill
 check_placement -verbose
 global_connect
 check_supplies
@@ -49,7 +51,7 @@ puts "scan chains: [llength $traced] stops as recorded"
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/final.v
+write_verilog -remove_cells [concat $fill TAPCELL_ASAP7_75t_L] $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $build_dir/loach_ptm.lef
 write_sdc -no_timestamp $build_dir/final.sdc
 

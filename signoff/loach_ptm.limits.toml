@@ -115,3 +115,9 @@ figure = "ch1_latency_difference"
 value  = "bench_ch1_amp_latency - bench_ch1_phase_latency"
 min    = 0
 max    = 0
+
+# Outline at RTL freeze: 208.332 x 129.600 um bounding box, northeast
+# quarter notched, 51.5% utilization of the free area
+[[goal]]
+figure = "die_area_um2"
+max    = 27000.0

@@ -386,52 +386,170 @@ proc port_skew_report {} {
 }
 
 # ----------------------------------------------------------------------------
-# Chain ends
+# Chains in clock leaf order
 # ----------------------------------------------------------------------------
 
-# The last flop of a chain is the port register of its scan_out, but the
-# order was set before the tree. Where it lies more than 15 ps from the mean
-# at either corner, the flop of the last twenty that lies closest to the
-# mean moves to the end of the chain.
+# The chains were stitched by placement, before the tree, so neighbours on a
+# chain often hang on different leaves, and a capture flop clocked later than
+# its launch flop needed a hold buffer on SI. Each chain is stitched again
+# with the leaves known. It starts and ends at flops within 12 ps of the
+# clock's mean, as the port registers of scan_in and scan_out, and steps to
+# the nearest flop left, finishing a leaf before it leaves it and paying for
+# a capture clock that arrives later than the launch clock.
 set synchronizer {first_stage|request_sync|acknowledge_sync|core_reset_sync}
+set port_limit   12e-12
+set leaf_step    10.0
+set hold_price   5.0
+set hold_slack   5e-12
+
+proc clock_offset {pin means latencies} {
+  set offset 0
+  foreach corner {SS FF} {
+    set offset [expr {max($offset, abs([dict get $latencies $pin $corner] - [dict get $means $corner]))}]
+  }
+  return $offset
+}
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The flop of a list nearest a point among those within the port limit, or
+# the one nearest the mean where none is
+proc port_flop {candidates point} {
+  lassign $point x y
+  set best ""
+  set nearest inf
+  foreach flop $candidates {
+    dict with flop {
+      if {$offset <= $::port_limit} {
+        set cost [expr {abs($fx - $x) + abs($fy - $y)}]
+      } else {
+        set cost [expr {1e12 + $offset * 1e24}]
+      }
+    }
+    if {$cost < $nearest} {
+      set nearest $cost
+      set best $flop
+    }
+  }
+  return $best
+}
+
+proc chain_wire {order start_point end_point} {
+  lassign $start_point x y
+  set wire 0
+  foreach flop $order {
+    set wire [expr {$wire + abs([dict get $flop fx] - $x) + abs([dict get $flop fy] - $y)}]
+    set x [dict get $flop fx]
+    set y [dict get $flop fy]
+  }
+  lassign $end_point end_x end_y
+  return [ord::dbu_to_microns [expr {$wire + abs($end_x - $x) + abs($end_y - $y)}]]
+}
+
+# Hops whose capture clock arrives more than 5 ps after the launch clock at
+# either corner
+proc late_hops {order} {
+  set count 0
+  foreach launch [lrange $order 0 end-1] capture [lrange $order 1 end] {
+    foreach corner {SS FF} {
+      if {[dict get $capture lat $corner] - [dict get $launch lat $corner] > $::hold_slack} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+set micron [expr {1.0 / [ord::microns_to_dbu 1]}]
 set table [scan_chain_table 17 16]
-set moved {}
+set stitch_report {}
+set dropped_nets {}
 for {set chain 0} {$chain < 17} {incr chain} {
   set clock [expr {$chain < 16 ? "clk_core" : "clk_reg"}]
   lassign [register_latencies $clock] latencies means
-  set names {}
+
+  set old_order {}
   foreach line $table {
-    if {[lindex $line 0] == $chain && ![string match scan_out* [lindex $line 3]]} {
-      lappend names [lindex $line 3]
+    if {[lindex $line 0] != $chain || [string match scan_out* [lindex $line 3]]} {
+      continue
+    }
+    set name [lindex $line 3]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    lassign [$inst getLocation] fx fy
+    set pin $name/CLK
+    lappend old_order [dict create name $name inst $inst fx $fx fy $fy \
+      leaf [[[$inst findITerm CLK] getNet] getName] lat [dict get $latencies $pin] \
+      offset [clock_offset $pin $means $latencies]]
+  }
+  set in_point  [port_location "scan_in\[$chain\]"]
+  set out_point [port_location "scan_out\[$chain\]"]
+
+  set start [port_flop $old_order $in_point]
+  set ends {}
+  foreach flop $old_order {
+    if {[dict get $flop name] ne [dict get $start name] && ![regexp $synchronizer [dict get $flop name]]} {
+      lappend ends $flop
     }
   }
-  set offsets {}
-  foreach name $names {
-    set offset 0
-    foreach corner {SS FF} {
-      set offset [expr {max($offset, abs([dict get $latencies $name/CLK $corner] - [dict get $means $corner]))}]
-    }
-    lappend offsets $offset
-  }
-  if {[lindex $offsets end] <= 15e-12} {
-    continue
-  }
-  set best ""
-  set lowest [expr {[lindex $offsets end] - 5e-12}]
-  for {set index [expr {[llength $names] - 21}]} {$index < [llength $names] - 1} {incr index} {
-    if {[lindex $offsets $index] < $lowest && ![regexp $synchronizer [lindex $names $index]]} {
-      set lowest [lindex $offsets $index]
-      set best $index
+  set end [port_flop $ends $out_point]
+
+  set left {}
+  foreach flop $old_order {
+    if {[dict get $flop name] ni [list [dict get $start name] [dict get $end name]]} {
+      lappend left $flop
     }
   }
-  if {$best eq ""} {
-    continue
+  set order [list $start]
+  set current $start
+  while {[llength $left]} {
+    set best 0
+    set lowest inf
+    set index 0
+    dict with current {
+      set cx $fx
+      set cy $fy
+      set cleaf $leaf
+      set clat $lat
+    }
+    foreach flop $left {
+      dict with flop {
+        set cost [expr {(abs($fx - $cx) + abs($fy - $cy)) * $micron}]
+        if {$leaf ne $cleaf} {
+          set cost [expr {$cost + $leaf_step}]
+        }
+        foreach corner {SS FF} {
+          set later [expr {[dict get $lat $corner] - [dict get $clat $corner] - $hold_slack}]
+          if {$later > 0} {
+            set cost [expr {$cost + $hold_price * $later * 1e12}]
+          }
+        }
+      }
+      if {$cost < $lowest} {
+        set lowest $cost
+        set best $index
+      }
+      incr index
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $current
   }
-  set flop [$block findInst [string map {[ \\[ ] \\]} [lindex $names $best]]]
-  set next [$block findInst [string map {[ \\[ ] \\]} [lindex $names [expr {$best + 1}]]]]
-  set output [[$flop findITerm QN] getNet]
-  if {[[$next findITerm SI] getNet] ne $output} {
-    continue
+  lappend order $end
+
+  # SI pins are cut from their old scan nets and fed from the QN of the flop
+  # before, the first from the net that fed the old first flop. The scan_out
+  # buffer takes the QN of the last flop.
+  set previous [[[dict get [lindex $old_order 0] inst] findITerm SI] getNet]
+  foreach flop $order {
+    set scan_input [[dict get $flop inst] findITerm SI]
+    lappend dropped_nets [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[[dict get $flop inst] findITerm QN] getNet]
   }
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
@@ -439,19 +557,52 @@ for {set chain 0} {$chain < 17} {incr chain} {
       set port_input [[$iterm getInst] findITerm A]
     }
   }
-  set feed [[$flop findITerm SI] getNet]
-  set tail [$port_input getNet]
-  [$next findITerm SI] disconnect
-  [$next findITerm SI] connect $feed
-  [$flop findITerm SI] disconnect
-  [$flop findITerm SI] connect $tail
+  lappend dropped_nets [$port_input getNet]
   $port_input disconnect
-  $port_input connect $output
-  lappend moved [format "chain %2d: %s from %+.1f ps to %s at %.1f ps" $chain [lindex $names end] \
-    [ps [lindex $offsets end]] [lindex $names $best] [ps $lowest]]
+  $port_input connect $previous
+
+  lappend stitch_report [format "%5d  %-8s  %4d  %8.1f %8.1f  %5d %5d  %6.1f %6.1f  %s" $chain $clock [llength $order] \
+    [chain_wire $old_order $in_point $out_point] [chain_wire $order $in_point $out_point] \
+    [late_hops $old_order] [late_hops $order] \
+    [ps [dict get $start offset]] [ps [dict get $end offset]] [dict get $end name]]
 }
+
+# Buffers left driving nothing on the old scan nets go, back to the flops.
+set removed 0
+set queue {}
+foreach net $dropped_nets {
+  lappend queue [$net getName]
+}
+set queue [lsort -unique $queue]
+while {[llength $queue]} {
+  set queue [lassign $queue name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend queue [$input getName]
+  }
+}
+puts "scan buffers removed: $removed"
+
 estimate_parasitics -placement
-puts "chain ends moved: [llength $moved]"
 
 # The chains are traced again and their record rewritten.
 set channel [open $build_dir/scan_chains.txt w]
@@ -460,6 +611,186 @@ foreach line [scan_chain_table 17 16] {
   puts $channel [format "%-7d %-9d %-9d %s" {*}$line]
 }
 close $channel
+
+# ----------------------------------------------------------------------------
+# Port registers on leaves of their own
+# ----------------------------------------------------------------------------
+
+# A functional port register can sit at the far end of its gated tree, where
+# the tree builder left it 40 ps after its clock's mean, or near its root,
+# 28 ps before. Port registers more than 22 ps from the mean at either corner
+# are grouped by tree, by side of the mean and by 25 um square, and each
+# group gets a leaf buffer of its own, fed from the net of the same tree
+# whose arrival brings the group nearest the mean.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      return [list $inst "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+set reach [ord::microns_to_dbu 25]
+set groups [dict create]
+lassign [register_latencies clk_core] latencies means
+foreach {label clock ports direction} [lrange $port_groups 0 11] {
+  foreach pin [port_registers [get_ports $ports] $direction] {
+    set offset [clock_offset $pin $means $latencies]
+    if {$offset <= 22e-12} {
+      continue
+    }
+    set late [expr {[dict get $latencies $pin SS] > [dict get $means SS]}]
+    set flop [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    lassign [$flop getLocation] x y
+    set root [tree_root [[$flop findITerm CLK] getNet]]
+    dict lappend groups [list [$root getName] $late [expr {$x / $reach}] [expr {$y / $reach}]] [list $flop $pin $offset]
+  }
+}
+
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set port_leaves {}
+set count 0
+dict for {key members} $groups {
+  set root [$block findNet [lindex $key 0]]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign [[lindex $member 0] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name "port_clock_buffer_$count"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "port_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    set clock_pin [[lindex $member 0] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  dict set port_leaves $name [list $buffer $root $members]
+  incr count
+}
+detailed_placement
+global_connect
+
+# Each group is tried on up to four nets of its tree, nearest the estimate
+# first, as for the SRAM taps.
+set port_report {}
+dict for {name entry} $port_leaves {
+  lassign $entry buffer root members
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set pins {}
+  foreach member $members {
+    lappend pins [lindex $member 1]
+  }
+  set candidates {}
+  foreach net [tree_nets $root] {
+    if {[$net getName] eq "port_clock_[string range $name 18 end]"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver driver_inst driver
+    lassign [$driver_inst getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+    lappend candidates [list $net [latency $driver] $distance]
+  }
+  set offset 25e-12
+  set tried {}
+  set best {}
+  for {set trial 0} {$trial < 4} {incr trial} {
+    set choice {}
+    set lowest inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$net in $tried} {
+        continue
+      }
+      set cost 0
+      foreach corner {SS FF} {
+        set estimate [expr {[dict get $arrival $corner] + $offset + 0.15e-12 * $distance}]
+        set cost [expr {max($cost, abs($estimate - [dict get $means $corner]))}]
+      }
+      set cost [expr {$cost + 0.05e-12 * $distance}]
+      if {$cost < $lowest} {
+        set lowest $cost
+        set choice $candidate
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice net arrival distance
+    lappend tried $net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set worst 0
+    foreach pin $pins {
+      set pin_latency [latency $pin]
+      foreach corner {SS FF} {
+        set worst [expr {max($worst, abs([dict get $pin_latency $corner] - [dict get $means $corner]))}]
+      }
+    }
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $net $worst]
+    }
+    if {$worst <= 12e-12} {
+      break
+    }
+    set measured [dict get [latency [lindex $pins 0]] SS]
+    set offset [expr {$offset + $measured - ([dict get $arrival SS] + $offset + 0.15e-12 * $distance)}]
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $best 0]
+  lappend port_report [format "%-20s %3d registers  tap %-50s  worst %5.1f ps" $name [llength $members] \
+    [[lindex $best 0] getName] [ps [lindex $best 1]]]
+}
+estimate_parasitics -placement
+puts "port register leaves: [dict size $port_leaves]"
 
 # ----------------------------------------------------------------------------
 # Repair at both corners
@@ -502,8 +833,11 @@ puts $channel [format "%-28s %d" "hold buffers at SRAM inputs" $sram_hold_buffer
 puts $channel "\nSRAM clock against its driving flops (ps)"
 puts $channel [format "%-54s  %-28s  %6s  %6s  %6s  %6s  %6s  %6s" SRAM tap "SS pin" drivers ahead "FF pin" drivers ahead]
 puts $channel [join $sram_report \n]
-puts $channel "\nChain ends moved before repair"
-puts $channel [join $moved \n]
+puts $channel "\nChains stitched again in clock leaf order (wire in um, late hops over 5 ps, port flop offsets in ps)"
+puts $channel [format "%5s  %-8s  %4s  %8s %8s  %5s %5s  %6s %6s  %s" chain clock flops "wire was" now "late was" now start end "last flop"]
+puts $channel [join $stitch_report \n]
+puts $channel "\nPort registers on leaves of their own"
+puts $channel [join $port_report \n]
 puts $channel "\nPort registers against the mean arrival (ps)"
 puts $channel [format "%-9s %-6s %-8s %4s  %6s  %6s %6s  %6s  %6s %6s" ports side clock regs "SS mean" low high "FF mean" low high]
 puts $channel [join [port_skew_report] \n]

@@ -29,15 +29,8 @@ proc snap_down {value step} {
 # Outline
 # ============================================================================
 
-# The outline follows from the synthesized cell area. Every plain flop
-# becomes its scan twin in the scan stage, 0.27 um wider, and that area is
-# counted here so that the utilization holds once scan is in.
-set utilization 0.515
-set band_share  0.08
-set row_height  0.27
-set site_width  0.054
-set margin      1.08
-
+# Every plain flop becomes its scan twin in the scan stage, 0.27 um wider,
+# and that area is counted in the utilization printed below.
 set scan_growth 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -47,12 +40,16 @@ foreach inst [$block getInsts] {
       * [$twin getHeight] / double([um 1]) ** 2}]
   }
 }
-set cells [expr {[cell_area] + $scan_growth}]
-set free  [expr {$cells / $utilization}]
-set macros [macro_area]
 
-# A chain's SRAMs stand in one row of two facing pairs. The SE quarter must
-# hold that row, the east strip and a halo, which sets the narrowest width.
+# The outline, notch and B0 band were frozen with the RTL, so the netlist no
+# longer sizes them. The floorplan check holds the utilization.
+set width       208.332
+set height      129.600
+set band_rows   20
+set row_height  0.27
+set margin      1.08
+
+# A chain's SRAMs stand in one row of two facing pairs
 set sram_width   16.72
 set sram_height  42.0
 set pin_channel  5.0
@@ -60,25 +57,18 @@ set lane_gap     4.0
 set east_strip   16.0
 set pair_width   [expr {2 * $sram_width + $pin_channel}]
 set row_width    [expr {2 * $pair_width + $lane_gap}]
-set narrowest    [expr {2 * ($row_width + $east_strip + 2.0 + $margin)}]
 
-# The B0 band across the core width removes band_share of the free area in
-# whole rows. The most rows that keep the width above the narrowest set the
-# width, and the height then gives the free area.
-set band_rows  [expr {int($band_share * $free / ($row_height * ($narrowest - 2 * $margin)))}]
-set core_width [expr {$band_share * $free / ($band_rows * $row_height)}]
-set width      [snap_up [expr {$core_width + 2 * $margin}] [expr {2 * $site_width}]]
-set core_width [expr {$width - 2 * $margin}]
-set upper_width [expr {$width / 2 - 2 * $margin}]
-set half_height [expr {($free + $macros + 2 * $margin * $core_width) / ($core_width + $upper_width)}]
-set height     [expr {round($half_height / $row_height) * 2 * $row_height}]
-set half_width [expr {$width / 2}]
+set half_width  [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 set band_height [expr {$band_rows * $row_height}]
 
+set cells [expr {[cell_area] + $scan_growth}]
+set free  [expr {($width - 2 * $margin) * ($half_height - 2 * $margin) \
+  + ($half_width - 2 * $margin) * $half_height - [macro_area]}]
+
 puts [format "outline %.3f x %.3f um, notch %.3f x %.3f um" $width $height $half_width $half_height]
-puts [format "cells %.2f um2 (scan growth %.2f), free target %.2f um2, band %d rows, %.3f um" \
-  $cells $scan_growth $free $band_rows $band_height]
+puts [format "cells %.2f um2 (scan growth %.2f), free %.2f um2, utilization %.2f%%, band %d rows, %.3f um" \
+  $cells $scan_growth $free [expr {100 * $cells / $free}] $band_rows $band_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0  $width 0  $width $half_height  $half_width $half_height \
@@ -113,12 +103,21 @@ if {[llength $srams] != 8} {
 # SE quarter, above the B0 band and clear of the east strip.
 set keepout_south [expr {$margin + $band_height + 2.0}]
 
+# Chain 1 is also flipped north to south, which puts the clock, address and
+# write pins at the south end of its channels, next to the logic and the
+# clock tree. Its origin then sits half an M4 pitch off the 2.16 um grid, so
+# that the flipped pins stay on M4 tracks.
+set orient(0,A) MY
+set orient(0,B) R0
+set orient(1,A) R180
+set orient(1,B) MX
+
 # Macro origins on the row and M4 track grids, and on the site and M5 grids
 set y_step 2.16
 set x_step 0.432
 
 set chain_x(1) [snap_down [expr {$half_width - $margin - $row_width}] $x_step]
-set chain_y(1) [snap_down [expr {$height - $margin - $sram_height}] $y_step]
+set chain_y(1) [expr {[snap_down [expr {$height - 2 * $margin - $sram_height}] $y_step] + $margin}]
 set chain_x(0) [snap_down [expr {$width - $margin - $east_strip - $row_width}] $x_step]
 set chain_y(0) [snap_up $keepout_south $y_step]
 
@@ -130,7 +129,7 @@ foreach entry $srams index {0 1 2 3 4 5 6 7} {
   set x [expr {$chain_x($chain) + $lane * ($pair_width + $lane_gap) \
     + $bank * ($sram_width + $pin_channel)}]
   set x [snap_down $x 0.001]
-  $inst setOrient [expr {$bank == 0 ? "MY" : "R0"}]
+  $inst setOrient $orient($chain,[expr {$bank ? "B" : "A"}])
   $inst setLocation [um $x] [um $chain_y($chain)]
   $inst setPlacementStatus FIRM
   puts [format "%-55s chain %d lane %d bank %s  %8.3f %8.3f %s" [$inst getName] \

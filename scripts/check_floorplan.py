@@ -18,6 +18,9 @@ ROW_HEIGHT = 0.27
 BAND_MARGIN = 2.0
 EAST_STRIP = 12.0
 CHANNEL = (4.0, 6.0)
+FROZEN_OUTLINE = (208.332, 129.600)
+FROZEN_BAND_ROWS = 20
+PAIR_ORIENTATIONS = {0: ("MY", "R0"), 1: ("R180", "MX")}
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 LIMITS = Path("signoff/loach_ptm.limits.toml")
@@ -98,8 +101,10 @@ def check_outline(block, unit):
         fail("the northeast corner of the die is not notched")
     if abs(notch_x - width / 2) > 0.01 or abs(notch_y - height / 2) > 0.01:
         fail(f"notch corner ({notch_x}, {notch_y}) is not at the middle of the {width} x {height} outline")
+    elif abs(width - FROZEN_OUTLINE[0]) > 0.0005 or abs(height - FROZEN_OUTLINE[1]) > 0.0005:
+        fail(f"outline {width:.3f} x {height:.3f} um, frozen at {FROZEN_OUTLINE[0]:.3f} x {FROZEN_OUTLINE[1]:.3f} um")
     else:
-        passed(f"outline {width:.3f} x {height:.3f} um, northeast quarter notched")
+        passed(f"outline {width:.3f} x {height:.3f} um as frozen, northeast quarter notched")
     core_x = sorted({x for x, _ in core})
     core_y = sorted({y for _, y in core})
     return {"width": width, "height": height, "notch_x": notch_x, "notch_y": notch_y,
@@ -118,7 +123,7 @@ def check_utilization(block, unit, outline):
         fail(f"{text}, target {100 * UTILIZATION:.1f}%")
     else:
         passed(text)
-    band_rows = round(BAND_SHARE * free / outline["core_width"] / ROW_HEIGHT)
+    band_rows = FROZEN_BAND_ROWS
     band = band_rows * ROW_HEIGHT * outline["core_width"]
     text = (f"B0 band {band_rows} rows ({band_rows * ROW_HEIGHT:.2f} um), {100 * band / free:.2f}% of the "
             f"free area, B0 utilization {100 * cells / (free - band):.2f}%")
@@ -152,9 +157,10 @@ def check_macros(block, unit, outline, band):
             fail(f"{name} reaches into the east strip ({x1:.2f} > {east_limit:.2f} um)")
     for index in range(0, 8, 2):
         bank_a, bank_b = placed[index], placed[index + 1]
-        if bank_a.getOrient() != "MY" or bank_b.getOrient() != "R0":
+        expected = PAIR_ORIENTATIONS[index // 4]
+        if (bank_a.getOrient(), bank_b.getOrient()) != expected:
             fail(f"lane pair {bank_a.getName()} / {bank_b.getName()} has orientations "
-                 f"{bank_a.getOrient()} / {bank_b.getOrient()}, expected MY / R0")
+                 f"{bank_a.getOrient()} / {bank_b.getOrient()}, expected {expected[0]} / {expected[1]}")
             continue
         a = box_of(bank_a.getBBox(), unit)
         b = box_of(bank_b.getBBox(), unit)

@@ -9,12 +9,13 @@
 LAYOUT_STAGE  ?= final
 CHECK_THREADS ?= 4
 CHECKS_DIR    := build/checks
+PORT_CLOCKS   := $(CHECKS_DIR)/port_clocks
 
 CHECK_DB      := $(BUILD)/$(LAYOUT_STAGE).odb
 CHECK_SPEF    := $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/final.spef,$(wildcard $(BUILD)/$(LAYOUT_STAGE).spef))
 CHECK_NETLIST := $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/final.v,$(CHECKS_DIR)/$(LAYOUT_STAGE).v)
 CHECK_CHAINS  := $(BUILD)/scan_chains.txt
-CHECK_ENV     := BUILD_DIR=$(CHECKS_DIR)/port_clocks PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
+CHECK_ENV     := BUILD_DIR=$(PORT_CLOCKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
 
 .PHONY: checks check-slvt check-port-clocks scan-shift \
         test-checks test-check-slvt test-check-port-clocks test-scan-shift
@@ -34,12 +35,16 @@ $(CHECKS_DIR)/%.v: $(BUILD)/%.odb
 check-slvt: $(CHECK_DB)
 	openroad -exit -no_init -python scripts/check_slvt.py --database $(CHECK_DB) 2>&1 | grep -v '^\(OpenROAD\|Features\|This program\|Components\) '
 
-# One session for each corner. The report starts at its database line.
+# One session for each corner. The report starts at its database line. A
+# session that ends without its verdict or its SRAM clock table fails. The
+# tables of the three corners are gathered, sorted by SRAM, in one file.
 check-port-clocks: $(CHECK_DB) $(CHECK_SPEF)
-	@mkdir -p $(CHECKS_DIR)/port_clocks
+	@mkdir -p $(PORT_CLOCKS)
 	@status=0; \
-	for corner in SS FF; do \
-	  log=$(CHECKS_DIR)/port_clocks/$$corner.log; \
+	for corner in SS TT FF; do \
+	  log=$(PORT_CLOCKS)/$$corner.log; \
+	  table=$(PORT_CLOCKS)/sram_clocks_$$corner.rpt; \
+	  rm -f $$table; \
 	  CHECK_DATABASE=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner $(CHECK_ENV) \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_port_clocks.tcl > $$log 2>&1; \
 	  result=$$?; \
@@ -47,8 +52,20 @@ check-port-clocks: $(CHECK_DB) $(CHECK_SPEF)
 	  if [ $$result -ne 0 ]; then \
 	    status=1; \
 	    grep -q '^FAIL port clocks' $$log || { tail -20 $$log; echo "FAIL port clocks $$corner: exit status $$result"; }; \
+	  elif ! grep -q "^PASS port clocks $$corner:" $$log || [ ! -s $$table ]; then \
+	    status=1; \
+	    echo "FAIL port clocks $$corner: no verdict or no SRAM clock table in $$log"; \
 	  fi; \
 	done; \
+	tables=""; \
+	for corner in SS TT FF; do \
+	  [ -s $(PORT_CLOCKS)/sram_clocks_$$corner.rpt ] && tables="$$tables $(PORT_CLOCKS)/sram_clocks_$$corner.rpt"; \
+	done; \
+	if [ -n "$$tables" ]; then \
+	  awk 'FNR > 1 || NR == 1' $$tables | { read -r header; echo "$$header"; sort -s -k1,1; } \
+	    > $(PORT_CLOCKS)/sram_clocks.rpt; \
+	  echo "SRAM clock pins at every corner: $(PORT_CLOCKS)/sram_clocks.rpt"; \
+	fi; \
 	exit $$status
 
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_port_clocks.tcl  Clock arrival at port registers and SRAMs
+# check_port_clocks.tcl  Clock arrival and slew at port registers and SRAMs
 # ============================================================================
 #
 # CHECK_DATABASE=build/loach_ptm/final.odb CHECK_SPEF=build/loach_ptm/final.spef CHECK_CORNER=SS \
@@ -19,8 +19,8 @@ foreach name {CHECK_DATABASE CHECK_CORNER BUILD_DIR PLATFORM_DIR SDC_FILE} {
 set database $::env(CHECK_DATABASE)
 set spef     [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set corner   $::env(CHECK_CORNER)
-if {$corner ni {SS FF}} {
-  fail_run "corner $corner is neither SS nor FF"
+if {$corner ni {SS TT FF}} {
+  fail_run "corner $corner is not one of SS, TT and FF"
 }
 foreach file [list $database $spef $::env(SDC_FILE)] {
   if {$file ne "" && ![file readable $file]} {
@@ -29,8 +29,11 @@ foreach file [list $database $spef $::env(SDC_FILE)] {
 }
 
 # Registers on port paths must sit within 30 ps of their clock's mean arrival
-# at every corner.
-set limit 30e-12
+# at every corner. SRAM clock pins are held to the 60 ps of clock slew that
+# sign-off sets for register clock pins at the typical corner.
+set limit       30e-12
+set slew_limit  60e-12
+set slew_corner TT
 
 # ----------------------------------------------------------------------------
 # Session at one corner
@@ -178,6 +181,7 @@ set port_pins(clk_core) [dict create]
 set port_pins(clk_reg)  [dict create]
 set register_lines {}
 set worst 0.0
+set worst_register ""
 foreach {label direction clock patterns} $port_groups {
   set ports [get_ports -quiet $patterns]
   if {![llength $ports]} {
@@ -208,7 +212,10 @@ foreach {label direction clock patterns} $port_groups {
     if {abs($offset) > $limit} {
       lappend misses [format "%s is %+.1f ps from the %s mean" $pin [expr {$offset * 1e12}] $clock]
     }
-    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) > $worst} {
+      set worst [expr {abs($offset)}]
+      set worst_register $pin
+    }
   }
   if {![llength $times]} {
     fail_run "no register found on the $label $direction ports"
@@ -230,16 +237,37 @@ foreach clock $clock_names {
     [ps [mean $times]] [llength $times] [expr {([mean $times] - $clock_mean($clock)) * 1e12}]]
 }
 
+puts "every port register: $listing"
+
 # ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin against the mean latency of the flops that drive its
-# inputs. No limit applies, the figure is reported.
-puts "every port register: $listing"
+# Worst transition at a pin, rising or falling
+proc slew {pin} {
+  set worst ""
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return ""
+    }
+    set value [sta::time_ui_sta $value]
+    if {$worst eq "" || $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
 
-puts "\nSRAM clock pins against their driving flops (ps)"
-puts [format "%-54s %8s %8s %8s %6s" SRAM pin flops ahead flops]
+# The lead is the mean latency of the flops that drive an SRAM's inputs less
+# the latency of its clock pin. It is reported without a limit.
+puts "\nSRAM clock pins at $corner (ps)"
+set sram_header [format "%-54s %-6s %6s %8s %8s %8s %8s" SRAM corner slew pin flops lead drivers]
+puts $sram_header
+set sram_lines {}
+set chains [dict create]
+set worst_slew 0.0
+set worst_slew_pin ""
 set srams 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -247,7 +275,12 @@ foreach inst [$block getInsts] {
   }
   incr srams
   set name [string map {\\ {}} [$inst getName]]
-  set pin_time [latency [get_pins $name/clk]]
+  set clock_pin [get_pins -quiet $name/clk]
+  if {![llength $clock_pin]} {
+    fail_run "$name has no clock pin clk"
+  }
+  set pin_time [latency $clock_pin]
+  set pin_slew [slew $clock_pin]
   set drivers {}
   foreach pin [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
       -startpoints_only -flat] {
@@ -256,28 +289,79 @@ foreach inst [$block getInsts] {
       lappend drivers [dict get $arrivals(clk_core) [get_full_name $cell]/CLK]
     }
   }
-  if {$pin_time eq "" || ![llength $drivers]} {
-    lappend misses "$name has no clock arrival or no driving flop"
-    continue
+  if {$pin_time eq "" || $pin_slew eq "" || ![llength $drivers]} {
+    fail_run "$name/clk has no clock arrival, no slew or no driving flop"
   }
-  puts [format "%-54s %8s %8s %8s %6d" $name [ps $pin_time] [ps [mean $drivers]] \
-    [ps [expr {[mean $drivers] - $pin_time}]] [llength $drivers]]
+  set lead [expr {[mean $drivers] - $pin_time}]
+  set line [format "%-54s %-6s %6s %8s %8s %8s %8d" $name $corner [ps $pin_slew] [ps $pin_time] \
+    [ps [mean $drivers]] [ps $lead] [llength $drivers]]
+  puts $line
+  lappend sram_lines $line
+
+  if {![regexp {^([^.]+)\.} $name -> chain]} {
+    fail_run "$name is in no chain"
+  }
+  dict lappend chains $chain [list $lead $pin_slew]
+  if {$pin_slew > $worst_slew} {
+    set worst_slew $pin_slew
+    set worst_slew_pin $name/clk
+  }
+  if {$corner eq $slew_corner && $pin_slew > $slew_limit} {
+    lappend misses "$name/clk has [ps $pin_slew] ps of clock slew at $corner, limit [ps $slew_limit] ps"
+  }
 }
 if {$srams != 8} {
-  lappend misses "$srams SRAMs found, expected 8"
+  fail_run "$srams SRAMs found, expected 8"
+}
+
+set channel [open $::env(BUILD_DIR)/sram_clocks_$corner.rpt w]
+puts $channel $sram_header
+puts $channel [join $sram_lines \n]
+close $channel
+
+puts "\nSRAM clock lead and slew by chain at $corner (ps)"
+puts [format "%-16s %-6s %5s %9s %9s %9s" chain corner srams "lead min" "lead max" "slew max"]
+dict for {chain pins} $chains {
+  set leads {}
+  set slews {}
+  foreach pin $pins {
+    lassign $pin lead pin_slew
+    lappend leads $lead
+    lappend slews $pin_slew
+  }
+  puts [format "%-16s %-6s %5d %9s %9s %9s" $chain $corner [llength $pins] \
+    [ps [tcl::mathfunc::min {*}$leads]] [ps [tcl::mathfunc::max {*}$leads]] [ps [tcl::mathfunc::max {*}$slews]]]
 }
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
+proc verdict {worst limit} {
+  if {$limit eq ""} {
+    return reported
+  }
+  return [expr {$worst > $limit ? "fail" : "pass"}]
+}
+
+set active_slew_limit [expr {$corner eq $slew_corner ? $slew_limit : ""}]
+puts "\nLimits at $corner (ps)"
+puts [format "%-20s %-6s %8s %8s %-9s %s" item corner worst limit result where]
+puts [format "%-20s %-6s %8s %8s %-9s %s" "port register skew" $corner [ps $worst] [ps $limit] \
+  [verdict $worst $limit] $worst_register]
+puts [format "%-20s %-6s %8s %8s %-9s %s" "SRAM clock slew" $corner [ps $worst_slew] \
+  [expr {$active_slew_limit eq "" ? "-" : [ps $active_slew_limit]}] [verdict $worst_slew $active_slew_limit] \
+  $worst_slew_pin]
+
 puts ""
 foreach miss [lrange $misses 0 19] {
   puts "  $miss"
 }
 if {[llength $misses]} {
-  puts "FAIL port clocks $corner: [llength $misses] listed above, worst port register [ps $worst] ps from its mean"
+  puts "FAIL port clocks $corner: [llength $misses] listed above, worst port register [ps $worst] ps from its mean,\
+    worst SRAM clock slew [ps $worst_slew] ps"
   exit 1
 }
-puts "PASS port clocks $corner: every port register within [ps $worst] ps of its clock's mean, limit [ps $limit] ps"
+puts "PASS port clocks $corner: every port register within [ps $worst] ps of its clock's mean, limit [ps $limit] ps,\
+  worst SRAM clock slew [ps $worst_slew] ps"
 exit 0

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test_check_port_clocks.sh  The port clock check passes once and fails thrice
+# test_check_port_clocks.sh  Port clock check on good and bad inputs
 # ============================================================================
 
 set -uo pipefail
@@ -59,6 +59,34 @@ expect "$([ $? -eq 1 ] && grep -q '^FAIL port clocks: no clock tree is built on 
 # A database that is not there
 check "$work/missing.odb" "" FF
 expect "$([ $? -ne 0 ] && grep -q '^FAIL port clocks: cannot read' "$work/check.log" && echo yes)" "missing database fails"
+
+# A corner without libraries in the session
+check "$database" "$spef" SSG
+expect "$([ $? -eq 1 ] && grep -q '^FAIL port clocks: corner SSG is not one of' "$work/check.log" && echo yes)" \
+  "unknown corner fails"
+
+# Database as built, typical corner, where the SRAM clock slew is held
+check "$database" "$spef" TT
+cp "$work/check.log" "$work/built_TT.log"
+expect "$(grep -q '^SRAM clock slew  *TT  *[0-9.]*  *60.0 pass ' "$work/check.log" && echo yes)" \
+  "database as built keeps every SRAM clock pin within 60 ps at TT"
+
+# One pair's leaf buffer swapped for BUFx2, with the extracted parasitics of
+# the database as built. Its two SRAMs must be listed only in the case.
+pair='chain_slice[0].lane_slice[0].table_bank'
+openroad -exit -no_init -python tests/cases/weak_sram_clock_buffer.py "$database" "$work/weak.odb" "$pair" \
+  > "$work/weak.log" 2>&1 || { cat "$work/weak.log"; echo "FAIL case could not be written"; exit 1; }
+srams=$(sed -n 's/ clocked by BUFx2_ASAP7_75t_L$//p' "$work/weak.log")
+check "$work/weak.odb" "$spef" TT
+status=$?
+listed=yes
+while read -r sram; do
+  grep -qF "  $sram/clk has " "$work/built_TT.log" && listed=no
+  grep -qF "  $sram/clk has " "$work/check.log" || listed=no
+done <<< "$srams"
+expect "$([ $status -eq 1 ] && [ "$(grep -c . <<< "$srams")" -eq 2 ] && [ $listed = yes ] \
+  && grep -q '^SRAM clock slew  *TT .* fail ' "$work/check.log" && grep -q '^FAIL port clocks TT' "$work/check.log" \
+  && echo yes)" "SRAM pair on a BUFx2 leaf buffer fails the slew limit at TT"
 
 echo "$passes passed, $failures failed"
 [ $failures -eq 0 ]

@@ -27,11 +27,23 @@ LIMITS = Path("signoff/loach_ptm.limits.toml")
 SESSION = Path("flow/session.tcl")
 
 failures = []
+pending = set()
 
 
-def fail(message):
+def fail(message, key=None):
+    if key in pending:
+        print(f"OPEN {message} (listed as {key} in signoff/pending)")
+        return
     failures.append(message)
     print(f"FAIL {message}")
+
+
+def read_pending(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"cannot read {path}")
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            pending.add(line.split()[0])
 
 
 def passed(message):
@@ -120,7 +132,7 @@ def check_utilization(block, unit, outline):
     utilization = cells / free
     text = f"utilization {100 * utilization:.2f}% (cells {cells:.1f} um2 over free {free:.1f} um2)"
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"{text}, target {100 * UTILIZATION:.1f}%")
+        fail(f"{text}, target {100 * UTILIZATION:.1f}%", "floorplan_utilization")
     else:
         passed(text)
     band_rows = FROZEN_BAND_ROWS
@@ -302,7 +314,10 @@ def main():
     parser = argparse.ArgumentParser(description="Runs inside openroad -python.")
     parser.add_argument("--floorplan", required=True, help="database after the scan stage")
     parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one key a line")
     arguments = parser.parse_args()
+
+    read_pending(arguments.pending)
 
     floorplan = load(arguments.floorplan)
     placed = load(arguments.placed)

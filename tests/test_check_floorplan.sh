@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test_check_floorplan.sh  The floorplan check passes once and fails thrice
+# test_check_floorplan.sh  Floorplan check on good and bad inputs
 # ============================================================================
 
 set -uo pipefail
@@ -12,7 +12,8 @@ passes=0
 failures=0
 
 check() {
-  openroad -exit -no_init -python scripts/check_floorplan.py --floorplan "$1" --placed "$2" > "$scratch/check.log" 2>&1
+  openroad -exit -no_init -python scripts/check_floorplan.py --floorplan "$1" --placed "$2" \
+    --pending "${3:-signoff/pending}" > "$scratch/check.log" 2>&1
 }
 
 expect() {
@@ -46,6 +47,18 @@ expect "$([ $? -ne 0 ] && grep -q 'cannot read' "$scratch/check.log" && echo yes
 # Floorplan without its scan flops
 check $build/pdn.odb $build/pdn.odb
 expect "$([ $? -ne 0 ] && grep -q 'is not a scan flop' "$scratch/check.log" && echo yes)" "plain flops fail"
+
+# Utilization far below the target, with and without a pending row for it
+openroad -exit -no_init -python tests/cases/drop_cells.py \
+  $build/scan.odb "$scratch/sparse.odb" > "$scratch/drop.log" 2>&1
+: > "$scratch/no_pending"
+check "$scratch/sparse.odb" $build/global_place.odb "$scratch/no_pending"
+expect "$([ $? -eq 1 ] && grep -q '^FAIL utilization' "$scratch/check.log" && echo yes)" \
+  "utilization miss fails"
+echo "floorplan_utilization  open" > "$scratch/listed"
+check "$scratch/sparse.odb" $build/global_place.odb "$scratch/listed"
+expect "$([ $? -eq 0 ] && grep -q '^OPEN utilization' "$scratch/check.log" && echo yes)" \
+  "utilization miss listed as pending is open"
 
 echo "$passes passed, $failures failed"
 [ $failures -eq 0 ]

@@ -71,11 +71,13 @@ set_false_path -hold -from [get_clocks clk_core] -to $bridge_capture
 # ----------------------------------------------------------------------------
 
 set reset_ports [get_ports {rst_core_n rst_reg_n}]
-set reset_ends  [get_pins {core_reset_sync.*/RESETN bridge_reset_sync.*/RESETN bridge.core_reset_sync.first_stage*/D}]
+set reset_ends  [get_pins {core_reset_sync.*/RESETN bridge_reset_sync.*/RESETN port_reset_sync.*/RESETN
+                           bridge.core_reset_sync.first_stage*/D}]
 
 # The reset pins are asserted asynchronously and released through their own
-# synchronizers, and rst_core_n also enters the bridge through a synchronizer
-# for the status register. A bound of one functional clk_core period keeps the
+# synchronizers, rst_core_n also enters the bridge through a synchronizer
+# for the status register, and rst_reg_n the core through the port reset
+# synchronizer. A bound of one functional clk_core period keeps the
 # reset wires short without relating them to either clock.
 set_max_delay 941 -ignore_clock_latency -from $reset_ports -to $reset_ends
 # The synchronizers take the release, so no hold relation to a clock exists.

@@ -9,7 +9,8 @@ The plan was reviewed before design work from the requirements and the plan
 alone. Each finding was worked through a concrete case and the plan was
 corrected. The specification in the plan document carries the corrections.
 Findings R12 to R15 came from a second reading of the plan against the
-requirements, once the RTL was written. Each finding is covered by a testbench
+requirements, once the RTL was written. R16 was found by the ``core_reset_short``
+run after the RTL freeze and changed the frozen RTL. Each finding is covered by a testbench
 run or a flow report, named in the last column. Runs of the testbench are named
 by their ``+test`` argument.
 
@@ -156,6 +157,24 @@ The findings, their fixes and their coverage are listed below.
        refused with the sticky error (plan, section 12.3).
      - ``core_reset``: a low half staged, ``rst_core_n`` pulsed, the high
        half refused and the kept tables read back.
+   * - R16
+     - A core reset shorter than three ``clk_reg`` cycles could end before the
+       bridge dropped its request. The core then performed a read again and
+       rewrote its read-data register while the bridge captured it on the
+       acknowledge of the first read, so the word taken could mix bits of
+       both reads.
+     - medium
+     - The acknowledge level is reset with the bridge, through a third
+       reset synchronizer on ``clk_core``, and is kept through a core reset.
+       An access done before the core registers reset stays acknowledged
+       with its word held, and is never performed again; one that the reset
+       cuts short is performed once after it (plan, section 12.3; interface,
+       section 4).
+     - ``core_reset_short``: reads of a register that the reset changes with
+       the pin falling at each ``clk_core`` edge across the access, the
+       word and the single ``reg_ack`` checked; the same for a high-half
+       write. Four-state reset simulation with ``clk_core`` starting after
+       ``rst_reg_n`` is released.
 
 3 Results
 =========
@@ -195,14 +214,19 @@ a row names another run.
    R15   ``core_reset``, ``core_reset_short`` (eight-cycle resets) and
          ``registers`` pass, on Verilator seeds 1 to 30 and in gate
          simulation
+   R16   ``core_reset_short`` passes on the RTL with the fix, on Verilator
+         seeds 1 to 30 with random start values and 1 to 3 with all ones;
+         four-state reset simulation 9 of 9. Gate simulation is part of
+         the sign-off run of run 12
    ====  ==============================================================
 
-One weakness found by the ``core_reset_short`` run stays open. When a core
-reset shorter than three ``clk_reg`` cycles ends before the bridge has dropped
-its request, the core performs a read again and rewrites its read-data
-register while the bridge may be capturing it on the old synchronized
-acknowledge, so the word taken can mix bits of both reads. The qualified
-crossing does not cover that case, and zero-delay simulation cannot show it.
-Holding ``rst_core_n`` low for at least three ``clk_reg`` cycles avoids it; a
-core that ignores a request synchronized before its reset would close it in
-the RTL, which is frozen and was not changed.
+One weakness is left by design. A high-half write whose SRAM write falls on
+the edge at which the core registers reset has written its entry, but it is
+not done, so the core performs it again after the reset, and the repeat is
+refused with the sticky error because the reset cleared the staged flag. If
+bank B was active, the entry went to bank A, which the reset makes active.
+The interface lists the case, and ``core_reset_short`` checks it.
+
+The new directed reads were not run against the RTL before the fix. That it
+returned the word from after the reset there is reasoned from its
+acknowledge mask, not simulated.

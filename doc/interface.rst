@@ -183,17 +183,17 @@ given below.
    the chain's last entry write or core
    reset (a second high half after one low
    half, or one held through ``rst_core_n``)
-   access in flight at ``rst_core_n``,         performed before the reset, and the reset
-   ``reg_ack`` risen within three ``clk_reg``  clears what it wrote to a chain register
-   edges after the pin falls, before
-   ``rst_core_n`` rises
-   access in flight at ``rst_core_n``,         performed before the reset, and possibly
-   ``reg_ack`` risen within three ``clk_reg``  again after it; a repeated read may return
-   edges after the pin falls, after            the word after the reset, and a repeated
-   ``rst_core_n`` rises                        high half is refused with the sticky error
-   access in flight at ``rst_core_n``,         performed after the core leaves reset, and
-   ``reg_ack`` still low three ``clk_reg``     possibly also before the reset
-   edges after the pin falls
+   access in flight at ``rst_core_n``, done    performed once, before the reset. ``reg_ack``
+   before the core registers reset             rises as without the reset, a read returns
+                                               the word from before the reset, and the
+                                               reset clears what the access wrote to a
+                                               chain register
+   access in flight at ``rst_core_n``, not     performed once, after the core leaves reset,
+   done before the core registers reset        and a read returns the word from after the
+                                               reset
+   high half whose SRAM write falls on the     the entry is written, and the access is
+   edge at which the core registers reset      performed again after the reset and refused
+                                               with the sticky error
    access in flight at ``rst_reg_n``           performed in the core if its request had
                                                reached the core, else lost; no acknowledge
    request still held when ``rst_reg_n`` ends  taken as a new access and performed again
@@ -211,11 +211,19 @@ A DELAY write stores bits 7:0 of the word, with values from 129 to 255 stored
 as 128.
 
 The core's registers reset at the third ``clk_core`` edge after ``rst_core_n``
-falls and leave reset at the fifth edge after it rises. The bridge resets at
-the third ``clk_reg`` edge after ``rst_reg_n`` falls, so ``reg_ack`` can still
-rise at the first two edges, and it takes a request again from the fifth edge
-after ``rst_reg_n`` rises. Firmware should write the chain registers again after
-a core reset, which clears them.
+falls and leave reset at the fifth edge after it rises. A register access is
+done at the fourth ``clk_core`` edge after the ``clk_reg`` edge that takes the
+request, a high-half write one edge later, after its SRAM write, and a table
+read two edges later. An access done at or before the second edge after the
+pin falls is done before the reset, and ``reg_ack`` rises at the third
+``clk_reg`` edge after the taking edge, as without the reset. An access held
+through a core reset is captured at the fifth ``clk_core`` edge after
+``rst_core_n`` rises, so a register access takes effect at the sixth, and
+``reg_ack`` rises at the third ``clk_reg`` edge after the access is done. The
+bridge resets at the third ``clk_reg`` edge after ``rst_reg_n`` falls, so
+``reg_ack`` can still rise at the first two edges, and it takes a request
+again from the fifth edge after ``rst_reg_n`` rises. Firmware should write the
+chain registers again after a core reset, which clears them.
 
 Firmware should treat an access in flight at ``rst_reg_n`` as unknown and
 repeat it after the reset. A repeated COMMIT names the same bank, so it leaves

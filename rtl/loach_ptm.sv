@@ -55,15 +55,18 @@ module loach_ptm (
   // ==========================================================================
 
   logic core_rst_n;
-  logic core_early_rst_n;
   logic bridge_rst_n;
   logic bridge_early_rst_n;
+  logic port_rst_n;
+  logic port_early_rst_n;
 
+  // The core's registers and clock gates take the clocked form of the core
+  // reset only; its early form masks nothing.
   ptm_reset_sync core_reset_sync (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .scan_mode    (scan_mode),
-    .early_rst_n  (core_early_rst_n),
+    .early_rst_n  (),
     .synced_rst_n (core_rst_n)
   );
 
@@ -73,6 +76,16 @@ module loach_ptm (
     .scan_mode    (scan_mode),
     .early_rst_n  (bridge_early_rst_n),
     .synced_rst_n (bridge_rst_n)
+  );
+
+  // The register port reset on clk_core resets the core's acknowledge level
+  // together with the bridge, so that a core reset leaves the handshake alone.
+  ptm_reset_sync port_reset_sync (
+    .clk          (clk_core),
+    .rst_n        (rst_reg_n),
+    .scan_mode    (scan_mode),
+    .early_rst_n  (port_early_rst_n),
+    .synced_rst_n (port_rst_n)
   );
 
   // ==========================================================================
@@ -106,11 +119,12 @@ module loach_ptm (
     .core_read_data   (core_read_data)
   );
 
-  // The acknowledge level is masked as soon as rst_core_n falls. An access
-  // that the core performed in the two edges before its registers reset is
-  // then not acknowledged, and the bridge holds the request until the core
-  // performs it again after the reset.
-  assign bridge_acknowledge = core_acknowledge && core_early_rst_n;
+  // The acknowledge level is masked by both forms of the port reset on
+  // clk_core. At power-up the bridge can leave reset before clk_core has run,
+  // while the acknowledge and the clocked reset are still unknown, so the
+  // asynchronously asserted form must hold it low. It lifts two edges before
+  // the clocked form, which then holds it until the acknowledge is cleared.
+  assign bridge_acknowledge = core_acknowledge && port_early_rst_n && port_rst_n;
 
   logic [1:0]  control_write;
   logic [1:0]  commit_write;
@@ -139,6 +153,7 @@ module loach_ptm (
   ptm_core_regs core_regs (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .port_rst_n          (port_rst_n),
     .scan_mode           (scan_mode),
     .scan_en             (scan_en),
     .request             (core_request),

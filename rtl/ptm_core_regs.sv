@@ -5,6 +5,7 @@
 module ptm_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        request,
@@ -245,7 +246,6 @@ module ptm_core_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
-      acknowledge   <= 1'b0;
       shadow_enable <= 4'd0;
       shadow_write  <= 1'b0;
     end else begin
@@ -253,35 +253,44 @@ module ptm_core_regs (
         IDLE: begin
           if (capture) begin
             state <= DECODE;
-          end else if (!request_synced) begin
-            acknowledge <= 1'b0;
           end
         end
         DECODE: begin
           shadow_enable <= lane_request;
           shadow_write  <= |table_write;
-          if (|lane_request) begin
-            state <= TABLE;
-          end else begin
-            state       <= IDLE;
-            acknowledge <= 1'b1;
-          end
+          state         <= state_t'((|lane_request) ? TABLE : IDLE);
         end
         TABLE: begin
           shadow_enable <= 4'd0;
           shadow_write  <= 1'b0;
-          if (shadow_write) begin
-            state       <= IDLE;
-            acknowledge <= 1'b1;
-          end else begin
-            state <= READ;
-          end
+          state         <= state_t'(shadow_write ? IDLE : READ);
         end
         READ: begin
-          state       <= IDLE;
-          acknowledge <= 1'b1;
+          state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // An access is done at the edge that returns the sequence to IDLE, and
+  // one that a core reset cuts short is not done.
+  logic access_done;
+
+  assign access_done = rst_n && (((state == DECODE) && !(|lane_request))
+                              || ((state == TABLE) && shadow_write)
+                              || (state == READ));
+
+  // The acknowledge level belongs to the handshake with the bridge, so it is
+  // reset with the bridge and kept through a core reset. An access done
+  // before a core reset stays acknowledged with its word in read_data, and
+  // is not performed again while the bridge holds its request.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (access_done) begin
+      acknowledge <= 1'b1;
+    end else if (!request_synced) begin
+      acknowledge <= 1'b0;
     end
   end
 

@@ -102,7 +102,8 @@ echo "compiled in $(( $(date +%s) - start )) s"
 # ============================================================================
 
 # Name, then plusargs. The late run starts clk_reg 9.5 ns after time 0, so
-# the core leaves reset before the bridge has seen a clk_reg edge.
+# the core leaves reset before the bridge has seen a clk_reg edge. The
+# no_core_clock run starts clk_core at 100 ns, after rst_reg_n is released.
 runs=(
   "together_known       +order=together   +fe=known"
   "together_fe_x_reset  +order=together   +fe=x_reset"
@@ -112,6 +113,7 @@ runs=(
   "reg_first_known      +order=reg_first  +fe=known"
   "reg_first_fe_x       +order=reg_first  +fe=x_reset"
   "together_late_reg    +order=together   +fe=known +reg_start_ps=9500"
+  "reg_first_core_late  +order=reg_first  +fe=known +core_start_ps=100000"
 )
 
 simulate() {

@@ -84,8 +84,14 @@ reason = "both forms of the bridge reset mask the request level ahead of the cor
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_reset_sync.second_stage"]
-reason = "the asynchronously asserted core reset masks the acknowledge level ahead of the bridge's acknowledge synchronizer"
+from   = ["rst_reg_n"]
+to     = ["port_reset_sync.first_stage", "port_reset_sync.second_stage"]
+reason = "register port reset pin on clk_core, which resets the core's acknowledge level with the bridge, released at a clk_core edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["port_reset_sync.distribution[1]", "port_reset_sync.second_stage"]
+reason = "both forms of the port reset on clk_core mask the acknowledge level ahead of the bridge's acknowledge synchronizer"
 
 [[crossing]]
 scheme = "qualified"

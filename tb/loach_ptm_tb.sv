@@ -401,7 +401,13 @@ module loach_ptm_tb;
   real            core_reset_change;
   bit             core_reset_level;
   real            core_fall_time;
-  int             reg_edges_after_fall;
+  real            core_rise_time;
+  int             core_edges_after_fall;
+  int             core_edges_after_rise;
+  real            finish_limit_time;
+  real            held_effect_time;
+  int             reg_edges_after_limit;
+  int             reg_edges_after_effect;
   reset_outcome_t access_outcome;
   real            last_access_ns;
   real            access_end;
@@ -409,13 +415,19 @@ module loach_ptm_tb;
 
   // Handshake rules seen from the pins. The bridge's synchronous reset
   // follows rst_reg_n by two clk_reg edges, so reg_ack is judged by it.
+  // The two plain flops start unknown, so reg_ack is free at the first two
+  // edges after power-up.
+  int power_up_edges;
+
   always @(negedge rst_reg_n) bridge_sync[1:0] = 2'b00;
 
   always @(posedge clk_reg) begin
     bridge_reset_edge = !bridge_sync[3] && !scan_mode;
     bridge_sync       = {bridge_sync[2:1], bridge_sync[0] & rst_reg_n, rst_reg_n};
+    if (power_up_edges < 3) power_up_edges++;
     #0.5;
-    if (bridge_reset_edge && reg_ack !== 1'b0) bench_error("reg_ack high after a clk_reg edge in bridge reset");
+    if (bridge_reset_edge && power_up_edges > 2 && reg_ack !== 1'b0)
+      bench_error("reg_ack high after a clk_reg edge in bridge reset");
     if (rst_reg_n && !bridge_reset_edge && !access_open && reg_ack !== 1'b0)
       bench_error("reg_ack high with no access open");
   end
@@ -428,13 +440,38 @@ module loach_ptm_tb;
     core_reset_level  = !rst_core_n;
   end
 
-  // clk_reg edges counted from the last fall of rst_core_n
+  // Core reset edges seen from the pins. The core finishes no access after
+  // the second clk_core edge that follows the fall of rst_core_n, and an
+  // access held through the reset takes effect at the sixth edge after the
+  // rise. reg_ack follows the core's acknowledge by three clk_reg edges.
   always @(negedge rst_core_n) begin
-    core_fall_time       = $realtime;
-    reg_edges_after_fall = 0;
+    core_fall_time        = $realtime;
+    core_edges_after_fall = 0;
+    reg_edges_after_limit = 0;
   end
 
-  always @(posedge clk_reg) reg_edges_after_fall++;
+  always @(posedge rst_core_n) begin
+    core_rise_time         = $realtime;
+    core_edges_after_rise  = 0;
+    reg_edges_after_effect = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (core_edges_after_fall < 2) begin
+      core_edges_after_fall++;
+      if (core_edges_after_fall == 2) finish_limit_time = $realtime;
+    end
+    if (core_edges_after_rise < 6) begin
+      core_edges_after_rise++;
+      if (core_edges_after_rise == 6) held_effect_time = $realtime;
+    end
+  end
+
+  // A clk_reg edge at the same time as the core edge is not counted
+  always @(posedge clk_reg) begin
+    if (core_edges_after_fall == 2 && $realtime > finish_limit_time) reg_edges_after_limit++;
+    if (core_edges_after_rise == 6 && $realtime > held_effect_time) reg_edges_after_effect++;
+  end
 
   function automatic bit [31:0] bridge_value(logic [11:0] address, real start, output bit known);
     known = 1'b1;
@@ -504,18 +541,21 @@ module loach_ptm_tb;
     rdata    = reg_rdata;
     last_access_ns = ack_time - start;
 
-    // An access in flight at the fall of rst_core_n was performed before the
-    // reset if reg_ack rose within three clk_reg edges of the fall. When the
-    // core left reset before the bridge dropped its request, the core may
-    // perform it once more.
+    // An access in flight at the fall of rst_core_n was done before the
+    // reset if reg_ack rose within three clk_reg edges of the last edge at
+    // which the core can finish it. Otherwise the core performed it after
+    // the release, and reg_ack cannot rise before the third clk_reg edge
+    // after the access took effect.
     access_outcome = NO_CORE_RESET;
     if (core_fall_time > start) begin
-      if (reg_edges_after_fall > 3)
-        access_outcome = PERFORMED_AFTER_RESET;
-      else if (!core_reset_level && ack_time > core_reset_change + core_period_ns)
-        access_outcome = PERFORMED_BEFORE_OR_AGAIN;
-      else
+      if (core_edges_after_fall < 2 || reg_edges_after_limit <= 3)
         access_outcome = PERFORMED_BEFORE_RESET;
+      else begin
+        access_outcome = PERFORMED_AFTER_RESET;
+        if (core_rise_time < core_fall_time || core_edges_after_rise < 6 || reg_edges_after_effect < 3)
+          bench_error($sformatf("reg_ack for %03h rose %0d clk_reg edges after the sixth clk_core edge after rst_core_n rose, expected at least 3",
+                                address, core_edges_after_rise < 6 ? -1 : reg_edges_after_effect));
+      end
     end
     access_count++;
     if (trace)
@@ -526,11 +566,6 @@ module loach_ptm_tb;
       expected = bridge_value(address, start, known);
       if (known && rdata !== expected)
         bench_error($sformatf("bridge read %03h returned %08h, expected %08h", address, rdata, expected));
-    end
-    // A repeat after a short reset can land a few core edges after reg_ack
-    if (access_outcome == PERFORMED_BEFORE_OR_AGAIN) begin
-      repeat (6) @(posedge clk_core);
-      #0.1;
     end
     scoreboard.end_access(rdata, ack_time, access_outcome);
 
@@ -1236,18 +1271,17 @@ module loach_ptm_tb;
   task automatic resets_in_flight(real fall_after [$], int low_cycles);
     logic [31:0]    value;
     logic [31:0]    expected;
-    int             outcomes [4];
+    int             outcomes [3];
     reset_outcome_t outcome;
     int             entry;
 
-    outcomes = '{0, 0, 0, 0};
+    outcomes = '{0, 0, 0};
     foreach (fall_after[k]) begin
       write_in_flight(chain_address(1, DELAY), 32'(70 + k), fall_after[k], low_cycles);
       outcome = access_outcome;
       outcomes[int'(outcome)]++;
       read_register(chain_address(1, DELAY), value);
       expected = (outcome == PERFORMED_BEFORE_RESET) ? 32'd0 : 32'(70 + k);
-      if (outcome == PERFORMED_BEFORE_OR_AGAIN && value === 32'd0) expected = 32'd0;
       if (value !== expected)
         bench_error($sformatf("DELAY %0d after a write in flight at a %0d-cycle core reset, %s, expected %0d",
                               value, low_cycles, outcome.name(), expected));
@@ -1257,7 +1291,6 @@ module loach_ptm_tb;
       outcome = access_outcome;
       outcomes[int'(outcome)]++;
       expected = (outcome == PERFORMED_BEFORE_RESET) ? 32'd55 : 32'd0;
-      if (outcome == PERFORMED_BEFORE_OR_AGAIN && value === 32'd55) expected = 32'd55;
       if (value !== expected)
         bench_error($sformatf("read of DELAY in flight at a %0d-cycle core reset returned %0d, %s, expected %0d",
                               low_cycles, value, outcome.name(), expected));
@@ -1294,11 +1327,11 @@ module loach_ptm_tb;
         for (int half = 0; half < 2; half++)
           read_register(table_address(0, lane, entry, half), value);
     end
-    if (outcomes[PERFORMED_BEFORE_RESET] + outcomes[PERFORMED_BEFORE_OR_AGAIN] == 0
-        || outcomes[PERFORMED_AFTER_RESET] == 0 || outcomes[NO_CORE_RESET] != 0)
-      bench_error($sformatf("accesses at core reset: %0d performed before, %0d before and maybe again, %0d after, %0d not in flight",
-                            outcomes[PERFORMED_BEFORE_RESET], outcomes[PERFORMED_BEFORE_OR_AGAIN],
-                            outcomes[PERFORMED_AFTER_RESET], outcomes[NO_CORE_RESET]));
+    if (outcomes[PERFORMED_BEFORE_RESET] == 0 || outcomes[PERFORMED_AFTER_RESET] == 0
+        || outcomes[NO_CORE_RESET] != 0)
+      bench_error($sformatf("accesses at core reset: %0d performed before, %0d after, %0d not in flight",
+                            outcomes[PERFORMED_BEFORE_RESET], outcomes[PERFORMED_AFTER_RESET],
+                            outcomes[NO_CORE_RESET]));
   endtask
 
   task automatic run_core_reset();
@@ -1418,10 +1451,159 @@ module loach_ptm_tb;
   // core_reset_short
   // --------------------------------------------------------------------------
 
-  // The same accesses at resets of the shortest length allowed
+  // The pin rises just after a clk_core edge at time t once it has been low
+  // for eight edges and a clk_reg edge lies between the fifth and sixth
+  // clk_core edges after the rise, so that an access held through the reset
+  // shows at reg_ack whether it took effect at the sixth edge or earlier.
+  function automatic bit release_aligned(real edge_at, real last_reg_edge);
+    real fifth;
+    real sixth;
+    real next_reg;
+    fifth    = edge_at + 5.0 * core_period_ns;
+    sixth    = edge_at + 6.0 * core_period_ns;
+    next_reg = last_reg_edge + 10.0 * $ceil((fifth - last_reg_edge) / 10.0);
+    if (next_reg <= fifth) next_reg += 10.0;
+    return next_reg > fifth + 0.05 && next_reg < sixth - 0.05;
+  endfunction
+
+  // A read of CTRL with ENABLE set, in flight at a core reset whose pin falls
+  // just after clk_core edge N, counted from the clk_reg edge that takes the
+  // request. The core finishes the read at edge 4 and its registers reset at
+  // edge N + 3, so from N = 2 on the read is done before the reset and
+  // returns the word from before it, with reg_ack at the third clk_reg edge
+  // after the taking edge. Up to N = 1 it is performed after the release and
+  // returns zero, with reg_ack at the third clk_reg edge after the sixth
+  // clk_core edge after the rise.
+  task automatic short_reset_read(int fall_edge);
+    logic [31:0] value;
+    bit          done;
+    real         taken_at;
+    real         effect_at;
+    real         last_reg_edge;
+    real         ack_rise;
+    int          ack_rises;
+    bit          ack_high;
+    int          low_edges;
+    int          reg_edges;
+    bit          done_early;
+
+    set_enable(0, 1'b1);
+    repeat (3) @(posedge clk_reg);
+    ack_rises = 0;
+    ack_rise  = 0.0;
+    ack_high  = 1'b0;
+    fork
+      reg_access(1'b0, chain_address(0, CTRL), 32'h0, value, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk_reg);
+        taken_at      = $realtime;
+        last_reg_edge = $realtime;
+        repeat (fall_edge) @(posedge clk_core);
+        #0.3;
+        rst_core_n = 1'b0;
+        low_edges  = 0;
+        while (1) begin
+          @(posedge clk_core);
+          low_edges++;
+          if (low_edges >= 8 && release_aligned($realtime, last_reg_edge)) break;
+        end
+        effect_at = $realtime + 6.0 * core_period_ns;
+        #0.2;
+        rst_core_n = 1'b1;
+      end
+      begin
+        wait (reg_req === 1'b1);
+        while (reg_req === 1'b1) begin
+          @(reg_ack or reg_req);
+          if (reg_ack === 1'b1 && !ack_high) begin
+            if (ack_rises == 0) ack_rise = $realtime;
+            ack_rises++;
+          end
+          ack_high = reg_ack === 1'b1;
+        end
+      end
+    join
+    wait_core(4);
+
+    done_early = fall_edge >= 2;
+    if (access_outcome != (done_early ? PERFORMED_BEFORE_RESET : PERFORMED_AFTER_RESET))
+      bench_error($sformatf("read of CTRL with the core reset after edge %0d: outcome %s", fall_edge, access_outcome.name()));
+    if (value !== (done_early ? 32'h1 : 32'h0))
+      bench_error($sformatf("read of CTRL with the core reset after edge %0d returned %08h, expected the word %s the reset",
+                            fall_edge, value, done_early ? "before" : "after"));
+    if (ack_rises != 1)
+      bench_error($sformatf("reg_ack rose %0d times for one read at a short core reset", ack_rises));
+
+    // clk_reg edges from the reference edge to the rise of reg_ack
+    if (done_early) reg_edges = int'($floor((ack_rise - taken_at) / 10.0 + 0.5));
+    else reg_edges = int'($ceil((ack_rise - effect_at) / 10.0 - 0.01));
+    if (reg_edges != 3)
+      bench_error($sformatf("reg_ack rose at clk_reg edge %0d after %s, expected 3 (core reset after edge %0d)",
+                            reg_edges, done_early ? "the edge that took the request" : "the sixth clk_core edge after the rise",
+                            fall_edge));
+    if (trace)
+      $display("short reset after edge %0d: %0d low edges, read %08h, reg_ack %0d edges", fall_edge, low_edges, value, reg_edges);
+  endtask
+
+  // A high half lands at edge 4 after the taking edge and writes the SRAM at
+  // edge 5. A reset at edge 6 (N = 3) comes after it is done. A reset at edge
+  // 5 (N = 2) cuts it short after the SRAM write, so the entry is written and
+  // the repeat after the release is refused with the sticky error. A reset at
+  // edge 4 (N = 1) leaves the entry alone, and the repeat is refused.
+  task automatic short_reset_high_half(int fall_edge);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          done;
+    int          entry;
+    bit          written;
+
+    entry   = 230 + fall_edge;
+    written = fall_edge >= 2;
+    write_register(table_address(0, 0, entry, 0), 32'h1357_0000 + fall_edge);
+    write_register(table_address(0, 1, entry, 1), 32'h2468_0000 + fall_edge);
+    write_register(table_address(0, 1, entry, 0), 32'h5A5A_0000 + fall_edge);
+    repeat (3) @(posedge clk_reg);
+    fork
+      reg_access(1'b1, table_address(0, 0, entry, 1), 32'hC3C3_0000 + fall_edge, unused, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk_reg);
+        repeat (fall_edge) @(posedge clk_core);
+        #0.3;
+        rst_core_n = 1'b0;
+        repeat (8) @(posedge clk_core);
+        #0.2;
+        rst_core_n = 1'b1;
+      end
+    join
+    if (access_outcome != (fall_edge >= 3 ? PERFORMED_BEFORE_RESET : PERFORMED_AFTER_RESET))
+      bench_error($sformatf("high half with the core reset after edge %0d: outcome %s", fall_edge, access_outcome.name()));
+
+    // The model does not fix the landing edge this closely, so it leaves
+    // the entry unknown after a reset at the SRAM edge or just before it
+    if (written) table_word[0][1][entry] = {32'hC3C3_0000 + fall_edge, 32'h5A5A_0000 + fall_edge};
+    else table_word[0][1][entry] = {32'h2468_0000 + fall_edge, 32'h1357_0000 + fall_edge};
+    table_known[0][1][entry] = 1'b1;
+    read_status(0, value);
+    if (value[2] !== (fall_edge <= 2))
+      bench_error($sformatf("high half with the core reset after edge %0d left STATUS %08h", fall_edge, value));
+    for (int lane = 0; lane < 2; lane++) begin
+      read_register(table_address(0, lane, entry, 1), value);
+      if (value !== (written ? 32'hC3C3_0000 + fall_edge : 32'h2468_0000 + fall_edge))
+        bench_error($sformatf("entry %0d lane %0d high half reads %08h after a core reset after edge %0d",
+                              entry, lane, value, fall_edge));
+    end
+    write_register(chain_address(0, STATUS), 32'h4);
+  endtask
+
+  // The same accesses at resets of the shortest length allowed, then a read
+  // and a high half swept across the edges at which the core finishes them
   task automatic run_core_reset_short();
     idle_traffic();
-    resets_in_flight('{16.0, 24.0, 34.0}, 8);
+    resets_in_flight('{5.0, 10.0, 16.0, 24.0}, 8);
+    for (int fall_edge = 1; fall_edge <= 3; fall_edge++) short_reset_read(fall_edge);
+    for (int fall_edge = 1; fall_edge <= 3; fall_edge++) short_reset_high_half(fall_edge);
     wait_core(20);
   endtask
 
@@ -2034,6 +2216,7 @@ module loach_ptm_tb;
     bridge_sync       = '0;
     reset_edge        = 1'b1;
     bridge_reset_edge = 1'b1;
+    power_up_edges    = 0;
     judging           = 1'b0;
     judge_wait        = 4;
     measuring         = 1'b0;
@@ -2048,8 +2231,14 @@ module loach_ptm_tb;
     core_reset_change = 0.0;
     core_reset_level  = 1'b0;
     core_fall_time    = -1.0;
+    core_rise_time    = -1.0;
     access_outcome    = NO_CORE_RESET;
-    reg_edges_after_fall = 0;
+    core_edges_after_fall  = 2;
+    core_edges_after_rise  = 6;
+    finish_limit_time      = -1.0;
+    held_effect_time       = -1.0;
+    reg_edges_after_limit  = 0;
+    reg_edges_after_effect = 0;
     strobe_percent    = 0;
     next_in           = '0;
     edge_in           = '0;

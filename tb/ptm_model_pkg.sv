@@ -45,8 +45,7 @@ package ptm_model_pkg;
   typedef enum int {
     NO_CORE_RESET,
     PERFORMED_BEFORE_RESET,
-    PERFORMED_AFTER_RESET,
-    PERFORMED_BEFORE_OR_AGAIN
+    PERFORMED_AFTER_RESET
   } reset_outcome_t;
 
   typedef struct packed {
@@ -137,6 +136,7 @@ package ptm_model_pkg;
     bit        landed;
     bit        early;
     real       land_time;
+    int        finish_edges;
     bit [31:0] read_value;
     bit        read_unknown;
     bit        table_write;
@@ -209,6 +209,7 @@ package ptm_model_pkg;
       landed       = 1'b0;
       early        = 1'b0;
       land_time    = 0.0;
+      finish_edges = 0;
       read_value   = '0;
       read_unknown = 1'b0;
       table_write  = 1'b0;
@@ -257,6 +258,7 @@ package ptm_model_pkg;
       twin.landed       = landed;
       twin.early        = early;
       twin.land_time    = land_time;
+      twin.finish_edges = finish_edges;
       twin.read_value   = read_value;
       twin.read_unknown = read_unknown;
       twin.table_write  = table_write;
@@ -274,6 +276,7 @@ package ptm_model_pkg;
     // Cheap fields first, so that differing hypotheses part early
     function bit equals(ptm_model other);
       if (landed != other.landed || early != other.early) return 1'b0;
+      if (finish_edges != other.finish_edges) return 1'b0;
       if (read_value != other.read_value || read_unknown != other.read_unknown) return 1'b0;
       if (table_write != other.table_write) return 1'b0;
       if (table_write && (table_chain != other.table_chain || table_bank != other.table_bank ||
@@ -467,7 +470,10 @@ package ptm_model_pkg;
           error[c] = 1'b1;
           return;
         end
-        if (!access.write) return;
+        if (!access.write) begin
+          finish_edges = 2;
+          return;
+        end
         if (!access.address[0]) begin
           staging[c] = access.data;
           staged[c]  = 1'b1;
@@ -478,7 +484,8 @@ package ptm_model_pkg;
           error[c] = 1'b1;
           return;
         end
-        staged[c] = 1'b0;
+        staged[c]    = 1'b0;
+        finish_edges = 1;
         if (scan_capture) return;
         table_write = 1'b1;
         table_chain = c;
@@ -551,6 +558,9 @@ package ptm_model_pkg;
         launched[c]       = 0;
       end
 
+      // A table access is done one or two edges after it lands
+      if (landed && finish_edges > 0) finish_edges--;
+
       if (land) begin
         landed    = 1'b1;
         land_time = now;
@@ -611,6 +621,7 @@ package ptm_model_pkg;
     real       reset_time;
     bit        abandoned;
     real       abandon_time;
+    bit        release_edge;
 
     int        errors;
     int        messages;
@@ -622,6 +633,7 @@ package ptm_model_pkg;
       test_name = name;
       hypotheses.push_back(first);
       active   = 1'b0;
+      release_edge = 1'b0;
       errors   = 0;
       messages = 0;
       widest   = 1;
@@ -709,11 +721,9 @@ package ptm_model_pkg;
       table_known[first.table_chain][first.table_bank][first.table_entry] = 1'b1;
     endfunction
 
-    // A landing fits the outcome that reg_ack gave for a core reset. The
-    // acknowledged landing precedes reg_ack by the margin, but a repeat after
-    // a short reset is not acknowledged and may land after reg_ack.
+    // A landing fits the outcome that reg_ack gave for a core reset, and
+    // precedes reg_ack by the margin
     function bit fits(reset_outcome_t outcome, bit performed_early, real land_time, real ack_time);
-      if (outcome == PERFORMED_BEFORE_OR_AGAIN && !performed_early) return 1'b1;
       if (land_time >= ack_time - ACK_MARGIN_NS) return 1'b0;
       if (outcome == PERFORMED_BEFORE_RESET) return performed_early;
       if (outcome == PERFORMED_AFTER_RESET) return !performed_early;
@@ -769,10 +779,9 @@ package ptm_model_pkg;
         seen = "";
         foreach (values[v]) seen = {seen, $sformatf(" %08h", v)};
         case (outcome)
-          PERFORMED_BEFORE_RESET:    when = " before the core reset";
-          PERFORMED_AFTER_RESET:     when = " after the core reset";
-          PERFORMED_BEFORE_OR_AGAIN: when = " before the core reset, or before and after it";
-          default:                   when = "";
+          PERFORMED_BEFORE_RESET: when = " before the core reset";
+          PERFORMED_AFTER_RESET:  when = " after the core reset";
+          default:                when = "";
         endcase
         if (access.write)
           fail($sformatf("write %03h <= %08h: no edge%s in its window could take it (%0d hypotheses)",
@@ -784,17 +793,8 @@ package ptm_model_pkg;
         if (kept.size() == 0) kept = hypotheses;
       end
 
-      // A high half performed before a short reset wrote the SRAM, and its
-      // repeat after the reset was refused
       hypotheses = kept;
-      if (access_forks && access.write) begin
-        if (outcome == PERFORMED_BEFORE_OR_AGAIN) begin
-          kept.delete();
-          foreach (hypotheses[i]) if (hypotheses[i].early) kept.push_back(hypotheses[i]);
-          if (kept.size() != 0) settle_table_write(kept);
-        end else
-          settle_table_write(hypotheses);
-      end
+      if (access_forks && access.write) settle_table_write(hypotheses);
       foreach (hypotheses[i]) hypotheses[i].forget_access();
       merge();
     endfunction
@@ -837,10 +837,20 @@ package ptm_model_pkg;
           if (hypotheses[i].landed && hypotheses[i].table_write)
             table_known[hypotheses[i].table_chain][hypotheses[i].table_bank][hypotheses[i].table_entry] = 1'b0;
 
-        // Registers clear. A performed access keeps its outcome, and one not
-        // yet performed waits for the release with every read value seen.
+        // Registers clear. A done access keeps its outcome. One not yet
+        // done, or cut short on its way to the SRAM, is performed after the
+        // release, and waits with every read value seen. A high half cut
+        // short at its SRAM edge has written the entry, so the entry stays
+        // unknown.
         waiting = null;
         foreach (hypotheses[i]) begin
+          if (hypotheses[i].landed && hypotheses[i].finish_edges != 0) begin
+            hypotheses[i].landed       = 1'b0;
+            hypotheses[i].table_write  = 1'b0;
+            hypotheses[i].read_value   = '0;
+            hypotheses[i].read_unknown = 1'b0;
+            hypotheses[i].finish_edges = 0;
+          end
           if (hypotheses[i].landed) begin
             hypotheses[i].clear_registers();
             hypotheses[i].early = 1'b1;
@@ -862,7 +872,15 @@ package ptm_model_pkg;
           lower_time = now;
           reset_time = now;
         end
+        release_edge = 1'b1;
         return;
+      end
+
+      // A request held through the reset is captured at the first edge out
+      // of reset and lands at the second
+      if (release_edge) begin
+        release_edge = 1'b0;
+        if (active && lower_time < now) lower_time = now;
       end
 
       if (active && abandoned && now > abandon_time + abandon_window) close_abandoned();

@@ -64,6 +64,13 @@ status=$?
 expect "$([ $status -ne 0 ] && grep -q 'gate passed 0 clock edges' "$work/gate_shut.log" && echo yes)" \
   "chain gates shut in reset fail" gate_shut
 
+# Acknowledge not held low before clk_core runs
+patched_rtl ack_mask loach_ptm.sv "s/core_acknowledge \&\& port_early_rst_n \&\& port_rst_n/core_acknowledge \&\& port_rst_n/" || exit 1
+run ack_mask --rtl "$work/ack_mask"
+status=$?
+expect "$([ $status -ne 0 ] && grep -q 'FAIL reg_first_core_late' "$work/ack_mask.log" && echo yes)" \
+  "acknowledge unmasked before clk_core runs fails" ack_mask
+
 # RTL that does not compile
 patched_rtl broken ptm_encoder.sv "s/^endmodule\$//" || exit 1
 run broken --rtl "$work/broken"

@@ -41,10 +41,15 @@ module loach_ptm_reset_tb;
   // leaves the register bridge unreset while the core starts.
   int reg_start_ps = 5003;
 
+  // First rising edge of clk_core. A late start lets the register port leave
+  // reset before clk_core has cleared the core's acknowledge.
+  int core_start_ps = 0;
+
   initial begin
     void'($value$plusargs("order=%s", order));
     void'($value$plusargs("fe=%s", fe_mode));
     void'($value$plusargs("reg_start_ps=%d", reg_start_ps));
+    void'($value$plusargs("core_start_ps=%d", core_start_ps));
     if (order != "together" && order != "core_first" && order != "reg_first") begin
       $display("RESET XSIM FAIL: unknown order %s", order);
       $fatal(1);
@@ -107,6 +112,7 @@ module loach_ptm_reset_tb;
   int reg_edges  = 0;
 
   initial begin
+    #(core_start_ps);
     forever begin
       #(CORE_LOW_PS);
       clk_core = 1'b1;
@@ -519,7 +525,8 @@ module loach_ptm_reset_tb;
 
   initial begin
     #1;
-    $display("reset xsim: order %s, fe %s, first clk_reg edge at %0d ps", order, fe_mode, reg_start_ps);
+    $display("reset xsim: order %s, fe %s, first clk_reg edge at %0d ps, clk_core from %0d ps",
+             order, fe_mode, reg_start_ps, core_start_ps);
     mark_gates();
 
     if (order == "core_first") begin

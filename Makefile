@@ -52,7 +52,7 @@ $(eval $(call content_stamp,global_route,$(BUILD)/vt_swap.hash flow/global_route
 $(eval $(call content_stamp,detail_route,$(BUILD)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,eco,$(BUILD)/detail_route.hash flow/eco.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,final,$(BUILD)/eco.hash flow/final.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,gds,$(BUILD)/final.hash))
+$(eval $(call content_stamp,gds,$(BUILD)/final.hash flow/gds_wires.py flow/gds_patch.py))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -122,7 +122,9 @@ layout:      $(BUILD)/final.gds
 # KLayout finds the LEF files of its technology relative to the DEF's own
 # folder, and a DEF streamed from elsewhere loses its vias with a warning
 # only, so the technology file is written next to the DEF. The SRAM has no
-# layout and stays an empty cell.
+# layout and stays an empty cell. KLayout also ends a path whose last segment
+# is shorter than its width without the extension that the database gives,
+# so the database's wire rectangles are drawn into the GDS once more.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -141,7 +143,11 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash | $(BUILD)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
 	@if grep -E '^\[ERROR\]|Cannot determine|not found|[Uu]nable to|[Nn]o such file' $(LOGS)/gds.log; then \
 	  rm -f $@; echo "gds: a via, a cell or a file is missing"; exit 1; fi
-	@tail -1 $(LOGS)/gds.log
+	openroad -exit -no_init -python flow/gds_wires.py $(BUILD)/final.odb $(BUILD)/wires.txt \
+	  > $(LOGS)/gds_wires.log 2>&1 || { tail -5 $(LOGS)/gds_wires.log; rm -f $@; exit 1; }
+	klayout -zz -r flow/gds_patch.py -rd gds=$@ -rd wires=$(BUILD)/wires.txt \
+	  > $(LOGS)/gds_patch.log 2>&1 || { tail -5 $(LOGS)/gds_patch.log; rm -f $@; exit 1; }
+	@tail -1 $(LOGS)/gds_patch.log
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -44,7 +44,10 @@ proc router_violations {file} {
 # What is left
 # ----------------------------------------------------------------------------
 
-extract eco_before
+# Extraction drops the router's patches from the wires in memory, and this
+# stage writes its database even when it repairs nothing. The detailed route
+# stage's own SPEF, extracted from the same wires, is read instead.
+read_spef $build_dir/detail_route.spef
 
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses  [sta::endpoint_violation_count min]

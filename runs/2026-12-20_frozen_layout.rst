@@ -62,7 +62,7 @@ which it was written.
    =========================================  ====================
    Setup slack, SS, func and shift            +34.7 ps, +684.8 ps
    Hold slack, worst corner                   +3.0 ps
-   Port register skew against the mean       37.9 ps
+   Port register skew against the mean        37.9 ps
    Clock skew, clock latency                  88.9 ps, 266.3 ps
    Power, workload (SRAMs)                    76.0 mW (63.9 mW)
    Static drop, VDD and VSS                   1.66%, 1.32%
@@ -109,8 +109,8 @@ Sign-off's own port skew item, 5% of the period (47 ps), passes at 38.5 ps.
    =========================================  ====================
    Setup slack, SS, func and shift            +44.9 ps, +687.5 ps
    Hold slack, SS and FF                      +2.6 ps, +5.4 ps
-   Port register skew against the mean       38.5 ps
-   Clock skew, clock latency, clock slew     67.0 ps, 266.5 ps, 46.1 ps
+   Port register skew against the mean        38.5 ps
+   Clock skew, clock latency, clock slew      67.0 ps, 266.5 ps, 46.1 ps
    Power, workload (SRAMs)                    76.0 mW (63.9 mW)
    Static drop, VDD and VSS                   1.66%, 1.31%
    Placed cells, cell area                    62,337, 7,542.63 um2

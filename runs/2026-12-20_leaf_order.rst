@@ -81,15 +81,24 @@ each channel, next to the logic and the tree, and the leaf buffer finds rows
 within a few um. Their origin moves 1.08 um up so that the flipped pins stay
 on M4 tracks.
 
-.. table:: SRAM clock lead over the driving flops at FF, clock tree stage (ps)
+.. table:: SRAM clock lead over the driving flops at FF, routed and extracted (ps, ``make checks``)
 
    ==============  ==============  ==============
    Chain           Run 10          Run 11
    ==============  ==============  ==============
-   0               58.1 to 61.8    56.4 to 59.2
-   1               40.7 to 53.7    60.0 to 64.3
+   0               58.1 to 61.8    55.4 to 57.0
+   1               40.7 to 53.7    60.8 to 66.1
    ==============  ==============  ==============
 
+The chain 1 SRAM clock pins saw 63 to 102 ps of slew at TT in run 10 and
+see 37.9 ps at most in run 11; the worst SRAM clock pin of the block is a
+chain 0 pin at 42.2 ps, within the 60 ps that sign-off applies to register
+clock pins. Chain 0 lands 3 to 5 ps short of the 60 ps target, inside the
+8 ps to which the tap search works. No SRAM input needed a hold buffer, and
+the worst SRAM input keeps +29.7 ps of hold at FF in sign-off (a chain 0
+write-data pin), so the plan's figure of about 60 ps stands.
+
 The read data of chain 1 now leaves from the north end of each channel,
-about 24 um further from the logic. The routed figures of run 11 say what
-that cost.
+about 24 um further from the logic. The worst read path of run 11 keeps
++640 ps of setup at SS (chain 1, from ``rd_out[56]``), against +5.3 ps for
+the worst path of the block, a CORDIC register path.

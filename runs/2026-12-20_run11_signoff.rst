@@ -71,8 +71,8 @@ checks run alone.
    =========================================  ===================================
    Setup slack, SS, func and shift            +5.3 ps, +679.0 ps
    Hold slack, worst corner                   +4.5 ps at FF
-   Port register skew against the mean       24.8 ps
-   Clock skew, latency, worst clock pin slew  90.2 ps, 273.9 ps, 29.9 ps
+   Port register skew against the mean        24.8 ps
+   Clock skew, latency, clock pin slew        90.2 ps, 273.9 ps, 29.9 ps
    Power, workload                            76.5 mW
    Static drop                                1.61%
    Placed cells, cell area                    59,047, 7,268.79 um2

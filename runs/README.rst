@@ -28,6 +28,9 @@ a figure that the stage does not produce.
        no mask
    9   3a18787     12    sign-off        +34.7      0         +3.0      0         0    7,544.49    frozen RTL
    10  3a18787     12    sign-off        +44.9      0         +2.6      0         0    7,542.63    frozen RTL
+   11  cbff81a     12    sign-off        +5.3       0         +4.5      0         (a)  7,268.79    read-data synthesis, leaf
+                                                                                                    order, run 11 sign-off
+   12  @R12@
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -40,7 +43,12 @@ after a changed script (runs 9 and 10) to GDS and were judged by the sign-off
 command, whose figures they give: setup at SS, hold at the worst corner, and
 the DRC deck's count on the windows it drew. Run 8 had the RTL of commit
 3a18787 without its acknowledge mask. Run 9 used the flow of commit d7c0f49,
-run 10 that of commit 92e3cee.
+run 10 that of commit 92e3cee. Run 11 took the RTL with the read-data fix
+through the flow of commit 503c11b; (a) its routed database had lost the
+router's patches in the ECO stage (20,626 faults in sign-off's routing check)
+and its GDS eight wire ends, and the ECO, final and GDS steps run again by
+hand with both fixes gave 0. Run 12 is one ``make signoff`` from an empty
+build folder on commit @C12@.
 
 2 Records
 =========
@@ -66,4 +74,11 @@ The records of the runs that decided something are listed below.
                                          faults under gate simulation
    ``2026-12-20_frozen_layout.rst``      frozen RTL signed off in layout and timing;
                                          far-sink split kept to small gated trees
+   ``2026-12-20_synthesis_fix.rst``      utilization miss of the netlist with the
+                                         read-data fix left open; outline kept frozen
+   ``2026-12-20_leaf_order.rst``         chains stitched in clock leaf order, port
+                                         register leaves, chain 1 SRAMs flipped
+   ``2026-12-20_run11_signoff.rst``      ECO keeps the router's patches; database wires
+                                         drawn into the GDS
+   ``2026-12-20_closure.rst``            one whole run from an empty build folder
    ====================================  ==============================================

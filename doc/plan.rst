@@ -934,7 +934,7 @@ below.
    eco           ``flow/eco.tcl``                ``eco.odb``           last repair with extracted parasitics
    final         ``flow/final.tcl``              ``final.odb``         fill, chain check, DEF, netlist, SPEF
    gds           ``Makefile`` (KLayout)          ``final.gds``         the final DEF streamed with the cells'
-                                                                       layouts
+                                                                       layouts, database wires drawn again
    ============  ==============================  ====================  ==========================================
 
 Synthesis maps without the stock adder map and without Yosys's own ABC pass,
@@ -1246,11 +1246,13 @@ at the south end of their channels (section 14.3), near the tree, so their
 taps come within 1 ps of the target, and no hold buffer of the clock tree
 stage drives an SRAM input.
 
-The own check of section 17.2 also measures the clock slew at every SRAM
-clock pin at SS, TT and FF, and holds it to 60 ps at TT, the limit that
-sign-off sets for register clock pins. A weak or distant leaf buffer would
-stretch the macro's clock edge, which the typical-only SRAM view does not
-model.
+The own check of section 17.2 also measures the clock slew at every SRAM clock
+pin at SS, TT and FF, and holds it to 60 ps at TT, the limit that sign-off
+sets for register clock pins. A weak or distant leaf buffer would stretch the
+macro's clock edge, which the typical-only SRAM view does not model. On the
+final block of run 11 the worst SRAM clock pin sees 42.2 ps at TT (chain 0
+lane 1), and no chain 1 pin sees more than 37.9 ps. These slews are estimates,
+because the load at the pin comes from the typical-only SRAM view.
 
 19.3 Port registers
 -------------------
@@ -1372,22 +1374,25 @@ The detailed router runs on 8 threads on the layers above and reports its
 violations in ``reports/detail_route_drc.rpt``. The stage writes its database
 before extraction, because extraction drops the router's patches, and then
 times both corners with parasitics extracted by OpenRCX from the platform's
-rules. ASAP7's technology LEF carries no antenna rules, so no antenna repair
-runs and ``check_antennas`` has nothing to find.
+rules. It keeps them in ``detail_route.spef`` for the ECO stage. ASAP7's
+technology LEF carries no antenna rules, so no antenna repair runs and
+``check_antennas`` has nothing to find.
 
 21.3 ECO
 --------
 
-The ECO stage extracts the routed block and counts the setup, hold, slew and
-load misses left at both corners and the router's violations. With none, it
-writes the database unchanged. Router violations alone send the block back
-to the detailed router. Timing or slew misses are repaired inside an
-incremental global route, and cells that the repair left alone are locked
-while the new and resized ones are legalised. A detailed route over the old
-wires with only the touched nets cleared broke untouched nets and crashed,
-so every signal and clock net then loses its wires and the whole block is
-routed again on its global routes, which takes about as long as the
-detailed route stage.
+The ECO stage reads ``detail_route.spef`` instead of extracting the routed
+block again, because an extraction drops the router's patches from the wires
+in memory and the stage writes its database even when it repairs nothing. It
+then counts the setup, hold, slew and load misses left at both corners and the
+router's violations. With none, it writes the database unchanged. Router
+violations alone send the block back to the detailed router. Timing or slew
+misses are repaired inside an incremental global route, and cells that the
+repair left alone are locked while the new and resized ones are legalised. A
+detailed route over the old wires with only the touched nets cleared broke
+untouched nets and crashed, so every signal and clock net then loses its wires
+and the whole block is routed again on its global routes, which takes about as
+long as the detailed route stage.
 
 21.4 Final views
 ----------------
@@ -1407,7 +1412,11 @@ and a DEF read from elsewhere loses its vias with a warning only, so the
 technology file is written next to the DEF with relative paths. The stream
 fails on any such warning. The SRAM has no layout and stays an empty cell.
 Pins are drawn on datatype 251 and labelled on datatype 2, as the platform's
-layer map gives them.
+layer map gives them. KLayout's DEF reader also ends a path whose last segment
+is shorter than its width without the extension that the database gives it,
+which cut short eleven 3 nm jogs on the scan nets of run 11. The signal wire
+rectangles of ``final.odb`` are therefore drawn into the streamed GDS once
+more (``flow/gds_wires.py``, ``flow/gds_patch.py``).
 
 ``make views`` writes a Liberty view of the routed block for each of the SS,
 TT and FF corners with ``flow/views.tcl``, one corner to a session, because
@@ -1442,74 +1451,105 @@ of them is a sign-off figure. The stages after placement are listed below.
    cts           527       60,776     7,239.66     52.06%       placement   -10.6     -23.5     +10.0
    vt_swap       63        60,946     7,252.05     52.15%       placement   +16.2     0         +10.1
    global_route  185       61,089     7,268.79     52.27%       routes      +4.8      0         +10.1
+   detail_route  1,953     61,089     7,268.79     52.27%       extracted   +5.3      0         +1.0
+   eco           63        61,089     7,268.79     52.27%       extracted   +5.3      0         +1.0
+   final         72        224,701    7,268.79     52.27%       extracted   +5.3      0         +1.0
+   gds           9         -          -            -            -           -         -         -
    ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
 
-Up to detailed placement the clocks are ideal. The global route of run 11 had
-no overflow. Its detailed route, ECO, final views and sign-off had not been
-run when these figures were taken, so the routed figures below are those of
-the first layout run, which took the RTL of commit 5cb260c to GDS with the
-flow of that time. They describe the routed block of an earlier netlist and
-stand here as the reference for run 11.
+Up to detailed placement the clocks are ideal. The global route had no
+overflow, and the detailed router ended with no violation after seven
+iterations, using up to 17.4 GB. With extracted parasitics the worst hold
+slack fell from +10.1 ps to +1.0 ps, at a scan input at FF. That is no miss,
+so the ECO stage found nothing to repair and left the block as routed. The
+instances of the final stage include 163,612 fill cells and 2,034 taps and
+endcaps, and the cell area counts neither. No signal wire lies in the notch.
 
-.. table:: Stage results of the first layout run, routing and final stages
+The eco, final and gds stages were run again once the ECO stage read the
+detailed route SPEF and the GDS step drew the database wires (sections 21.3
+and 21.4). The reruns gave the same cells, wires and timing. Their wall times
+were not recorded, so the table gives those of the first pass.
 
-   ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
-   Stage         Wall (s)  Instances  Cells (um2)  Utilization  Parasitics  WNS (ps)  TNS (ps)  Hold (ps)
-   ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
-   global_route  300       64,265     7,533.12     54.25%       routes      +5.4      0         +9.8
-   detail_route  3,238     64,265     7,533.12     54.25%       extracted   +35.8     0         +1.5
-   eco           3,736     64,283     7,534.77     54.26%       extracted   +37.9     0         +5.3
-   final         103       221,373    7,534.77     54.26%       extracted   +37.9     0         +5.3
-   gds           14        -          -            -            -           -         -         -
-   ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
+The final block of run 11 is summarized below.
 
-In the first layout run the instances of the final stage include 157,090
-fill cells and 2,042 taps, and the cell area counts neither. The global route had no overflow, and the detailed router ended
-with no violation after five iterations, using up to 18.1 GB. The routed
-block had two drivers over the slew limit, whose nets run 79 um over the
-chain 1 SRAMs from address logic that the placer put by the west pins. The
-ECO stage buffered them, added 11 hold buffers for its 5 ps margin and
-routed the block again. No signal wire lies in the notch.
+.. table:: Final block of run 11
 
-The final block of the first layout run is summarized below.
-
-.. table:: Final block of the first layout run
-
-   ==================================  ====================================
+   ==================================  ==============================================
    Figure                              Value
-   ==================================  ====================================
-   Standard cells, taps and fill out   62,233
-   SLVT cells                          3,858 (6.20%)
-   Hold buffers                        1,812
-   Clock tree cells                    504 BUFx12, 371 dummy loads
-   Scan chains                         16 of 279 or 280 flops, 1 of 83
+   ==================================  ==============================================
+   Standard cells, taps and fill out   59,047
+   SLVT cells                          4,750 (8.04%)
+   Hold buffers                        1,139
+   Clock tree cells                    536 BUFx12, 14 delay buffers, 408 dummy loads
+   Scan chains                         16 of 279 or 280 flops, 1 of 85
+   Signal wire                         291,187 um, 544,917 vias
    Router violations                   0
    Antenna violations                  none found (no rules in the kit)
-   ==================================  ====================================
+   ==================================  ==============================================
 
-With the parasitics extracted from the final block, the registers on port
-paths and the SRAM clocks stand as listed below.
+With the parasitics of ``final.spef``, the own checks of section 17.2 measured
+the register clocks, the port registers and the SRAM clocks as listed below.
+The SRAM rows rest on the typical-only SRAM view and are estimates. The last
+row is taken from sign-off.
 
-.. table:: Routed clocks of the first layout run, extracted parasitics (ps)
+.. table:: Routed clocks of run 11, extracted parasitics (ps)
 
-   ===============================================  ==============  ==============
-   Figure                                           SS              FF
-   ===============================================  ==============  ==============
-   ``clk_core`` mean register latency               261.6           151.6
-   ``clk_core`` registers                           232.2 to 309.6  136.8 to 190.2
-   ``clk_reg`` mean register latency                71.7            41.2
-   Port registers against their mean                -14.1 to +20.4  -8.3 to +18.2
-   Chain 0 SRAM clocks ahead of their flops         90.1 to 107.8   53.4 to 59.5
-   Chain 1 SRAM clocks ahead of their flops         76.0 to 102.5   31.0 to 47.2
-   Worst hold slack at an SRAM input                -               +18.4
-   ===============================================  ==============  ==============
+   ===============================================  ==============  ==============  ==============
+   Figure                                           SS              TT              FF
+   ===============================================  ==============  ==============  ==============
+   ``clk_core`` mean register latency               273.9           203.6           163.8
+   ``clk_core`` registers                           246.7 to 337.0  180.5 to 261.7  143.2 to 219.0
+   ``clk_reg`` mean register latency                74.0            55.4            44.5
+   Port registers against their mean                -24.8 to +15.1  -18.0 to +11.8  -14.6 to +11.2
+   Chain 0 SRAM clocks ahead of their flops         88.6 to 100.9   67.0 to 72.6    55.4 to 57.0
+   Chain 1 SRAM clocks ahead of their flops         99.7 to 106.0   74.3 to 80.0    60.8 to 66.1
+   Worst hold slack at an SRAM input                +104.4          +57.5           +29.7
+   ===============================================  ==============  ==============  ==============
 
-``make ir-final`` ran the drop estimate of section 15 on the final block of
-the first layout run with its extracted parasitics, 20% activity and 5 mW
-for each SRAM at the typical corner. It gave a worst drop of 11.7 mV (1.67%) on VDD and 9.3 mV (1.33%) on
-VSS for 66.9 mW. These are estimates, since the SRAM has a typical-only view
-and the activity is assumed. The sign-off run, the scan shift simulation
-and the timing views of the block were not run on this database.
+The chain 0 pairs end 3 to 5 ps short of the lead of 60 ps at FF, within the
+8 ps to which the clock tree stage searches its taps. The worst SRAM input at
+FF is a chain 0 lane 1 write-data pin, and no SRAM input needed a hold buffer.
+
+The sign-off command judged run 11 on the layout before the fixes of
+sections 21.3 and 21.4. Timing in both modes at every corner, the clocks,
+crossings, power, static drop, equivalence and the function checks passed.
+The routing, DRC and LVS checks failed, because the ECO stage had written its
+database without the router's patches and the GDS lacked the ends of the
+short jogs. After the fixes the three checks, run alone, passed. The record
+check failed as well, because the run table still held the figures of run
+10. No whole sign-off run has been made on the fixed flow yet, so run 11 is
+not signed off. The run record "Run 11 sign-off: lost router patches and a
+short path end in the GDS" quotes the tool's lines. The timing figures of
+sign-off are listed below. The fixes change no cell and no wire, so they hold
+for the fixed layout.
+
+.. table:: Sign-off timing of run 11 (ps)
+
+   ===================================  ========  ========  ========
+   Figure                               SS        TT        FF
+   ===================================  ========  ========  ========
+   Setup slack, functional mode         +5.3      +252.1    +358.0
+   Setup slack, shift mode              +679.0    +760.7    +806.0
+   Hold slack, both modes               +9.0      +6.8      +4.5
+   ===================================  ========  ========  ========
+
+Sign-off also reports a clock skew of 90.2 ps and at most 29.9 ps of slew at a
+register clock pin at TT. The workload of the testbench ran both chains at
+2,125.4 MS/s with a latency of 19 cycles on every output. Its power at TT is
+76.5 mW, of which 63.9 mW falls in the SRAMs, each counted at the power of its
+own model plus the 5 mW of the specification. The static drop with that power
+is 11.3 mV (1.61%) on VDD, at a chain 1 lane 1 SRAM, and 9.05 mV (1.29%) on
+VSS. The power and the drop are estimates, since the SRAM has a typical-only
+view. ``make ir-final`` was not run on run 11.
+
+The port clock, SLVT and scan shift checks passed on the final block of run
+11. The scan shift simulation shifted all 17 chains (4,556 flops) through the
+final netlist in 624 cycles without a mismatch. The four-state reset
+simulation was not run on this netlist, and the timing views of section 21.4
+have not been written from this database.
+
+The first layout run, on the RTL of commit 5cb260c, is described in the run
+record "First layout run to GDS".
 
 Run 10 took the frozen RTL, before the change of section 22, to GDS and
 passed every layout, timing and logic check of sign-off. Its chain 1 SRAM

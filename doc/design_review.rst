@@ -188,11 +188,15 @@ a row names another run.
    ====  ==============================================================
    ID    Result
    ====  ==============================================================
-   R1    Chain 0 SRAM pairs clocked 58.1 to 61.8 ps ahead of their
-         flops at FF, chain 1 pairs only 40.7 to 53.7 ps ahead
-         (``make checks``), so the target is open for chain 1. Hold at
-         sign-off +2.6 ps at SS and +5.4 ps at FF, with 1,963 hold
-         buffers from the flow's repairs.
+   R1    Run 12: chain 0 SRAM pairs clocked 55.4 to 57.0 ps ahead of
+         their flops at FF, chain 1 pairs 60.8 to 66.1 ps after the
+         chain 1 pairs were flipped north to south (``make checks``).
+         Both chains are within the 8 ps to which the tap search works,
+         the worst SRAM input keeps +29.7 ps of hold at FF and the worst
+         read path +640 ps of setup at SS in sign-off (estimates, on the
+         typical-only SRAM view), so the figure of about 60 ps stands and
+         R1 is closed. No SRAM input has a hold buffer. Hold at sign-off
+         +4.5 ps at FF, with 880 hold buffers from the clock tree stage.
    R2    Four-state reset simulation 8 of 8 runs pass on the RTL;
          ``core_reset`` passes
    R3    ``align`` passes

@@ -1517,11 +1517,14 @@ The routing, DRC and LVS checks failed, because the ECO stage had written its
 database without the router's patches and the GDS lacked the ends of the
 short jogs. After the fixes the three checks, run alone, passed. The record
 check failed as well, because the run table still held the figures of run
-10. No whole sign-off run has been made on the fixed flow yet, so run 11 is
-not signed off. The run record "Run 11 sign-off: lost router patches and a
-short path end in the GDS" quotes the tool's lines. The timing figures of
-sign-off are listed below. The fixes change no cell and no wire, so they hold
-for the fixed layout.
+10. The run record "Run 11 sign-off: lost router patches and a short path
+end in the GDS" quotes the tool's lines. Run 12, one ``make signoff`` from an
+empty build folder on the fixed flow (commit a6d1ca9), built the same cells
+and wires, gave the same figures and SIGNOFF PASS, and passed every own check
+(run record "Run 12: one whole run from an empty build folder"). The block is
+still not signed off, because the starting utilization of section 14.1 is
+missed. The timing figures of sign-off are listed below; they are those of
+both runs.
 
 .. table:: Sign-off timing of run 11 (ps)
 

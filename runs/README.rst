@@ -30,7 +30,8 @@ a figure that the stage does not produce.
    10  3a18787     12    sign-off        +44.9      0         +2.6      0         0    7,542.63    frozen RTL
    11  cbff81a     12    sign-off        +5.3       0         +4.5      0         (a)  7,268.79    read-data synthesis, leaf
                                                                                                     order, run 11 sign-off
-   12  @R12@
+   12  cbff81a     12    sign-off        +5.3       0         +4.5      0         0    7,268.79    one whole run from an
+                                                                                                    empty build folder
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -48,7 +49,7 @@ through the flow of commit 503c11b; (a) its routed database had lost the
 router's patches in the ECO stage (20,626 faults in sign-off's routing check)
 and its GDS eight wire ends, and the ECO, final and GDS steps run again by
 hand with both fixes gave 0. Run 12 is one ``make signoff`` from an empty
-build folder on commit @C12@.
+build folder on commit a6d1ca9, whose RTL is that of commit cbff81a.
 
 2 Records
 =========

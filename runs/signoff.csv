@@ -8,18 +8,18 @@ loach_ptm,bench_ch1_phase_latency,19
 loach_ptm,bench_cycles,18048
 loach_ptm,bench_workload_end_ns,16982.9
 loach_ptm,bench_workload_start_ns,14122.3
-loach_ptm,cell_area_um2,7542.63
+loach_ptm,cell_area_um2,7268.79
 loach_ptm,ch0_latency_difference,0
 loach_ptm,ch1_latency_difference,0
 loach_ptm,core_area_um2,26274.6
 loach_ptm,die_area_um2,26999.8
-loach_ptm,excepted_endpoints,336
+loach_ptm,excepted_endpoints,344
 loach_ptm,exceptions,10
-loach_ptm,hold_slack_ns,0.002586
+loach_ptm,hold_slack_ns,0.004462
 loach_ptm,max_delays_ns,0.941
 loach_ptm,period_ns,0.941
-loach_ptm,power_mw,75.9752
-loach_ptm,setup_slack_ns,0.044935
-loach_ptm,synth_cells,59095
-loach_ptm,timed_endpoints,19880
-loach_ptm,wire_length_um,238273
+loach_ptm,power_mw,76.5364
+loach_ptm,setup_slack_ns,0.00532
+loach_ptm,synth_cells,56137
+loach_ptm,timed_endpoints,19894
+loach_ptm,wire_length_um,291187

@@ -12,48 +12,79 @@ with an outline notched at its northeast quarter.
 
 ## Targets and results
 
-The table lists the specification's targets against the figures of the
-latest full run, run 10 of the run table (`runs/README.rst`): the frozen
-RTL of commit 3a18787 with the flow of commit 92e3cee, built with
-`make gds THREADS=8` (from an empty build folder in run 9, and again from the
-clock tree stage in run 10) and judged with `make signoff`.
-Timing, power and drop are the sign-off command's own figures.
+The table lists the specification's targets against the figures of run 12
+of the run table (`runs/README.rst`): one `make signoff THREADS=8
+SIGNOFF_CORES=8` from an empty build folder on commit a6d1ca9, which built
+every stage from synthesis to GDS, ran the sign-off command and then
+`make checks`. Timing, power and drop are the sign-off command's own
+figures. Paths and power that touch the SRAMs rest on their typical-only
+model and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains | bench `workload` |
 | Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | bench `workload` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +44.9 ps in the functional mode, +687.5 ps in shift | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.6 ps at SS, +5.4 ps at FF | sign-off `slack` |
-| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 38.5 ps (sign-off limit 47 ps) of the mean | sign-off `sdc`, `clocks` |
-| SLVT share | at most 28% of cells | 6.73% (4,198 of 62,337 cells) | `make check-slvt` |
-| Starting utilization | 51.5% of the free area | 51.52% at the scan stage | floorplan check |
-| Utilization after the B0 strip | 56% | 56.01% planned (20-row band); B0 not built | plan, section 22 |
-| Static IR drop | within 2% per rail | 1.66% on VDD, 1.31% on VSS, at 76.0 mW | sign-off `ir` |
-| Size | about 50,000 cells | 59,103 synthesized cells, 62,337 placed | sign-off `size`, `placement` |
-| Sign-off | SIGNOFF PASS | every sign-off check passes: 24 in the run 10 sign-off, and design, bench, coverage, mutants and gatesim again on the same netlists after a testbench fix. Not yet one whole run; the own port-register check is open in `signoff/pending` | `make signoff` |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps in the functional mode, +679.0 ps in shift | sign-off `slack` |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.0 ps at SS, +6.8 ps at TT, +4.5 ps at FF | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 24.8 ps of their clock's mean (sign-off limit 47 ps, own limit 30 ps) | sign-off `sdc`, `clocks`; `make checks` |
+| SLVT share | at most 28% of cells | 8.04% (4,750 of 59,047 cells) | `make check-slvt` |
+| Starting utilization | 51.5% of the free area | 49.53% at the scan stage: missed, open in `signoff/pending` | floorplan check |
+| Utilization after the B0 strip | 56% | 53.84% on this netlist with the frozen 20-row band; B0 not built | floorplan check |
+| Static IR drop | within 2% per rail | 1.61% on VDD, 1.29% on VSS, at 76.5 mW (estimate) | sign-off `ir` |
+| Size | about 50,000 cells | 56,137 synthesized cells, 59,047 placed | sign-off `size`, `placement` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the sign-off command, and every own check passes, but the block is not signed off: the starting utilization is open in `signoff/pending` | `make signoff` |
+
+Power is 76.5 mW on the workload at TT. Of it, 12.6 mW is the
+standard cells' (clock tree 2.9, sequential 3.9, combinational
+5.8), and 63.9 mW the macros'. The macro figure is the SRAMs' own
+Liberty power on the workload, 23.9 mW for eight (2.86 mW internal and
+0.13 mW leakage each, from `power/instances.tsv` of the sign-off run), plus the 5 mW for each SRAM that the specification sets for IR and the
+locked limits add to every instance (`power.macro_mw`), 40.0 mW in all.
 
 ## Status
 
-RTL is frozen at commit 3a18787 (plan, section 22), with an outline of
-208.332 x 129.600 um, a core area of 19,524.60 um2, a free area of
-13,906.68 um2, 7,165.18 um2 of cells at the scan stage and a B0 band of
-20 rows (5.40 um). What is closed and open is listed below.
+The block is not signed off. Run 12 passed every sign-off check and every own
+check, and the floorplan check reports one open item: the netlist of the RTL
+with the read-data fix fills 49.53% of the frozen free area, against a starting utilization of 51.5% within 0.5
+points, and that miss stands in `signoff/pending` (record
+`runs/2026-12-20_synthesis_fix.rst`). The RTL was frozen at commit 3a18787
+and changed once after the freeze, at commit cbff81a, for design review R16.
+The outline stays at 208.332 x 129.600 um with its 104.166 x 64.800 um notch
+and the 20-row (5.40 um) B0 band. What is closed and open is listed below.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review (R1 to R15) | written; R1 open for the chain 1 SRAM clocks |
+| Specification, interface, design review (R1 to R16) | written; R1 and R16 closed |
 | Reference model and RTL cross-check | 0 mismatches |
-| RTL | frozen at 3a18787 |
+| RTL | frozen at 3a18787, changed after the freeze at cbff81a for R16 (plan, section 22) |
 | Testbench, eleven runs | all pass, on Verilator seeds 1 to 30 too |
-| Coverage, mutants | 378 of 378 lines, 152 of 152 branches; mutants 28 of 30 and 18 of 20 |
-| Gate simulation | 22 of 22 on the synthesized and the final netlist of run 10 |
-| Layout to GDS, hand-off views | done; `make views` writes Liberty at SS, TT and FF |
-| Sign-off layout, timing, logic, power and drop checks | pass in run 10 (placement, macros, grid, routing, DRC, LVS, crossings, equivalence, RTL match, slack, clocks, electrical, SDC, power, IR) |
-| Own checks | SLVT share and scan shift pass; port-register clocks miss by one scan_in register (38.5 ps against 30 ps); four-state reset simulation 8 of 8 |
-| SRAM clock lead (R1) | chain 0 58 to 62 ps at FF, chain 1 41 to 54 ps against about 60 ps; hold met |
-| Read data after a core reset under three `clk_reg` cycles | open weakness, design review section 3 |
+| Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed below |
+| Gate simulation | 22 of 22 on the synthesized and the final netlist of run 12 |
+| Layout to GDS | run 12, from an empty build folder; `make views` not run on it |
+| Sign-off | SIGNOFF PASS in run 12 (28 checks passed, 6 not applicable) |
+| Own checks | SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; floorplan check open on the utilization |
+| Starting utilization | open: 49.53% against 51.5% (see above) |
+| SRAM clock lead (R1) | chain 0 55.4 to 57.0 ps, chain 1 60.8 to 66.1 ps at FF against about 60 ps, SRAM input hold at least +29.7 ps at FF in sign-off (estimate); closed |
+| SRAM clock pin slew | 42.2 ps at most at TT, against the 60 ps of register clock pins |
+| Hold buffers | 880 at the clock tree stage with the chains in clock leaf order, against 2,087 in placement order |
 | B0 refit | not started |
+
+### Surviving mutants
+
+The sign-off command's mutants check draws 30 mutants over all modules and
+20 in control logic. Three survive, and no test can kill them, because none
+changes an output under the interface's rules.
+
+| Mutant | Change | Why no output changes |
+|---|---|---|
+| 10 | the reset of `history_valid` in `ptm_align` lost | A core reset must hold `rst_core_n` low for at least eight `clk_core` cycles. The valid bits that feed the four-deep history are reset at the first reset edge, and the open clock gate flushes the history within five edges, so every legal reset leaves the history empty either way. |
+| 11 | the staging clock gate of chain 1 clocked on the inverted clock | The staging register then takes its word at the falling edge in the middle of the decode cycle instead of the rising edge at its end. The word changes only at rising edges and is read only by a later high-half write, so the same word is stored. The change is one of timing, which a zero-delay simulation cannot see. |
+| 102 | the enable of chain 0's back-end clock gate stuck at 1 | The gate only saves power. A chain stops after its drain, when every back-end register holds a value that further clocking does not change (valids and residues 0, amplitudes 0, phase ranks loading only on valid), and the bench compares every output at every edge. |
+
+The mutant that left the first stage of the core reset synchronizer without
+its reset, a survivor of run 10's draw, is now killed by `core_reset_short`,
+which checks the `clk_core` edge at which an access held through a core reset
+takes effect.
 
 ## Use
 
@@ -75,7 +106,7 @@ below.
 | `make gds` | every stage to `final.odb`, `final.gds`, `final.v`, `final.spef`, `final.sdc` and the abstract LEF |
 | `make views` | Liberty views at SS, TT and FF and the other hand-off views in `build/loach_ptm/views` |
 | `make signoff` | every sign-off check on the routed block, then `make checks` |
-| `make checks` | SLVT share, port-register clocks and scan shift on the final views |
+| `make checks` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on the final views |
 | `make test-checks` | the tests of those checks, each on a bad input |
 | `make flow-ci` | flow through global placement and the floorplan check |
 | `make test` | model tests, cross-check, reset simulation, view-check test |
@@ -95,7 +126,7 @@ The project needs these tools on the machine:
 | Yosys with the slang front end | synthesis |
 | Verilator 5 | testbench and cross-check |
 | Icarus Verilog | four-state reset simulation, scan shift simulation |
-| KLayout | layout picture and GDS |
+| KLayout | layout picture and GDS, with the database's wire rectangles drawn in again |
 | Python 3 with pytest | model and its tests |
 
 ## Contents

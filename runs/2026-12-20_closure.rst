@@ -29,6 +29,11 @@ showed the two faults, and are not counted.
    PASS port clocks FF: every port register within 14.6 ps of its clock's mean, limit 30.0 ps, worst SRAM clock slew 35.4 ps
    SCAN SHIFT PASS: 17 chains, 624 shift cycles
 
+``make test-checks`` on the same build folder then ran the tests of the own
+checks, each with its bad input: SLVT 5 of 5, port clocks 7 of 7 (the
+database as built now passes at SS, and the BUFx2 leaf buffer fails the
+SRAM clock slew bar), scan shift 5 of 5.
+
 The floorplan check, which ``make signoff`` does not run, reads the
 databases of the same run and reports the one open item.
 

@@ -1548,8 +1548,10 @@ view. ``make ir-final`` was not run on run 11.
 The port clock, SLVT and scan shift checks passed on the final block of run
 11. The scan shift simulation shifted all 17 chains (4,556 flops) through the
 final netlist in 624 cycles without a mismatch. The four-state reset
-simulation was not run on this netlist, and the timing views of section 21.4
-have not been written from this database.
+simulation runs on the RTL, not on this netlist. ``make views`` wrote the
+timing views of section 21.4 from run 12's database, which equals run 11's,
+and its read-back check passed at SS, TT and FF (634 arcs each, the view
+within 0.2 ps of flat timing on the checked output path).
 
 The first layout run, on the RTL of commit 5cb260c, is described in the run
 record "First layout run to GDS".

@@ -77,7 +77,15 @@ than the frozen one. The wire grew by 22%; 3.7 mm of it comes from the
 longer scan chains, and the rest was not broken down. The router left no
 violation.
 
-Unchecked here: the Liberty views (``make views``) were not written from
-this database, and ``make ir-final`` was not run; the sign-off drop above
+``make views`` was run on the same build folder afterwards, outside the
+whole run, and its check passed.
+
+.. code-block:: text
+
+   ok   loach_ptm_SS.lib: 39 ports, 634 arcs read back
+   ok   SS clk_core -> dac_ch0_therm0[0]: view 395.6 ps, flat 395.4 ps
+   views: all checks passed
+
+Unchecked here: ``make ir-final`` was not run; the sign-off drop above
 stands for it. Figures of paths and power that touch the SRAMs rest on
 their typical-only model and are estimates.

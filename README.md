@@ -60,7 +60,7 @@ and the 20-row (5.40 um) B0 band. What is closed and open is listed below.
 | Testbench, eleven runs | all pass, on Verilator seeds 1 to 30 too |
 | Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed below |
 | Gate simulation | 22 of 22 on the synthesized and the final netlist of run 12 |
-| Layout to GDS | run 12, from an empty build folder; `make views` not run on it |
+| Layout to GDS, hand-off views | run 12, from an empty build folder; `make views` on run 12 passes its read-back check at SS, TT and FF |
 | Sign-off | SIGNOFF PASS in run 12 (28 checks passed, 6 not applicable) |
 | Own checks | SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; floorplan check open on the utilization |
 | Starting utilization | open: 49.53% against 51.5% (see above) |

@@ -10,6 +10,7 @@ THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD     := build/loach_ptm
+B0        := build/loach_ptm_b0
 LOGS      := $(BUILD)/logs
 RTL       := $(sort $(wildcard rtl/*.sv))
 SDC       := constraints/loach_ptm_func.sdc
@@ -31,12 +32,14 @@ all: place
 
 # A stage reruns when the content of its inputs changes, whatever their
 # dates, because the checkout is laid anew while build/ is kept.
-define content_stamp
-$(BUILD)/$(1).hash: $(2) FORCE
+define content_stamp_in
+$(1)/$(2).hash: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) | sha256sum > $$@.new
+	@sha256sum $(3) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+
+content_stamp = $(call content_stamp_in,$(BUILD),$(1),$(2))
 
 $(eval $(call content_stamp,synth,$(RTL) flow/config.mk))
 $(eval $(call content_stamp,floorplan,$(BUILD)/synth.hash flow/floorplan.tcl $(SESSION) $(SDC_FILES)))
@@ -75,15 +78,18 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 
 # Each stage reads the database of the one before, which is built first but
 # whose date is not compared. A constraint that matches nothing only warns
-# in OpenSTA, so its message fails the stage here.
-define openroad_stage
-$(BUILD)/$(1).odb: $(BUILD)/$(1).hash | $(2)
-	@mkdir -p $(LOGS)
-	$(STAGE_ENV) $(TIMED) $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
-	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LOGS)/$(1).log; then \
-	  rm -f $$@; echo "$(1): a constraint matches nothing"; exit 1; fi
-	@tail -1 $(LOGS)/$(1).log
+# in OpenSTA, so its message fails the stage here. Arguments: build folder,
+# stage, script, database read, environment.
+define stage_rule
+$(1)/$(2).odb: $(1)/$(2).hash | $(4)
+	@mkdir -p $(1)/logs
+	$(5) $(TIMED) $(OPENROAD) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
+	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(2).log; then \
+	  rm -f $$@; echo "$(2): a constraint matches nothing"; exit 1; fi
+	@tail -1 $(1)/logs/$(2).log
 endef
+
+openroad_stage = $(call stage_rule,$(BUILD),$(1),flow/$(1).tcl,$(2),$(STAGE_ENV))
 
 $(eval $(call openroad_stage,floorplan,$(BUILD)/synth.v))
 $(eval $(call openroad_stage,pdn,$(BUILD)/floorplan.odb))
@@ -133,21 +139,25 @@ GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/final.gds: $(BUILD)/gds.hash | $(BUILD)/final.odb
+define gds_rule
+$(1)/final.gds: $(1)/gds.hash | $(1)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
-	  --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(1)
 	GDS_ALLOW_EMPTY='fakeram.*' $(TIMED) klayout -zz -rd design_name=loach_ptm \
-	  -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; rm -f $@; exit 1; }
-	@if grep -E '^\[ERROR\]|Cannot determine|not found|[Uu]nable to|[Nn]o such file' $(LOGS)/gds.log; then \
-	  rm -f $@; echo "gds: a via, a cell or a file is missing"; exit 1; fi
-	openroad -exit -no_init -python flow/gds_wires.py $(BUILD)/final.odb $(BUILD)/wires.txt \
-	  > $(LOGS)/gds_wires.log 2>&1 || { tail -5 $(LOGS)/gds_wires.log; rm -f $@; exit 1; }
-	klayout -zz -r flow/gds_patch.py -rd gds=$@ -rd wires=$(BUILD)/wires.txt \
-	  > $(LOGS)/gds_patch.log 2>&1 || { tail -5 $(LOGS)/gds_patch.log; rm -f $@; exit 1; }
-	@tail -1 $(LOGS)/gds_patch.log
+	  -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@if grep -E '^\[ERROR\]|Cannot determine|not found|[Uu]nable to|[Nn]o such file' $(1)/logs/gds.log; then \
+	  rm -f $$@; echo "gds: a via, a cell or a file is missing"; exit 1; fi
+	openroad -exit -no_init -python flow/gds_wires.py $(1)/final.odb $(1)/wires.txt \
+	  > $(1)/logs/gds_wires.log 2>&1 || { tail -5 $(1)/logs/gds_wires.log; rm -f $$@; exit 1; }
+	klayout -zz -r flow/gds_patch.py -rd gds=$$@ -rd wires=$(1)/wires.txt \
+	  > $(1)/logs/gds_patch.log 2>&1 || { tail -5 $(1)/logs/gds_patch.log; rm -f $$@; exit 1; }
+	@tail -1 $(1)/logs/gds_patch.log
+endef
+
+$(eval $(call gds_rule,$(BUILD)))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -196,6 +206,7 @@ image-routed: $(BUILD)/final.gds
 	klayout -zz -r scripts/routed_image.py -rd gds=$(BUILD)/final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/img/loach_ptm_routed.png
 
+include b0.mk
 include tests.mk
 include checks.mk
 include views.mk

@@ -1,24 +1,27 @@
 # ============================================================================
-# checks.mk  SLVT share, port register clocks and scan shift
+# checks.mk  Own layout checks of the base and B0 revisions
 # ============================================================================
 
 # The checks read the final views unless a stage from cts on is named, for
 # example make checks LAYOUT_STAGE=vt_swap. An earlier stage is timed with
 # its own SPEF where the stage wrote one and with parasitics estimated from
 # the placement otherwise, and its netlist is written from its database.
+# The B0 revision is always checked on its final views.
 LAYOUT_STAGE  ?= final
 CHECK_THREADS ?= 4
 CHECKS_DIR    := build/checks
 PORT_CLOCKS   := $(CHECKS_DIR)/port_clocks
+B0_CHECKS_DIR := build/checks_b0
 
 CHECK_DB      := $(BUILD)/$(LAYOUT_STAGE).odb
 CHECK_SPEF    := $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/final.spef,$(wildcard $(BUILD)/$(LAYOUT_STAGE).spef))
 CHECK_NETLIST := $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/final.v,$(CHECKS_DIR)/$(LAYOUT_STAGE).v)
 CHECK_CHAINS  := $(BUILD)/scan_chains.txt
-CHECK_ENV     := BUILD_DIR=$(PORT_CLOCKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
+CHECK_ENV      = BUILD_DIR=$(PORT_CLOCKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
 
 .PHONY: checks check-slvt check-port-clocks scan-shift \
-        test-checks test-check-slvt test-check-port-clocks test-scan-shift
+        checks-b0 check-slvt-b0 check-port-clocks-b0 scan-shift-b0 check-floorplan-b0 \
+        test-checks test-check-slvt test-check-port-clocks test-scan-shift test-check-floorplan-b0
 
 $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 
@@ -29,16 +32,43 @@ $(CHECKS_DIR)/%.v: $(BUILD)/%.odb
 	openroad -exit -no_init $(@D)/write_$*.tcl > $(@D)/write_$*.log 2>&1 || { tail -5 $(@D)/write_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Inputs of each revision
+# ----------------------------------------------------------------------------
+
+# Arguments: target suffix, database, SPEF, netlist, chain record and output
+# folder. The recipes below read the inputs from these target variables, so
+# that both revisions share them and keep their results apart.
+define revision_checks
+check-slvt$(1) check-port-clocks$(1) scan-shift$(1): CHECK_DB      = $(2)
+check-slvt$(1) check-port-clocks$(1) scan-shift$(1): CHECK_SPEF    = $(3)
+check-slvt$(1) check-port-clocks$(1) scan-shift$(1): CHECK_NETLIST = $(4)
+check-slvt$(1) check-port-clocks$(1) scan-shift$(1): CHECK_CHAINS  = $(5)
+check-slvt$(1) check-port-clocks$(1) scan-shift$(1): CHECKS_DIR    = $(6)
+check-slvt$(1) check-port-clocks$(1) scan-shift$(1): PORT_CLOCKS   = $(6)/port_clocks
+
+check-slvt$(1):        $(2)
+check-port-clocks$(1): $(2) $(3)
+scan-shift$(1):        $(4) $(5)
+
+checks$(1): check-slvt$(1) check-port-clocks$(1) scan-shift$(1)
+endef
+
+$(eval $(call revision_checks,,$(CHECK_DB),$(CHECK_SPEF),$(CHECK_NETLIST),$(CHECK_CHAINS),$(CHECKS_DIR)))
+$(eval $(call revision_checks,-b0,$(B0)/final.odb,$(B0)/final.spef,$(B0)/final.v,$(B0)/scan_chains.txt,$(B0_CHECKS_DIR)))
+
+checks-b0: check-floorplan-b0
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-check-slvt: $(CHECK_DB)
+check-slvt check-slvt-b0:
 	openroad -exit -no_init -python scripts/check_slvt.py --database $(CHECK_DB) 2>&1 | grep -v '^\(OpenROAD\|Features\|This program\|Components\) '
 
 # One session for each corner. The report starts at its database line. A
 # session that ends without its verdict or its SRAM clock table fails. The
 # tables of the three corners are gathered, sorted by SRAM, in one file.
-check-port-clocks: $(CHECK_DB) $(CHECK_SPEF)
+check-port-clocks check-port-clocks-b0:
 	@mkdir -p $(PORT_CLOCKS)
 	@status=0; \
 	for corner in SS TT FF; do \
@@ -68,10 +98,17 @@ check-port-clocks: $(CHECK_DB) $(CHECK_SPEF)
 	fi; \
 	exit $$status
 
-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+scan-shift scan-shift-b0:
 	bash scripts/scan_shift.sh --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --build $(CHECKS_DIR)/scan_shift
 
-checks: check-slvt check-port-clocks scan-shift
+# The B0 outline, pins and macros are held against the base floorplan, whose
+# scan stage also gives the cell area. B0_CHECK_STAGE=place, for example,
+# checks an earlier stage of the refit.
+B0_CHECK_STAGE ?= final
+
+check-floorplan-b0: $(BUILD)/scan.odb $(B0)/$(B0_CHECK_STAGE).odb
+	openroad -exit -no_init -python scripts/check_floorplan.py --revision b0 \
+	  --floorplan $(BUILD)/scan.odb --placed $(B0)/$(B0_CHECK_STAGE).odb
 
 # ----------------------------------------------------------------------------
 # Tests of the checks
@@ -89,3 +126,7 @@ test-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	bash tests/test_scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/test_scan_shift
 
 test-checks: test-check-slvt test-check-port-clocks test-scan-shift
+
+# The base's final database, raised by 19 rows, stands for a short band.
+test-check-floorplan-b0: $(BUILD)/scan.odb $(BUILD)/final.odb $(B0)/final.odb
+	bash tests/test_check_floorplan_b0.sh $(B0)/final.odb

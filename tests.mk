@@ -5,7 +5,7 @@
 SIGNOFF_CORES ?= 4
 CI_DIR        := build/ci
 
-.PHONY: test test-model xcheck reset-xsim signoff-rtl signoff-early signoff ci
+.PHONY: test test-model xcheck reset-xsim signoff-rtl signoff-early signoff signoff-base signoff-b0 ci
 
 # ----------------------------------------------------------------------------
 # Own tests
@@ -35,13 +35,19 @@ signoff-early: $(BUILD)/global_place.odb
 	signoff run signoff/loach_ptm.toml --early $(BUILD)/global_place.odb \
 	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/signoff_early
 
-# Every check on the routed block, then the project's own checks. Both run
-# to the end, so that one report lists every miss.
+# Every check on both revisions, then the project's own checks. All of them
+# run to the end, so that one report lists every miss. The base's sign-off
+# runs while the refit is built.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
-signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v
-	signoff run signoff/loach_ptm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm; \
-	  status=$$?; $(MAKE) -k checks || status=1; exit $$status
+signoff-base: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v
+	signoff run signoff/loach_ptm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm
+
+signoff-b0: $(B0)/final.gds $(B0)/final.odb $(BUILD)/synth.v
+	signoff run signoff/loach_ptm_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_b0
+
+signoff:
+	$(MAKE) -k -j 2 signoff-base signoff-b0 checks checks-b0 compare-pins
 
 # ----------------------------------------------------------------------------
 # Everything CI runs

@@ -1,55 +1,81 @@
 # ============================================================================
-# views.mk  Hand-off views of the routed block
+# views.mk  Hand-off views of both routed revisions
 # ============================================================================
 
+BASE_VIEWS   ?= $(BUILD)/views
+B0_VIEWS     ?= $(B0)/views
+
 VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
 VIEW_STAGE   ?= final
-VIEW_DIR     ?= $(BUILD)/views
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/loach_ptm_$(corner).lib)
-VIEW_FILES   := $(addprefix $(VIEW_DIR)/loach_ptm.,gds lef v spef sdc)
+VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py $(SESSION) $(SDC_FILES)
+VIEW_COPIES  := gds lef v spef
 
-.PHONY: views liberty $(addprefix liberty-,$(VIEW_CORNERS)) test-check-views
-
-$(eval $(call content_stamp,views,$(BUILD)/final.hash flow/views.tcl $(SESSION) $(SDC_FILES)))
+.PHONY: views views-base views-b0 test-check-views
 
 # ----------------------------------------------------------------------------
-# Liberty per corner
+# One session of views.tcl
 # ----------------------------------------------------------------------------
 
-$(VIEW_DIR)/loach_ptm_%.lib: $(BUILD)/views.hash | $(BUILD)/$(VIEW_STAGE).odb
-	@mkdir -p $(LOGS) $(@D)
-	$(STAGE_ENV) VIEW_CORNER=$* VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(VIEW_DIR) $(TIMED) $(OPENROAD) flow/views.tcl \
-	  > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; rm -f $@; exit 1; }
-	@if grep -E '^\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LOGS)/views_$*.log; then \
-	  rm -f $@; echo "views: $* session reported an error or an unmatched constraint"; exit 1; fi
-	@tail -1 $(LOGS)/views_$*.log
-
-$(addprefix liberty-,$(VIEW_CORNERS)): liberty-%: $(VIEW_DIR)/loach_ptm_%.lib
-
-liberty: $(VIEW_LIBS)
-
-# ----------------------------------------------------------------------------
-# Other views
-# ----------------------------------------------------------------------------
-
-$(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.sdc $(BUILD)/loach_ptm.lef: $(BUILD)/final.odb
-
-$(VIEW_DIR)/loach_ptm.gds:  $(BUILD)/final.gds
-$(VIEW_DIR)/loach_ptm.lef:  $(BUILD)/loach_ptm.lef
-$(VIEW_DIR)/loach_ptm.v:    $(BUILD)/final.v
-$(VIEW_DIR)/loach_ptm.spef: $(BUILD)/final.spef
-$(VIEW_DIR)/loach_ptm.sdc:  $(BUILD)/final.sdc
-
-$(VIEW_FILES):
-	@mkdir -p $(@D)
-	cp $< $@
+# Arguments: build folder, log name, settings. A constraint that matches
+# nothing only warns in OpenSTA, so its message fails the view here.
+define view_session
+@mkdir -p $(1)/logs $(@D)
+BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(@D) $(3) \
+  $(TIMED) $(OPENROAD) flow/views.tcl > $(1)/logs/$(2).log 2>&1 || { tail -20 $(1)/logs/$(2).log; rm -f $@; exit 1; }
+@if grep -E '^\[ERROR|\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/$(2).log; then \
+  rm -f $@; echo "$(2): the session reported an error or an unmatched constraint"; exit 1; fi
+@tail -1 $(1)/logs/$(2).log
+endef
 
 # ----------------------------------------------------------------------------
-# Hand-off set
+# View set of one revision
 # ----------------------------------------------------------------------------
 
-views: $(VIEW_LIBS) $(VIEW_FILES)
-	python3 scripts/check_views.py --views $(VIEW_DIR) --corners $(VIEW_CORNERS) --reports $(BUILD)/reports
+# Arguments: revision, build folder, view folder, view folder of the revision
+# whose pin names must match
+define view_set
+$$(eval $$(call content_stamp_in,$(2),views,$(2)/final.hash $(VIEW_INPUTS)))
+
+$(2)/final.v $(2)/final.spef $(2)/final.sdc $(2)/loach_ptm.lef: $(2)/final.odb
+
+$(3)/loach_ptm_%.lib: $(2)/views.hash | $(2)/$(VIEW_STAGE).odb
+	$$(call view_session,$(2),views_$$*,SDC_FILE=$(SDC) VIEW_CORNER=$$*)
+
+$(3)/loach_ptm_%.sdc: $(2)/views.hash constraints/loach_ptm_%.sdc | $(2)/$(VIEW_STAGE).odb
+	$$(call view_session,$(2),views_$$*_sdc,SDC_FILE=constraints/loach_ptm_$$*.sdc VIEW_MODE=$$*)
+
+$(3)/loach_ptm_pins.csv: $(2)/views.hash | $(2)/final.odb
+	@mkdir -p $(2)/logs $$(@D)
+	openroad -exit -no_init -threads 1 -python scripts/write_pin_list.py --database $(2)/final.odb --output $$@ \
+	  > $(2)/logs/views_pins.log 2>&1 || { tail -5 $(2)/logs/views_pins.log; rm -f $$@; exit 1; }
+	@tail -1 $(2)/logs/views_pins.log
+
+$(3)/loach_ptm.gds:  $(2)/final.gds
+$(3)/loach_ptm.lef:  $(2)/loach_ptm.lef
+$(3)/loach_ptm.v:    $(2)/final.v
+$(3)/loach_ptm.spef: $(2)/final.spef
+
+$(addprefix $(3)/loach_ptm.,$(VIEW_COPIES)):
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(3)/loach_ptm_$(corner).lib) \
+            $(foreach mode,$(VIEW_MODES),$(3)/loach_ptm_$(mode).sdc) \
+            $(addprefix $(3)/loach_ptm.,$(VIEW_COPIES)) $(3)/loach_ptm_pins.csv $(2)/final.sdc \
+            $(if $(4),$(4)/loach_ptm_pins.csv)
+	python3 scripts/check_views.py --views $(3) --corners $(VIEW_CORNERS) --reports $(2)/reports \
+	  --final-sdc $(2)/final.sdc $(if $(4),--same-pins $(4)/loach_ptm_pins.csv)
+endef
+
+$(eval $(call view_set,base,$(BUILD),$(BASE_VIEWS),))
+$(eval $(call view_set,b0,$(B0),$(B0_VIEWS),$(BASE_VIEWS)))
+
+# ----------------------------------------------------------------------------
+# Hand-off sets
+# ----------------------------------------------------------------------------
+
+views: views-base views-b0
 
 test-check-views:
 	bash tests/test_check_views.sh

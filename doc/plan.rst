@@ -709,8 +709,8 @@ below are the pin centres of run 11 on the frozen outline.
    ==============  ===================================================  =====  ====================
 
 Buses run from bit 0. The north edge has no pin. In the B0 revision the south
-pins move north by the band height in the same order, and every other pin
-keeps its position.
+pins move straight north by the band height (5.40 um), on M5 and in the same
+order, and every other pin keeps its position, layer and shape (section 23).
 
 15 Power grid
 =============
@@ -1613,3 +1613,116 @@ One change has been made after the freeze. It is listed below.
                        frozen and the utilization misses its target (section 14.1)
    First run           run 11
    ==================  ============================================================
+
+23 B0 refit
+===========
+
+23.1 Outline and frame
+----------------------
+
+For the B0 stepping the observation-receiver capture block to the south
+grows, and Loach-PTM gives up the band of section 14.1, 20 rows (5.40 um)
+across the full width of its south edge. The B0 database keeps the
+coordinate frame of the base. Its die south edge lies at y = 5.40 um and its
+core south edge at y = 6.48 um, and every other die and core edge is that of
+the base, so a position in one database compares directly with the same
+position in the other. The figures of both outlines are listed below.
+
+.. table:: Base and B0 outlines
+
+   ==============================  ====================  ====================  ==============================
+   Figure                          Base                  B0                    Rule
+   ==============================  ====================  ====================  ==============================
+   Die bounding box                208.332 x 129.600 um  208.332 x 124.200 um  south edge 5.40 um north
+   Die south edge                  y = 0                 y = 5.400 um          base frame kept
+   Core south edge                 y = 1.080 um          y = 6.480 um          inset 1.08 um
+   Die area                        20,249.87 um2         19,124.88 um2         L-shape
+   Core area                       19,524.60 um2         18,411.27 um2         less 206.172 x 5.40 um
+   Free area                       13,906.68 um2         12,793.35 um2         core less macros
+   Utilization, frozen RTL         51.52%                56.01%                7,165.18 um2 at the floorplan
+   Utilization, run 11 netlist     49.53%                53.84%                6,888.29 um2 at the floorplan
+   ==============================  ====================  ====================  ==============================
+
+The utilization of the B0 outline is the starting cell area of the base,
+taken at the floorplan with the scan growth, over the B0 free area. It leaves
+out the cells that the refit adds, so that both revisions are measured on the
+same netlist. The band removes 8% of the free area, so a block that starts at
+51.5% comes to 51.5 / 0.92 = 56.0%, the figure of the specification. The
+frozen RTL gives 56.01%. The netlist of run 11 gives 53.84%, which carries
+the starting miss of section 14.1.
+
+23.2 Method
+-----------
+
+The refit is a scripted ECO on the final routed database of the base,
+``build/loach_ptm/final.odb``. The RTL, constraints and flow scripts of the
+base stay as they are, so ``make`` still rebuilds the base. The scripts of the
+refit are kept in ``eco/``, and make rules run them into
+``build/loach_ptm_b0/``, which receives the same files as the base build
+folder. The steps are listed below.
+
+.. table:: Refit steps
+
+   ====  ==============  ==============================================================
+   Step  Name            Action
+   ====  ==============  ==============================================================
+   1     Strip           fill cells, signal wiring and supply wiring are removed
+   2     Outline         die and core south edges move north by 5.40 um, and the rows
+                         in the band are deleted with their tap cells
+   3     South pins      the 119 south pins move straight north by 5.40 um, on M5 and
+                         in the same order
+   4     Cells           the core between the old core south edge and the notch
+                         height is compressed in y, from 1.08 to 63.72 um onto 6.48 to
+                         63.72 um, the chain 0 SRAM pairs move north by 4.32 um, and
+                         every cell is legalized
+   5     Power grid      the grid script of the base (section 15) builds the grid on
+                         the new core
+   6     Clock tree      the tree is kept and its buffers are legalized
+   7     Timing repair   setup and hold are repaired at SS and FF together, by sizing,
+                         buffering and Vt alone
+   8     Routing         the global route, detailed route, ECO and final stages of the
+                         base (section 21) run on the B0 database, and the GDS is
+                         written
+   ====  ==============  ==============================================================
+
+The compression moves a cell at height y north by
+(63.72 - y) x 5.40 / 62.64 um. Cells at the old core south edge move by the
+whole band, and cells at the notch height do not move. The cells keep their
+order in both directions, so the clock tree and the scan chains keep the
+structure of the base. The NW quarter, with the chain 1 SRAMs, and every pin
+but the south ones stay in place. The chain 0 SRAM pairs move
+to y = 12.960 um, the step of the 2.16 um macro grid of section 14.3 nearest
+their compressed position, and end at 54.96 um, below the notch height.
+
+The netlist must stay equivalent to the base. Registers keep their names,
+and the scan chains keep the order of the base, so the chain record of
+section 18.2 holds for both revisions. The constraints and the limits are the
+same.
+
+23.3 Sign-off
+-------------
+
+The B0 revision is judged by ``signoff/loach_ptm_b0.toml``. It includes the
+same locked limits file as the base and runs every check in both modes. Its
+``[frozen]`` table starts from the final database of the base and keeps the
+items below.
+
+.. table:: Frozen items of B0
+
+   ============  ====  ==============================================================
+   Item          Kept  Reason
+   ============  ====  ==============================================================
+   logic         yes   only sizes, buffers, inverter pairs, cloned gates and swaps of
+                       like pins may differ, and registers keep their names
+   pin_order     yes   every pin keeps its edge and its place in the order
+   outline       no    the die and core south edges move by design
+   pins          no    the shapes of the south pins move by design
+   ============  ====  ==============================================================
+
+In place of the pin shapes, a pin comparison script reads both databases.
+It checks that every west, east and notch pin has the same position, layer
+and shape in both, and that every south pin has moved north by exactly
+5.40 um, with the same x, layer and shape, in the same order.
+
+The B0 configuration has its own goal, ``die_area_um2``, for the B0 bounding
+box of 208.332 x 124.200 um (25,874.8 um2).

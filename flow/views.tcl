@@ -1,6 +1,36 @@
 # ============================================================================
-# views.tcl  Liberty timing view of the routed block
+# views.tcl  Liberty and mode constraint views of the routed block
 # ============================================================================
+
+set stage    [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+
+# A mode's constraints are written from the routed database in a session set
+# up as the final stage's. The port budgets then name the reference register
+# that this layout gives, and the written file needs neither the sign-off
+# helpers nor a clock tree to be read.
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode     $::env(VIEW_MODE)
+  set corners  {SS FF}
+  set flavours {LVT SLVT}
+  source [file join [file dirname [info script]] session.tcl]
+
+  read_stage $stage
+  set ::clock_tree_built 1
+  read_constraints
+  write_sdc -no_timestamp $view_dir/loach_ptm_$mode.sdc
+  puts "view: $view_dir/loach_ptm_$mode.sdc"
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Session of one corner
+# ----------------------------------------------------------------------------
 
 # One corner per session. With several corners loaded, write_timing_model
 # gives every view the clock-to-output of the slowest.
@@ -8,10 +38,6 @@ set corner   $::env(VIEW_CORNER)
 set corners  [list $corner]
 set flavours {LVT SLVT}
 source [file join [file dirname [info script]] session.tcl]
-
-set stage    [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
-set view_dir $::env(VIEW_DIR)
-file mkdir $view_dir
 
 read_stage $stage
 set ::clock_tree_built 1

@@ -11,6 +11,7 @@ from pathlib import Path
 import odb
 
 UTILIZATION = 0.515
+B0_UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.005
 BAND_SHARE = 0.08
 BAND_TOLERANCE = 0.0005
@@ -120,6 +121,7 @@ def check_outline(block, unit):
     core_x = sorted({x for x, _ in core})
     core_y = sorted({y for _, y in core})
     return {"width": width, "height": height, "notch_x": notch_x, "notch_y": notch_y,
+            "west": xs[0], "east": xs[2], "south": ys[0], "north": ys[2],
             "core_area": polygon_area(core), "core_south": core_y[0],
             "core_width": core_x[-1] - core_x[0]}
 
@@ -191,19 +193,18 @@ def check_macros(block, unit, outline, band):
 
 def pin_edge(box, outline):
     x0, y0, x1, y1 = box
-    width, height = outline["width"], outline["height"]
     notch_x, notch_y = outline["notch_x"], outline["notch_y"]
-    if abs(x0) < 1e-6:
+    if abs(x0 - outline["west"]) < 1e-6:
         return "west"
-    if abs(x1 - width) < 1e-6 and y1 <= notch_y + 1e-6:
+    if abs(x1 - outline["east"]) < 1e-6 and y1 <= notch_y + 1e-6:
         return "east"
     if abs(x1 - notch_x) < 1e-6 and y0 >= notch_y - 1e-6:
         return "notch upright"
     if abs(y1 - notch_y) < 1e-6 and x0 >= notch_x - 1e-6:
         return "notch level"
-    if abs(y0) < 1e-6:
+    if abs(y0 - outline["south"]) < 1e-6:
         return "south"
-    if abs(y1 - height) < 1e-6:
+    if abs(y1 - outline["north"]) < 1e-6:
         return "north"
     return "inside"
 
@@ -310,10 +311,202 @@ def check_scan(block):
         passed(f"{scan} scan flops, only the reset synchronizers without scan")
 
 
+# ----------------------------------------------------------------------------
+# B0 refit
+# ----------------------------------------------------------------------------
+
+# Vertices of a rectilinear polygon. The core polygon follows the row ends,
+# so it holds a collinear point at every row.
+def corners(points):
+    unique = [point for index, point in enumerate(points) if point != points[index - 1]]
+    kept = []
+    for index, (x, y) in enumerate(unique):
+        (x0, y0), (x1, y1) = unique[index - 1], unique[(index + 1) % len(unique)]
+        if not (x0 == x == x1 or y0 == y == y1):
+            kept.append((x, y))
+    return kept
+
+
+def dbu_points(polygon):
+    return [(point.getX(), point.getY()) for point in polygon.getPoints()]
+
+
+def raised(points, rise):
+    south = min(y for _, y in points)
+    return {(x, y + rise if y == south else y) for x, y in points}
+
+
+def check_outline_b0(base, block, unit):
+    rise = round(FROZEN_BAND_ROWS * ROW_HEIGHT * unit)
+    for label, base_polygon, polygon in (("die", base.getDieAreaPolygon(), block.getDieAreaPolygon()),
+                                         ("core", base.getCoreAreaPolygon(), block.getCoreAreaPolygon())):
+        base_corners = corners(dbu_points(base_polygon))
+        found = corners(dbu_points(polygon))
+        expected = raised(base_corners, rise)
+        shift = (min(y for _, y in found) - min(y for _, y in base_corners)) / unit
+        text = f"B0 {label} south edge {shift:.3f} um ({shift / ROW_HEIGHT:.2f} rows) north of the base's"
+        if set(found) != expected or len(found) != len(expected):
+            moved = sorted(set(found) ^ expected)
+            fail(f"{text}, expected {FROZEN_BAND_ROWS} rows with every other edge kept; "
+                 f"corners that differ (um): {[(x / unit, y / unit) for x, y in moved]}")
+        else:
+            passed(f"{text}, every other edge as in the base")
+
+    die = points_of(block.getDieAreaPolygon(), unit)
+    core = points_of(block.getCoreAreaPolygon(), unit)
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    core_x = sorted({x for x, _ in core})
+    core_y = sorted({y for _, y in core})
+    if len(xs) != 3 or len(ys) != 3 or len(core_x) < 3 or len(core_y) < 3:
+        fail(f"B0 die is not a rectangle with one corner notched: {die}")
+        return None
+    return {"notch_x": xs[1], "notch_y": ys[1],
+            "west": xs[0], "east": xs[2], "south": ys[0], "north": ys[2],
+            "core_area": polygon_area(core), "core_south": core_y[0],
+            "core_box": (core_x[0], core_y[0], core_x[-1], core_y[-1]),
+            "core_notch": (max(x for x in core_x if x < core_x[-1]),
+                           max(y for y in core_y if y < core_y[-1]))}
+
+
+def check_utilization_b0(base, block, unit, outline):
+    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / unit ** 2
+                 for inst in block.getInsts() if inst.getMaster().isBlock())
+    free = outline["core_area"] - macros
+    cells = cell_area(base, base.getDbUnitsPerMicron())
+    utilization = cells / free
+    text = (f"B0 utilization {100 * utilization:.2f}% (base scan-stage cells {cells:.1f} um2 "
+            f"over B0 free {free:.1f} um2)")
+    if abs(utilization - B0_UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"{text}, target {100 * B0_UTILIZATION:.1f}%", "b0_floorplan_utilization")
+    else:
+        passed(text)
+
+
+def check_band_b0(block, unit, outline):
+    south = outline["core_south"]
+    rows = [row.getName() for row in block.getRows() if row.getBBox().yMin() / unit < south - 1e-6]
+    cells = [inst.getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getBBox().yMin() / unit < south - 1e-6]
+    if rows:
+        fail(f"{len(rows)} rows start below the B0 core south edge at {south:.2f} um, first {rows[0]}")
+    if cells:
+        fail(f"{len(cells)} cells lie below the B0 core south edge at {south:.2f} um, first {cells[0]}")
+    if not rows and not cells:
+        passed(f"no row and no cell below the B0 core south edge at {south:.2f} um")
+
+
+def check_macros_b0(block, unit, outline):
+    west, south, east, north = outline["core_box"]
+    notch_x, notch_y = outline["core_notch"]
+    keepout = south + BAND_MARGIN
+    placed = srams(block)
+    if len(placed) != 8:
+        fail(f"{len(placed)} fakeram_256x64 instances, expected 8")
+        return
+    before = len(failures)
+    boxes = {}
+    for inst in placed:
+        name = inst.getName()
+        x0, y0, x1, y1 = boxes[name] = box_of(inst.getBBox(), unit)
+        if not inst.isPlaced():
+            fail(f"{name} is not placed")
+        if x0 < west or x1 > east or y0 < south or y1 > north or (x1 > notch_x and y1 > notch_y):
+            fail(f"{name} ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}) leaves the B0 core")
+        if y0 < keepout:
+            fail(f"{name} lies within {BAND_MARGIN} um of the B0 core south edge ({y0:.2f} < {keepout:.2f} um)")
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                fail(f"{first} overlaps {second}")
+    if len(failures) == before:
+        passed(f"8 SRAMs inside the B0 core, apart, and {BAND_MARGIN} um clear of its south edge")
+
+
+def pin_shapes_of(boxes):
+    return sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                  for box in boxes)
+
+
+def pin_shapes(block):
+    return {term.getName(): pin_shapes_of([box for pin in term.getBPins() for box in pin.getBoxes()])
+            for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
+
+
+def shapes_text(shapes, unit):
+    if not shapes:
+        return "nowhere"
+    return ", ".join(f"{layer} ({x0 / unit:.3f}, {y0 / unit:.3f})" for layer, x0, y0, _, _ in shapes)
+
+
+def check_pins_b0(base, block, unit, outline):
+    rise = round(FROZEN_BAND_ROWS * ROW_HEIGHT * unit)
+    keepout = outline["core_south"] + BAND_MARGIN
+    reference = pin_shapes(base)
+    counts = {}
+    misses = 0
+    for term in block.getBTerms():
+        name = term.getName()
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        pins = term.getBPins()
+        boxes = [box for pin in pins for box in pin.getBoxes()]
+        if not boxes or any(pin.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER")
+                            for pin in pins):
+            fail(f"pin {name} is not placed")
+            misses += 1
+            continue
+        for box in boxes:
+            layer = box.getTechLayer().getName()
+            edge = pin_edge(box_of(box, unit), outline)
+            counts[edge] = counts.get(edge, 0) + 1
+            if edge != wanted_edge(name):
+                fail(f"pin {name} lies on the {edge} edge, expected {wanted_edge(name)}")
+                misses += 1
+            if layer not in SIGNAL_LAYERS:
+                fail(f"pin {name} is on {layer}, outside the signal layers")
+                misses += 1
+            if edge != "south" and box.yMin() / unit < keepout:
+                fail(f"pin {name} lies within {BAND_MARGIN} um of the B0 core south edge")
+                misses += 1
+        rise_of_pin = rise if wanted_edge(name) == "south" else 0
+        expected = [(layer, x0, y0 + rise_of_pin, x1, y1 + rise_of_pin)
+                    for layer, x0, y0, x1, y1 in reference.pop(name, [])]
+        found = pin_shapes_of(boxes)
+        if found != expected:
+            base_place = f"{rise_of_pin / unit:.2f} um north of the base's" if rise_of_pin else "the base's"
+            fail(f"pin {name} is at {shapes_text(found, unit)}, expected {base_place} at {shapes_text(expected, unit)}")
+            misses += 1
+    for name in sorted(reference):
+        fail(f"pin {name} of the base is missing")
+        misses += 1
+    if not misses:
+        passed("every pin on its edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items()))
+               + f"; south pins {rise / unit:.2f} um north of the base's, all others where the base has them")
+
+
+def check_b0(floorplan, placed):
+    unit = placed.getDbUnitsPerMicron()
+    if check_outline(floorplan, floorplan.getDbUnitsPerMicron()) is None:
+        return
+    outline = check_outline_b0(floorplan, placed, unit)
+    if outline is None:
+        return
+    check_utilization_b0(floorplan, placed, unit, outline)
+    check_band_b0(placed, unit, outline)
+    check_macros_b0(placed, unit, outline)
+    check_pins_b0(floorplan, placed, unit, outline)
+    check_layers(placed)
+    check_scan(placed)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Runs inside openroad -python.")
-    parser.add_argument("--floorplan", required=True, help="database after the scan stage")
-    parser.add_argument("--placed", required=True, help="placed database")
+    parser.add_argument("--floorplan", required=True, help="database of the base after the scan stage")
+    parser.add_argument("--placed", required=True, help="placed database of the revision")
+    parser.add_argument("--revision", choices=("base", "b0"), default="base")
     parser.add_argument("--pending", default="signoff/pending", help="open items, one key a line")
     arguments = parser.parse_args()
 
@@ -322,6 +515,11 @@ def main():
     floorplan = load(arguments.floorplan)
     placed = load(arguments.placed)
     unit = placed.getDbUnitsPerMicron()
+
+    if arguments.revision == "b0":
+        check_b0(floorplan, placed)
+        print(f"{len(failures)} failed" if failures else "B0 floorplan check passed")
+        sys.exit(1 if failures else 0)
 
     outline = check_outline(placed, unit)
     if outline is None:

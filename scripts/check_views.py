@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_views.py  Read back the Liberty views and order their corners
+# check_views.py  Read back the hand-off views of one revision
 # ============================================================================
 
 import argparse
@@ -14,6 +14,10 @@ CELL = "loach_ptm"
 OUTPUT_LOAD = 10.0
 NAMED_ARC = ("clk_core", "dac_ch0_therm0[0]")
 FLAT_TOLERANCE = 5.0
+MODES = {"func": "0", "shift": "1"}
+PIN_HEADER = "name,direction,use,layer,edge,x_um,y_um"
+PIN_EDGES = {"west", "north", "notch upright", "notch level", "east", "south", "area"}
+COORDINATE_TOLERANCE = 0.0005
 
 failures = []
 
@@ -167,11 +171,185 @@ def compare_flat(corner, arcs, report):
         passed(f"{corner} clk_core -> {port}: view {view:.1f} ps, flat {flat:.1f} ps")
 
 
+# ----------------------------------------------------------------------------
+# Mode constraints
+# ----------------------------------------------------------------------------
+
+def uncommented(path):
+    return [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+
+
+def check_modes(views, final_sdc):
+    for mode, scan_enable in MODES.items():
+        path = views / f"{CELL}_{mode}.sdc"
+        if not path.is_file():
+            fail(f"{path} is missing")
+            continue
+        lines = uncommented(path)
+        sourced = [line for line in lines if line.startswith("source ")]
+        clocks = [name for name in ("clk_core", "clk_reg")
+                  if not any(line.startswith(f"create_clock -name {name} ") for line in lines)]
+        case = f"set_case_analysis {scan_enable} [get_ports {{scan_en}}]"
+        if sourced:
+            fail(f"{path.name} sources another file: {sourced[0]}")
+        elif clocks:
+            fail(f"{path.name} creates no clock {clocks[0]}")
+        elif case not in lines:
+            fail(f"{path.name} does not hold scan_en at {scan_enable}")
+        else:
+            passed(f"{path.name}: {len(lines)} commands, scan_en at {scan_enable}")
+
+    if final_sdc is None:
+        return
+    func = views / f"{CELL}_func.sdc"
+    if not final_sdc.is_file():
+        fail(f"{final_sdc} is missing")
+    elif func.is_file():
+        written, signed = uncommented(func), uncommented(final_sdc)
+        if written == signed:
+            passed(f"{func.name} equals the routed database's own {final_sdc.name}")
+        else:
+            index = next((i for i, (a, b) in enumerate(zip(written, signed)) if a != b), min(len(written), len(signed)))
+            fail(f"{func.name} differs from {final_sdc.name} at command {index + 1}")
+
+
+# ----------------------------------------------------------------------------
+# Abstract and pin list
+# ----------------------------------------------------------------------------
+
+def read_lef(path):
+    macro = {"origin": (0.0, 0.0), "size": None, "pins": {}}
+    pin = None
+    obstruction = False
+    layer = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if obstruction:
+            obstruction = words[0] != "END"
+        elif words[0] == "OBS":
+            obstruction = True
+        elif words[0] == "ORIGIN":
+            macro["origin"] = (float(words[1]), float(words[2]))
+        elif words[0] == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = {"direction": None, "use": None, "shapes": []}
+            macro["pins"][words[1]] = pin
+        elif pin is not None and words[0] in ("DIRECTION", "USE"):
+            pin[words[0].lower()] = words[1].lower()
+        elif pin is not None and words[0] == "LAYER":
+            layer = words[1]
+        elif pin is not None and words[0] == "RECT":
+            if layer is None:
+                raise ValueError(f"{path.name} line {number}: a shape without a layer")
+            pin["shapes"].append((layer, *map(float, words[1:5])))
+        elif words[0] == "END" and pin is not None and len(words) > 1:
+            pin = None
+            layer = None
+    if macro["size"] is None:
+        raise ValueError(f"{path.name} has no SIZE")
+    return macro
+
+
+def read_pin_list(path):
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != PIN_HEADER:
+        raise ValueError(f"{path.name} does not start with the header {PIN_HEADER}")
+    pins = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 7 or fields[4] not in PIN_EDGES:
+            raise ValueError(f"{path.name} line {number} is not a pin: {line}")
+        name, direction, use, layer, edge, x, y = fields
+        pins.append({"name": name, "direction": direction, "use": use, "layer": layer, "edge": edge,
+                     "x": float(x), "y": float(y)})
+    return pins
+
+
+# A pin on a side of the outline must lie on that side of the abstract's box.
+def on_side(edge, shape, size):
+    _, x0, y0, x1, y1 = shape
+    width, height = size
+    sides = {"west": x0, "south": y0, "east": x1 - width, "north": y1 - height}
+    return abs(sides[edge]) <= COORDINATE_TOLERANCE
+
+
+def check_pins(views, same_pins):
+    path = views / f"{CELL}_pins.csv"
+    lef_path = views / f"{CELL}.lef"
+    for needed in (path, lef_path):
+        if not needed.is_file():
+            fail(f"{needed} is missing")
+            return
+    try:
+        pins = read_pin_list(path)
+        macro = read_lef(lef_path)
+    except ValueError as error:
+        fail(str(error))
+        return
+
+    listed = {pin["name"] for pin in pins}
+    abstract = set(macro["pins"])
+    if listed != abstract:
+        only_list = sorted(listed - abstract)
+        only_lef = sorted(abstract - listed)
+        fail(f"{path.name} and {lef_path.name} differ in pin names: {len(only_list)} only in the list"
+             f"{' such as ' + only_list[0] if only_list else ''}, {len(only_lef)} only in the abstract"
+             f"{' such as ' + only_lef[0] if only_lef else ''}")
+
+    origin_x, origin_y = macro["origin"]
+    misses = []
+    for pin in pins:
+        lef_pin = macro["pins"].get(pin["name"])
+        if lef_pin is None:
+            continue
+        if pin["direction"] != lef_pin["direction"]:
+            misses.append(f"{pin['name']} is {pin['direction']} in the list and {lef_pin['direction']} in the abstract")
+            continue
+        shapes = [(layer, x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y)
+                  for layer, x0, y0, x1, y1 in lef_pin["shapes"]]
+        matching = [shape for shape in shapes if shape[0] == pin["layer"]
+                    and abs((shape[1] + shape[3]) / 2 - pin["x"]) <= COORDINATE_TOLERANCE
+                    and abs((shape[2] + shape[4]) / 2 - pin["y"]) <= COORDINATE_TOLERANCE]
+        if not matching:
+            layers = sorted({shape[0] for shape in shapes})
+            misses.append(f"{pin['name']} on {pin['layer']} at {pin['x']:g},{pin['y']:g} has no such shape in the"
+                          f" abstract, which has it on {' '.join(layers) or 'no layer'}")
+        elif pin["edge"] in ("west", "east", "north", "south") and not on_side(pin["edge"], matching[0], macro["size"]):
+            width, height = macro["size"]
+            misses.append(f"{pin['name']} is a {pin['edge']} pin but lies off that side of the abstract's"
+                          f" {width:g} x {height:g} um box")
+    if misses:
+        fail(f"{len(misses)} pins disagree with {lef_path.name}, such as {misses[0]}")
+    elif listed == abstract:
+        signal = sum(1 for pin in pins if pin["use"] == "signal")
+        passed(f"{path.name}: {signal} signal pins and {len(pins) - signal} supply shapes agree with {lef_path.name}")
+
+    if same_pins is not None:
+        if not same_pins.is_file():
+            fail(f"{same_pins} is missing")
+            return
+        try:
+            other = {pin["name"] for pin in read_pin_list(same_pins)}
+        except ValueError as error:
+            fail(str(error))
+            return
+        if other != listed:
+            fail(f"{path} and {same_pins} differ in {len(other ^ listed)} pin names,"
+                 f" such as {sorted(other ^ listed)[0]}")
+        else:
+            passed(f"{path.parent.name} and {same_pins.parent.name} hold the same {len(listed)} pin names")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--corners", required=True, nargs="+", help="slowest first")
     parser.add_argument("--reports", type=Path, help="flat references, views_CORNER.rpt")
+    parser.add_argument("--final-sdc", type=Path, help="the routed database's own functional constraints")
+    parser.add_argument("--same-pins", type=Path, help="pin list of the other revision")
     arguments = parser.parse_args()
 
     views = {}
@@ -218,6 +396,9 @@ def main():
     if arguments.reports:
         for corner in read:
             compare_flat(corner, views[corner], arguments.reports / f"views_{corner}.rpt")
+
+    check_modes(arguments.views, arguments.final_sdc)
+    check_pins(arguments.views, arguments.same_pins)
 
     if failures:
         print(f"views: {len(failures)} failures")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test_check_views.sh  The view check passes once and fails six times
+# test_check_views.sh  The view check passes once and fails twelve times
 # ============================================================================
 
 set -uo pipefail
@@ -16,6 +16,11 @@ views() {
   mkdir -p "$scratch/views"
   [ -n "$1" ] && cp "$cases/$1" "$scratch/views/loach_ptm_SS.lib"
   [ -n "$2" ] && cp "$cases/$2" "$scratch/views/loach_ptm_FF.lib"
+  cp "$cases"/loach_ptm.lef "$cases"/loach_ptm_pins.csv "$cases"/loach_ptm_func.sdc "$cases"/loach_ptm_shift.sdc \
+    "$scratch/views/"
+  mkdir -p "$scratch/other"
+  cp "$cases/loach_ptm_pins.csv" "$scratch/other/loach_ptm_pins.csv"
+  cp "$cases/loach_ptm_func.sdc" "$scratch/final.sdc"
 }
 
 flat() {
@@ -27,7 +32,7 @@ flat() {
 
 check() {
   python3 scripts/check_views.py --views "$scratch/views" --corners SS FF --reports "$scratch/reports" \
-    > "$scratch/check.log" 2>&1
+    --final-sdc "$scratch/final.sdc" --same-pins "$scratch/other/loach_ptm_pins.csv" > "$scratch/check.log" 2>&1
 }
 
 expect() {
@@ -92,6 +97,60 @@ check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'views_FF.rpt is missing' "$scratch/check.log" && echo yes)" \
   "missing flat reference fails"
+
+# Shift constraints with scan enable off
+flat 311.0 181.0
+views loach_ptm_slow.lib loach_ptm_fast.lib
+sed -i 's/set_case_analysis 1 \[get_ports {scan_en}\]/set_case_analysis 0 [get_ports {scan_en}]/' \
+  "$scratch/views/loach_ptm_shift.sdc"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_shift.sdc does not hold scan_en at 1' "$scratch/check.log" && echo yes)" \
+  "shift constraints without scan fail"
+
+# Functional constraints that differ from the database's own
+views loach_ptm_slow.lib loach_ptm_fast.lib
+sed -i 's/-max -add_delay/-max/' "$scratch/final.sdc"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_func.sdc differs from final.sdc at command 4' "$scratch/check.log" && echo yes)" \
+  "changed functional constraints fail"
+
+# Pin list missing
+views loach_ptm_slow.lib loach_ptm_fast.lib
+rm "$scratch/views/loach_ptm_pins.csv"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_pins.csv is missing' "$scratch/check.log" && echo yes)" \
+  "missing pin list fails"
+
+# A pin on the wrong layer
+views loach_ptm_slow.lib loach_ptm_fast.lib
+sed -i 's/^reg_ack,output,signal,M5,/reg_ack,output,signal,M4,/' "$scratch/views/loach_ptm_pins.csv"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q '1 pins disagree with loach_ptm.lef, such as reg_ack on M4' "$scratch/check.log" && echo yes)" \
+  "pin on the wrong layer fails"
+
+# A pin left out of the list and of the other revision's list
+views loach_ptm_slow.lib loach_ptm_fast.lib
+sed -i '/^clk_core,/d' "$scratch/views/loach_ptm_pins.csv"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q '0 only in the list, 1 only in the abstract such as clk_core' "$scratch/check.log" \
+  && grep -q 'differ in 1 pin names, such as clk_core' "$scratch/check.log" && echo yes)" \
+  "missing pin fails"
+
+# South pins moved north in the list and the abstract, but the abstract's box
+# still starting at the old south edge
+views loach_ptm_slow.lib loach_ptm_fast.lib
+sed -i -E 's/^((clk_core|reg_ack),.*,south,[0-9.]+),0\.1$/\1,5.5/' "$scratch/views/loach_ptm_pins.csv"
+sed -i -E 's/^(        RECT  [0-9.]+) 0 ([0-9.]+) 0\.2 ;/\1 5.4 \2 5.6 ;/' "$scratch/views/loach_ptm.lef"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q '2 pins disagree with loach_ptm.lef, such as .* is a south pin but lies off that side' \
+  "$scratch/check.log" && echo yes)" \
+  "abstract box off the south pins fails"
 
 echo "$passes passed, $failures failed"
 [ $failures -eq 0 ]

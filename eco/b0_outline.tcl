@@ -1,0 +1,247 @@
+# ============================================================================
+# b0_outline.tcl  B0 outline, pins, rows and compressed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow session.tcl]
+
+set base_dir $::env(BASE_DIR)
+read_db $base_dir/final.odb
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# ============================================================================
+# Band
+# ============================================================================
+
+# The band is 20 rows, 8.006% of the base free area. The frame stays the
+# base's, so the die and core south edges move north by the band height and
+# a position in either database compares directly.
+set band_rows   20
+set row_height  0.27
+set band_height [expr {$band_rows * $row_height}]
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set base_die_south  [ord::dbu_to_microns [$die yMin]]
+set base_core_south [ord::dbu_to_microns [$core yMin]]
+set die_south  [expr {$base_die_south + $band_height}]
+set core_south [expr {$base_core_south + $band_height}]
+
+# The notch corner is the one die vertex off the bounding box. The core
+# lies a fixed margin inside the die on every side.
+set width  [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  if {[$point getX] ni [list [$die xMin] [$die xMax]] && [$point getY] ni [list [$die yMin] [$die yMax]]} {
+    set notch_x [ord::dbu_to_microns [$point getX]]
+    set notch_y [ord::dbu_to_microns [$point getY]]
+  }
+}
+set margin [expr {$base_core_south - $base_die_south}]
+
+puts [format "band %d rows, %.3f um: die south %.3f -> %.3f um, core south %.3f -> %.3f um" \
+  $band_rows $band_height $base_die_south $die_south $base_core_south $core_south]
+
+# ============================================================================
+# What the refit rebuilds
+# ============================================================================
+
+# Fill and taps are placed again on the new rows. Signal and supply wiring
+# is routed again from scratch, and the base's notch obstructions are made
+# again by the global route stage.
+set removed [dict create fill 0 taps 0 wires 0 supply_shapes 0]
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    dict incr removed fill
+  } elseif {$type eq "CORE_WELLTAP"} {
+    odb::dbInst_destroy $inst
+    dict incr removed taps
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict incr removed wires
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+    dict incr removed supply_shapes
+  }
+}
+foreach name {VDD VSS} {
+  foreach bpin [[$block findBTerm $name] getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if {![$obstruction isSystemReserved]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+puts "removed: $removed"
+
+# ============================================================================
+# Placement map
+# ============================================================================
+
+# Every cell between the old core south edge and the notch height moves
+# north in proportion to its distance from the notch height, so the south
+# part of the core is compressed evenly into the rows that remain, and the
+# cells keep their neighbours. The chain 0 SRAMs go with it, by two steps of
+# the 2.16 um grid on which their M4 pins meet the tracks.
+set compress_top [expr {$notch_y - $margin}]
+set scale [expr {($compress_top - $core_south) / ($compress_top - $base_core_south)}]
+puts [format "compression of %.3f to %.3f um onto %.3f to %.3f um, scale %.4f" \
+  $base_core_south $compress_top $core_south $compress_top $scale]
+
+set sram_step 4.32
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[ord::dbu_to_microns $y] < $compress_top} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + [um $sram_step]}]
+    $inst setPlacementStatus $status
+    puts [format "%-55s moved north %.2f um to y %.3f" [$inst getName] $sram_step \
+      [ord::dbu_to_microns [expr {$y + [um $sram_step]}]]]
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "[$inst getName] is [$inst getPlacementStatus], not PLACED"
+  }
+  lassign [$inst getLocation] x y
+  set y_um [ord::dbu_to_microns $y]
+  if {$y_um < $compress_top} {
+    set y_new [expr {$core_south + ($y_um - $base_core_south) * $scale}]
+    $inst setLocation $x [um $y_new]
+    incr moved
+  }
+}
+puts "cells moved north: $moved"
+
+# ============================================================================
+# Outline and tracks
+# ============================================================================
+
+# initialize_floorplan makes the rows of the new core and clears the track
+# grids. The grids are made again on the base's lattice, so that every kept
+# pin stays on its track. make_tracks would count from the new die edge,
+# which lies half a pitch off the M4 and M5 lattice.
+set grids {}
+foreach grid [$block getTrackGrids] {
+  set x_patterns {}
+  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
+    lappend x_patterns [$grid getGridPatternX $index]
+  }
+  set y_patterns {}
+  for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+    lappend y_patterns [$grid getGridPatternY $index]
+  }
+  lappend grids [list [$grid getTechLayer] $x_patterns $y_patterns]
+}
+
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 $die_south  $width $die_south  $width $notch_y  $notch_x $notch_y \
+    $notch_x $height  0 $height] \
+  -core_area [list $margin $core_south  [expr {$width - $margin}] $core_south \
+    [expr {$width - $margin}] [expr {$notch_y - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$height - $margin}] \
+    $margin [expr {$height - $margin}]]
+
+foreach grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $grid
+}
+set south [um $die_south]
+foreach entry $grids {
+  lassign $entry layer x_patterns y_patterns
+  set grid [odb::dbTrackGrid_create $block $layer]
+  foreach pattern $x_patterns {
+    $grid addGridPatternX {*}$pattern
+  }
+  foreach pattern $y_patterns {
+    lassign $pattern origin count step
+    set skipped [expr {$origin < $south ? ($south - $origin + $step - 1) / $step : 0}]
+    $grid addGridPatternY [expr {$origin + $skipped * $step}] [expr {$count - $skipped}] $step
+  }
+}
+
+# ============================================================================
+# South pins
+# ============================================================================
+
+# South pins move straight north by the band, with their shape and layer.
+set south_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [$bpin getBoxes]
+    if {[llength $boxes] != 1} {
+      error "pin [$bterm getName] has [llength $boxes] shapes"
+    }
+    set box [lindex $boxes 0]
+    if {[$box yMin] != [um $base_die_south]} {
+      continue
+    }
+    place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] \
+      -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [expr {$die_south + [ord::dbu_to_microns [$box getDY]] / 2.0}]] \
+      -pin_size [list [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]]] \
+      -placed_status
+    incr south_pins
+  }
+}
+puts "south pins moved north: $south_pins"
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+# As in the base floorplan. The rows are cut again around the SRAMs at their
+# new places, and the notch keeps its placement blockage.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2 \
+  -row_min_width 3
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+# Over the chain 0 SRAMs the band takes a third of the rows, not a twelfth.
+# The legaliser alone pushed those cells up to 42 um sideways and left
+# -281 ps of setup slack. Global placement from the compressed places
+# spreads them by their nets first (-33 ps). Its density target is the
+# lowest that the B0 free area allows, as the base's 0.70 is below it. The
+# grid check of the power grid stage needs every cell on its row.
+global_placement -skip_initial_place -density 0.75
+detailed_placement -max_displacement {60 60}
+check_placement -verbose
+
+write_db $build_dir/floorplan.odb
+
+read_constraints
+report_stage floorplan

@@ -19,7 +19,7 @@ CHECK_NETLIST := $(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/final.v,$(CHECKS_
 CHECK_CHAINS  := $(BUILD)/scan_chains.txt
 CHECK_ENV      = BUILD_DIR=$(PORT_CLOCKS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=$(SDC)
 
-.PHONY: checks check-slvt check-port-clocks scan-shift \
+.PHONY: checks check-slvt check-port-clocks scan-shift test-layout-checks \
         checks-b0 check-slvt-b0 check-port-clocks-b0 scan-shift-b0 check-floorplan-b0 \
         test-checks test-check-slvt test-check-port-clocks test-scan-shift test-check-floorplan-b0
 
@@ -126,6 +126,10 @@ test-scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
 	bash tests/test_scan_shift.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_DIR)/test_scan_shift
 
 test-checks: test-check-slvt test-check-port-clocks test-scan-shift
+
+# Every test of the own checks that needs a routed block, both revisions
+test-layout-checks: test-checks test-check-floorplan test-check-floorplan-b0 test-compare-pins \
+                    test-abstract-outline
 
 # The base's final database, raised by 19 rows, stands for a short band.
 test-check-floorplan-b0: $(BUILD)/scan.odb $(BUILD)/final.odb $(B0)/final.odb

@@ -11,7 +11,7 @@ VIEW_STAGE   ?= final
 VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py $(SESSION) $(SDC_FILES)
 VIEW_COPIES  := gds lef v spef
 
-.PHONY: views views-base views-b0 test-check-views
+.PHONY: views views-base views-b0 test-check-views test-abstract-outline
 
 # ----------------------------------------------------------------------------
 # One session of views.tcl
@@ -52,13 +52,18 @@ $(3)/loach_ptm_pins.csv: $(2)/views.hash | $(2)/final.odb
 	@tail -1 $(2)/logs/views_pins.log
 
 $(3)/loach_ptm.gds:  $(2)/final.gds
-$(3)/loach_ptm.lef:  $(2)/loach_ptm.lef
 $(3)/loach_ptm.v:    $(2)/final.v
 $(3)/loach_ptm.spef: $(2)/final.spef
 
-$(addprefix $(3)/loach_ptm.,$(VIEW_COPIES)):
+$(addprefix $(3)/loach_ptm.,$(filter-out lef,$(VIEW_COPIES))):
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# The flow's abstract obstructs the whole bounding box from y = 0, so it is
+# cut back to the die polygon here to leave the notch and the B0 band free.
+$(3)/loach_ptm.lef: $(2)/loach_ptm.lef $(2)/final.odb scripts/abstract_outline.py
+	@mkdir -p $$(@D)
+	python3 scripts/abstract_outline.py --lef $$< --def $(2)/final.def --output $$@
 
 views-$(1): $(foreach corner,$(VIEW_CORNERS),$(3)/loach_ptm_$(corner).lib) \
             $(foreach mode,$(VIEW_MODES),$(3)/loach_ptm_$(mode).sdc) \
@@ -79,3 +84,6 @@ views: views-base views-b0
 
 test-check-views:
 	bash tests/test_check_views.sh
+
+test-abstract-outline: $(BUILD)/loach_ptm.lef $(BUILD)/final.odb
+	bash tests/test_abstract_outline.sh $(BUILD)

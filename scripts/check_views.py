@@ -269,6 +269,8 @@ def read_pin_list(path):
 
 
 # A pin on a side of the outline must lie on that side of the abstract's box.
+# The pin list and the LEF shapes are in database coordinates, and the
+# shape is moved by ORIGIN into the box's own frame before this test.
 def on_side(edge, shape, size):
     _, x0, y0, x1, y1 = shape
     width, height = size
@@ -308,8 +310,7 @@ def check_pins(views, same_pins):
         if pin["direction"] != lef_pin["direction"]:
             misses.append(f"{pin['name']} is {pin['direction']} in the list and {lef_pin['direction']} in the abstract")
             continue
-        shapes = [(layer, x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y)
-                  for layer, x0, y0, x1, y1 in lef_pin["shapes"]]
+        shapes = lef_pin["shapes"]
         matching = [shape for shape in shapes if shape[0] == pin["layer"]
                     and abs((shape[1] + shape[3]) / 2 - pin["x"]) <= COORDINATE_TOLERANCE
                     and abs((shape[2] + shape[4]) / 2 - pin["y"]) <= COORDINATE_TOLERANCE]
@@ -317,7 +318,10 @@ def check_pins(views, same_pins):
             layers = sorted({shape[0] for shape in shapes})
             misses.append(f"{pin['name']} on {pin['layer']} at {pin['x']:g},{pin['y']:g} has no such shape in the"
                           f" abstract, which has it on {' '.join(layers) or 'no layer'}")
-        elif pin["edge"] in ("west", "east", "north", "south") and not on_side(pin["edge"], matching[0], macro["size"]):
+            continue
+        layer, x0, y0, x1, y1 = matching[0]
+        placed = (layer, x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y)
+        if pin["edge"] in ("west", "east", "north", "south") and not on_side(pin["edge"], placed, macro["size"]):
             width, height = macro["size"]
             misses.append(f"{pin['name']} is a {pin['edge']} pin but lies off that side of the abstract's"
                           f" {width:g} x {height:g} um box")

@@ -1,0 +1,186 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_abstract_outline.sh  Abstract outline on both revisions and bad inputs
+# ============================================================================
+
+set -uo pipefail
+
+build=${1:-build/loach_ptm}
+tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
+cases=tests/cases/views
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+passes=0
+failures=0
+
+outline() {
+  rm -f "$3"
+  python3 scripts/abstract_outline.py --lef "$1" --def "$2" --output "$3" > "$scratch/check.log" 2>&1
+}
+
+expect() {
+  local verdict=$1 label=$2
+  if [ "$verdict" = yes ]; then
+    echo "PASS $label"
+    passes=$((passes + 1))
+  else
+    echo "FAIL $label"
+    cat "$scratch/check.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Obstructions that reach into a box, as "x0 y0 x1 y1" in microns
+obstructions_in() {
+  awk -v box="$2" 'BEGIN { split(box, b, " ") }
+    $1 == "OBS" { inside = 1; next }
+    inside && $1 == "END" { inside = 0 }
+    inside && $1 == "RECT" && $2 < b[3] && $4 > b[1] && $3 < b[4] && $5 > b[2] { print }' "$1"
+}
+
+# Every line except the ORIGIN statement and the obstruction shapes
+unchanged_part() {
+  awk '$1 == "OBS" { inside = 1 } inside && $1 == "RECT" { next } $1 == "END" { inside = 0 }
+    $1 != "ORIGIN" && $1 != "FOREIGN" && $1 != "SIZE" { print }' "$1"
+}
+
+# ----------------------------------------------------------------------------
+# Base revision
+# ----------------------------------------------------------------------------
+
+outline $build/loach_ptm.lef $build/final.def "$scratch/base.lef"
+status=$?
+expect "$([ $status -eq 0 ] && grep -q '^  ORIGIN 0 0 ;$' "$scratch/base.lef" \
+  && grep -q '^  FOREIGN loach_ptm 0 0 ;$' "$scratch/base.lef" \
+  && grep -q '^  SIZE 208.332 BY 129.6 ;$' "$scratch/base.lef" \
+  && [ "$(obstructions_in "$scratch/base.lef" '0 0 208.332 129.6' | wc -l)" -eq 40 ] \
+  && [ -z "$(obstructions_in "$scratch/base.lef" '104.166 64.8 208.332 129.6')" ] && echo yes)" \
+  "base abstract leaves the notch free"
+
+expect "$(cmp -s <(unchanged_part $build/loach_ptm.lef) <(unchanged_part "$scratch/base.lef") && echo yes)" \
+  "base pins and other statements as written"
+
+# ----------------------------------------------------------------------------
+# B0 revision
+# ----------------------------------------------------------------------------
+
+# Die and south pins raised by the 5.40 um band, supply straps raised with them
+sed -n '1,/^DIEAREA/p' $build/final.def | sed -E '/^DIEAREA/s/\( ([0-9]+) 0 \)/( \1 5400 )/g' > "$scratch/b0.def"
+raise_band() {
+  sed -E 's/^(        RECT  [0-9.]+) 0 ([0-9.]+) 0\.2 ;/\1 5.4 \2 5.6 ;/; s/^(        RECT  [0-9.]+) 1\.071 /\1 6.471 /' "$1"
+}
+raise_band $build/loach_ptm.lef > "$scratch/b0_flow.lef"
+
+outline "$scratch/b0_flow.lef" "$scratch/b0.def" "$scratch/b0.lef"
+status=$?
+expect "$([ $status -eq 0 ] && grep -q '^  ORIGIN 0 -5.4 ;$' "$scratch/b0.lef" \
+  && grep -q '^  FOREIGN loach_ptm 0 5.4 ;$' "$scratch/b0.lef" \
+  && grep -q '^  SIZE 208.332 BY 124.2 ;$' "$scratch/b0.lef" \
+  && [ "$(obstructions_in "$scratch/b0.lef" '0 0 208.332 129.6' | wc -l)" -eq 40 ] \
+  && [ -z "$(obstructions_in "$scratch/b0.lef" '0 0 208.332 5.4')" ] \
+  && [ -z "$(obstructions_in "$scratch/b0.lef" '104.166 64.8 208.332 129.6')" ] && echo yes)" \
+  "B0 abstract gives up the band and the notch"
+
+expect "$(cmp -s <(unchanged_part "$scratch/b0_flow.lef") <(unchanged_part "$scratch/b0.lef") && echo yes)" \
+  "B0 pins and other statements as written"
+
+# ----------------------------------------------------------------------------
+# Read back
+# ----------------------------------------------------------------------------
+
+for revision in base b0; do
+  cat > "$scratch/read_$revision.tcl" <<EOF
+read_lef $tech_lef
+read_lef $scratch/$revision.lef
+set master [[ord::get_db] findMaster loach_ptm]
+puts "master [\$master getWidth] [\$master getHeight] origin [\$master getOrigin]"
+EOF
+  openroad -exit -no_init -threads 1 "$scratch/read_$revision.tcl" > "$scratch/check.log" 2>&1
+  status=$?
+  height=$([ $revision = base ] && echo 129600 || echo 124200)
+  origin=$([ $revision = base ] && echo "0 0" || echo "0 -5400")
+  expect "$([ $status -eq 0 ] && ! grep -qE '\[(ERROR|WARNING)' "$scratch/check.log" \
+    && grep -q "^master 208332 $height origin $origin$" "$scratch/check.log" && echo yes)" \
+    "$revision abstract reads back in OpenROAD"
+done
+
+# The GDS must land under the abstract's pins once KLayout places the block
+# through its FOREIGN statement.
+python3 tests/cases/foreign_offset.py "$tech_lef" "$scratch/b0.lef" "$scratch" > "$scratch/check.log" 2>&1
+expect "$([ $? -eq 0 ] && echo yes)" "B0 GDS lines up with the placed abstract"
+
+sed 's/^  FOREIGN loach_ptm 0 5.4 ;/  FOREIGN loach_ptm 0 -5.4 ;/' "$scratch/b0.lef" > "$scratch/b0_foreign.lef"
+python3 tests/cases/foreign_offset.py "$tech_lef" "$scratch/b0_foreign.lef" "$scratch" > "$scratch/check.log" 2>&1
+expect "$([ $? -eq 1 ] && grep -q 'off by 0 10.8 um' "$scratch/check.log" && echo yes)" \
+  "FOREIGN offset equal to ORIGIN misplaces the GDS"
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+sed '/^DIEAREA/d' "$scratch/b0.def" > "$scratch/no_die.def"
+outline $build/loach_ptm.lef "$scratch/no_die.def" "$scratch/out.lef"
+expect "$([ $? -eq 1 ] && [ ! -e "$scratch/out.lef" ] && grep -q '^FAIL no_die.def has no DIEAREA' "$scratch/check.log" \
+  && echo yes)" "DEF without DIEAREA fails"
+
+sed -E '/^DIEAREA/c DIEAREA ( 0 0 ) ( 208332 129600 ) ;' "$scratch/b0.def" > "$scratch/box.def"
+outline $build/loach_ptm.lef "$scratch/box.def" "$scratch/out.lef"
+expect "$([ $? -eq 1 ] && grep -q 'is not a rectangle with one corner notched' "$scratch/check.log" && echo yes)" \
+  "die without a notch fails"
+
+sed '/^  SIZE /d' $build/loach_ptm.lef > "$scratch/no_size.lef"
+outline "$scratch/no_size.lef" $build/final.def "$scratch/out.lef"
+expect "$([ $? -eq 1 ] && [ ! -e "$scratch/out.lef" ] && grep -q 'has no SIZE statement' "$scratch/check.log" \
+  && echo yes)" "LEF without SIZE fails"
+
+sed '/^MACRO /d' $build/loach_ptm.lef > "$scratch/no_macro.lef"
+outline "$scratch/no_macro.lef" $build/final.def "$scratch/out.lef"
+expect "$([ $? -eq 1 ] && grep -q 'holds 0 MACRO statements' "$scratch/check.log" && echo yes)" \
+  "LEF without MACRO fails"
+
+sed '0,/^     RECT  0 0 208.332 129.6 ;/s//     RECT  100 60 110 70 ;/' $build/loach_ptm.lef > "$scratch/notch_obs.lef"
+outline "$scratch/notch_obs.lef" $build/final.def "$scratch/out.lef"
+expect "$([ $? -eq 1 ] && grep -q 'is neither the whole box nor inside the die' "$scratch/check.log" && echo yes)" \
+  "obstruction reaching into the notch fails"
+
+# Base abstract against the B0 die: its south pins sit in the band
+outline $build/loach_ptm.lef "$scratch/b0.def" "$scratch/out.lef"
+expect "$([ $? -eq 1 ] && grep -q 'pin shape RECT  104.16 0 104.184 0.2 ; lies outside the die' "$scratch/check.log" \
+  && echo yes)" "abstract of the other revision fails"
+
+# ----------------------------------------------------------------------------
+# View check on a B0 abstract
+# ----------------------------------------------------------------------------
+
+views() {
+  rm -rf "$scratch/views"
+  mkdir -p "$scratch/views"
+  cp "$cases/loach_ptm_slow.lib" "$scratch/views/loach_ptm_SS.lib"
+  cp "$cases/loach_ptm_fast.lib" "$scratch/views/loach_ptm_FF.lib"
+  cp "$cases/loach_ptm_func.sdc" "$cases/loach_ptm_shift.sdc" "$scratch/views/"
+  sed -E 's/^([^,]+,.*,south,[0-9.]+),0\.1$/\1,5.5/; s/^([^,]+,.*,area,[0-9.]+),64\.8$/\1,67.5/' \
+    "$cases/loach_ptm_pins.csv" > "$scratch/views/loach_ptm_pins.csv"
+  printf 'flat clock to output         dac_ch0_therm0[0] %s\n' 311.0 > "$scratch/views_SS.rpt"
+  printf 'flat clock to output         dac_ch0_therm0[0] %s\n' 181.0 > "$scratch/views_FF.rpt"
+}
+
+check_views() {
+  python3 scripts/check_views.py --views "$scratch/views" --corners SS FF --reports "$scratch" \
+    --final-sdc "$cases/loach_ptm_func.sdc" > "$scratch/check.log" 2>&1
+}
+
+views
+raise_band "$cases/loach_ptm.lef" > "$scratch/b0_case.lef"
+outline "$scratch/b0_case.lef" "$scratch/b0.def" "$scratch/views/loach_ptm.lef"
+check_views
+expect "$([ $? -eq 0 ] && grep -q '^ok   loach_ptm_pins.csv: 6 signal pins and 2 supply shapes agree' "$scratch/check.log" \
+  && echo yes)" "B0 view with its ORIGIN passes the view check"
+
+views
+cp "$scratch/b0_case.lef" "$scratch/views/loach_ptm.lef"
+check_views
+expect "$([ $? -eq 1 ] && grep -q '2 pins disagree with loach_ptm.lef, such as .* is a south pin but lies off that side' \
+  "$scratch/check.log" && echo yes)" "B0 view claiming the band fails the view check"
+
+echo "$passes passed, $failures failed"
+[ $failures -eq 0 ]

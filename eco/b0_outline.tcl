@@ -2,6 +2,8 @@
 # b0_outline.tcl  B0 outline, pins, rows and compressed placement
 # ============================================================================
 
+# The SLVT cells of the base are timed in the placement below.
+set flavours {LVT SLVT}
 source [file join [file dirname [info script]] .. flow session.tcl]
 
 set base_dir $::env(BASE_DIR)
@@ -69,6 +71,7 @@ foreach inst [$block getInsts] {
 }
 
 foreach net [$block getNets] {
+  $net clearGuides
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     dict incr removed wires
@@ -233,15 +236,31 @@ tapcell -distance 25 \
 
 # Over the chain 0 SRAMs the band takes a third of the rows, not a twelfth.
 # The legaliser alone pushed those cells up to 42 um sideways and left
-# -281 ps of setup slack. Global placement from the compressed places
-# spreads them by their nets first (-33 ps). Its density target is the
-# lowest that the B0 free area allows, as the base's 0.70 is below it. The
-# grid check of the power grid stage needs every cell on its row.
-global_placement -skip_initial_place -density 0.75
+# -281 ps of setup slack. A timing-driven global placement from the
+# compressed places spreads them by their nets first. The cells north of the
+# compressed part stay where the base put them, so the NW quarter keeps its
+# timing: with every cell free, a chain 1 path read -65 ps at global route.
+# The density target is the lowest that the B0 free area allows, as the
+# base's 0.70 is below it. The grid check of the power grid stage needs
+# every cell on its row.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"
+      && [ord::dbu_to_microns [lindex [$inst getLocation] 1]] >= $compress_top} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+puts "cells held in place: [llength $held]"
+
+read_constraints
+global_placement -skip_initial_place -density 0.75 -timing_driven
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 write_db $build_dir/floorplan.odb
 
-read_constraints
 report_stage floorplan

@@ -29,7 +29,14 @@ report_clock_skew -digits 1
 # get repeaters, and the rest is sizing and buffering.
 repair_clock_nets
 estimate_parasitics -placement
+
+# Repair skips nets held by case analysis, and no later stage repairs the
+# scan enable tree, whose far ends the move stretched to 520 ps of slew at
+# global route. The hold is lifted for this repair, as in the scan stitch
+# stage.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10

@@ -43,6 +43,20 @@ repair_timing -hold -hold_margin 10
 set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 
 detailed_placement -max_displacement {60 60}
+
+# The scan enable nets of chain 0 now run in the strip under its SRAMs, where
+# the global routes of one such net read 343 ps of slew against the limit
+# of 320, while the placement estimate had read under 256. The tree is
+# repaired once more on global routes, again with the case analysis lifted.
+# The global route stage routes the block afresh.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 write_db $build_dir/place.odb

@@ -8,7 +8,7 @@ B0_VIEWS     ?= $(B0)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_STAGE   ?= final
-VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py $(SESSION) $(SDC_FILES)
+VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py scripts/check_support.py $(SESSION) $(SDC_FILES)
 VIEW_COPIES  := gds lef v spef
 
 .PHONY: views views-base views-b0 test-check-views test-abstract-outline
@@ -61,7 +61,7 @@ $(addprefix $(3)/loach_ptm.,$(filter-out lef,$(VIEW_COPIES))):
 
 # The flow's abstract obstructs the whole bounding box from y = 0, so it is
 # cut back to the die polygon here to leave the notch and the B0 band free.
-$(3)/loach_ptm.lef: $(2)/loach_ptm.lef $(2)/final.odb scripts/abstract_outline.py
+$(3)/loach_ptm.lef: $(2)/loach_ptm.lef $(2)/final.odb scripts/abstract_outline.py scripts/check_support.py
 	@mkdir -p $$(@D)
 	python3 scripts/abstract_outline.py --lef $$< --def $(2)/final.def --output $$@
 

@@ -1666,20 +1666,25 @@ folder. The steps are listed below.
    ====  ==============  ==============================================================
    Step  Name            Action
    ====  ==============  ==============================================================
-   1     Strip           fill cells, signal wiring and supply wiring are removed
-   2     Outline         die and core south edges move north by 5.40 um, and the rows
-                         in the band are deleted with their tap cells
+   1     Strip           fill and tap cells, routing guides, signal wiring and supply
+                         wiring are removed
+   2     Outline         die and core south edges move north by 5.40 um, the rows are
+                         made on the new core and cut around the SRAMs at their new
+                         places, the track grids keep the base's lattice, and the tap
+                         cells are placed again
    3     South pins      the 119 south pins move straight north by 5.40 um, on M5 and
                          in the same order
    4     Cells           the core between the old core south edge and the notch
                          height is compressed in y, from 1.08 to 63.72 um onto 6.48 to
-                         63.72 um, the chain 0 SRAM pairs move north by 4.32 um, and
-                         every cell is legalized
-   5     Power grid      the grid script of the base (section 15) builds the grid on
+                         63.72 um, and the chain 0 SRAM pairs move north by 4.32 um
+   5     Spreading       a timing-driven global placement starts from the compressed
+                         places, with the cells north of 63.72 um held, and every cell
+                         is then legalized
+   6     Power grid      the grid script of the base (section 15) builds the grid on
                          the new core
-   6     Clock tree      the tree is kept and its buffers are legalized
-   7     Timing repair   setup and hold are repaired at SS and FF together, by sizing,
-                         buffering and Vt alone
+   7     Repair          the tree keeps its buffers and sinks, long clock wires get
+                         repeaters, and setup, hold, slew and load are repaired at SS
+                         and FF together, by sizing and buffering alone
    8     Routing         the global route, detailed route, ECO and final stages of the
                          base (section 21) run on the B0 database, and the GDS is
                          written
@@ -1687,12 +1692,19 @@ folder. The steps are listed below.
 
 The compression moves a cell at height y north by
 (63.72 - y) x 5.40 / 62.64 um. Cells at the old core south edge move by the
-whole band, and cells at the notch height do not move. The cells keep their
-order in both directions, so the clock tree and the scan chains keep the
-structure of the base. The NW quarter, with the chain 1 SRAMs, and every pin
-but the south ones stay in place. The chain 0 SRAM pairs move
-to y = 12.960 um, the step of the 2.16 um macro grid of section 14.3 nearest
-their compressed position, and end at 54.96 um, below the notch height.
+whole band, and cells at the notch height do not move. The chain 0 SRAM pairs
+move to y = 12.960 um, the step of the 2.16 um macro grid of section 14.3
+nearest their compressed position, and end at 54.96 um, below the notch
+height. Across the SE quarter this takes one row in twelve, but above and
+below the chain 0 SRAMs it takes one in three, because the band there is
+5.40 um of 16.64 um of rows. The legalizer alone then pushed those cells up
+to 42 um sideways, and a path of chain 0 read -281 ps at the legal placement.
+The spreading step moves them along their nets first. With every cell free
+in that step, the placer also moved the NW quarter, and a chain 1 path read
+-65 ps at global route, so the cells north of 63.72 um are held where the
+base put them. The repair of step 7 lifts the case analysis on the scan
+enable, as the scan stitch stage of the base does, because no later repair
+reaches that tree and the move had stretched its far ends to 520 ps of slew.
 
 The netlist must stay equivalent to the base. Registers keep their names,
 and the scan chains keep the order of the base, so the chain record of

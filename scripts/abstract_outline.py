@@ -8,20 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL {message}")
-
-
-def passed(message):
-    print(f"ok   {message}")
-
-
-class Unreadable(Exception):
-    pass
+from check_support import CannotRun, fail, failures, passed
 
 
 # ----------------------------------------------------------------------------
@@ -30,7 +17,7 @@ class Unreadable(Exception):
 
 def read_die(path):
     if not path.is_file():
-        raise Unreadable(f"cannot read {path}")
+        raise CannotRun(f"cannot read {path}")
     design = None
     units = None
     points = None
@@ -49,9 +36,9 @@ def read_die(path):
             elif words[0] in ("ROW", "TRACKS", "COMPONENTS", "PINS", "NETS"):
                 break
     if units is None:
-        raise Unreadable(f"{path.name} has no UNITS DISTANCE MICRONS before its DIEAREA")
+        raise CannotRun(f"{path.name} has no UNITS DISTANCE MICRONS before its DIEAREA")
     if not points:
-        raise Unreadable(f"{path.name} has no DIEAREA")
+        raise CannotRun(f"{path.name} has no DIEAREA")
     return design, units, points
 
 
@@ -62,16 +49,16 @@ def split_die(points):
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
     if len(points) != 6 or len(xs) != 3 or len(ys) != 3:
-        raise Unreadable(f"die {points} is not a rectangle with one corner notched")
+        raise CannotRun(f"die {points} is not a rectangle with one corner notched")
     corners = {(x, y) for x in (xs[0], xs[2]) for y in (ys[0], ys[2])}
     missing = corners - set(points)
     if len(missing) != 1:
-        raise Unreadable(f"die {points} is not a rectangle with one corner notched")
+        raise CannotRun(f"die {points} is not a rectangle with one corner notched")
     corner_x, corner_y = missing.pop()
     expected = (corners - {(corner_x, corner_y)}) | {(xs[1], ys[1]), (corner_x, ys[1]), (xs[1], corner_y)}
     sides = zip(points, points[1:] + points[:1])
     if set(points) != expected or any(x0 != x1 and y0 != y1 for (x0, y0), (x1, y1) in sides):
-        raise Unreadable(f"die {points} is not a rectangle with one corner notched")
+        raise CannotRun(f"die {points} is not a rectangle with one corner notched")
 
     box = (xs[0], ys[0], xs[2], ys[2])
     notch = (min(corner_x, xs[1]), min(corner_y, ys[1]), max(corner_x, xs[1]), max(corner_y, ys[1]))
@@ -105,12 +92,12 @@ def to_units(word, units, where):
     try:
         return round(float(word) * units)
     except ValueError:
-        raise Unreadable(f"{where}: {word} is not a number")
+        raise CannotRun(f"{where}: {word} is not a number")
 
 
 def rewrite(lef_path, design, units, points):
     if not lef_path.is_file():
-        raise Unreadable(f"cannot read {lef_path}")
+        raise CannotRun(f"cannot read {lef_path}")
     box, notch, pieces = split_die(points)
     origin = (-box[0], -box[1])
     width, height = box[2] - box[0], box[3] - box[1]
@@ -118,10 +105,10 @@ def rewrite(lef_path, design, units, points):
     lines = lef_path.read_text().splitlines()
     macros = [number for number, line in enumerate(lines) if line.split()[:1] == ["MACRO"]]
     if len(macros) != 1:
-        raise Unreadable(f"{lef_path.name} holds {len(macros)} MACRO statements, not one")
+        raise CannotRun(f"{lef_path.name} holds {len(macros)} MACRO statements, not one")
     name = lines[macros[0]].split()[1]
     if design is not None and name != design:
-        raise Unreadable(f"{lef_path.name} describes {name}, the DEF {design}")
+        raise CannotRun(f"{lef_path.name} describes {name}, the DEF {design}")
 
     output = []
     seen = set()
@@ -139,7 +126,7 @@ def rewrite(lef_path, design, units, points):
         elif section == "macro" and keyword == "FOREIGN":
             offset = [to_units(word, units, where) for word in words[2:4]] if len(words) > 3 else [0, 0]
             if words[-1] != ";" or len(words) not in (3, 5) or offset not in ([0, 0], [-origin[0], -origin[1]]):
-                raise Unreadable(f"{where}: unexpected FOREIGN statement: {line.strip()}")
+                raise CannotRun(f"{where}: unexpected FOREIGN statement: {line.strip()}")
             # LEF shapes stay in database coordinates, the frame of the GDS.
             # ORIGIN shifts them so that the die's lower-left corner meets the
             # placement point, and the FOREIGN point is that same corner seen
@@ -149,11 +136,11 @@ def rewrite(lef_path, design, units, points):
         elif section == "macro" and keyword == "ORIGIN":
             values = [to_units(word, units, where) for word in words[1:3]]
             if values not in ([0, 0], list(origin)):
-                raise Unreadable(f"{where}: unexpected ORIGIN statement: {line.strip()}")
+                raise CannotRun(f"{where}: unexpected ORIGIN statement: {line.strip()}")
             continue
         elif section == "macro" and keyword == "SIZE":
             if len(words) != 5 or words[2] != "BY":
-                raise Unreadable(f"{where}: unreadable SIZE statement: {line.strip()}")
+                raise CannotRun(f"{where}: unreadable SIZE statement: {line.strip()}")
             output.append(f"{indent}ORIGIN {microns(origin[0], units)} {microns(origin[1], units)} ;")
             line = f"{indent}SIZE {microns(width, units)} BY {microns(height, units)} ;"
             seen.add("SIZE")
@@ -162,18 +149,18 @@ def rewrite(lef_path, design, units, points):
         elif section == "pin" and keyword == "RECT":
             rect = tuple(to_units(word, units, where) for word in words[1:5])
             if len(words) != 6 or words[5] != ";":
-                raise Unreadable(f"{where}: unreadable pin shape: {line.strip()}")
+                raise CannotRun(f"{where}: unreadable pin shape: {line.strip()}")
             if not inside_die(rect, box, notch):
-                raise Unreadable(f"{where}: pin shape {line.strip()} lies outside the die")
+                raise CannotRun(f"{where}: pin shape {line.strip()} lies outside the die")
         elif section == "pin" and keyword in ("POLYGON", "PATH", "VIA"):
-            raise Unreadable(f"{where}: pin geometry other than RECT: {line.strip()}")
+            raise CannotRun(f"{where}: pin geometry other than RECT: {line.strip()}")
         elif section == "pin" and keyword == "END" and len(words) == 2:
             section = "macro"
         elif section == "macro" and keyword == "OBS":
             section = "obstruction"
         elif section == "obstruction" and keyword == "RECT":
             if len(words) != 6 or words[5] != ";":
-                raise Unreadable(f"{where}: unreadable obstruction: {line.strip()}")
+                raise CannotRun(f"{where}: unreadable obstruction: {line.strip()}")
             rect = tuple(to_units(word, units, where) for word in words[1:5])
             if rect[0] <= box[0] and rect[1] <= box[1] and rect[2] >= box[2] and rect[3] >= box[3]:
                 for piece in pieces:
@@ -181,10 +168,10 @@ def rewrite(lef_path, design, units, points):
                 replaced += 1
                 continue
             if not inside_die(rect, box, notch):
-                raise Unreadable(f"{where}: obstruction {line.strip()} is neither the whole box nor inside the die")
+                raise CannotRun(f"{where}: obstruction {line.strip()} is neither the whole box nor inside the die")
             kept += 1
         elif section == "obstruction" and keyword not in ("LAYER", "END"):
-            raise Unreadable(f"{where}: obstruction geometry other than RECT: {line.strip()}")
+            raise CannotRun(f"{where}: obstruction geometry other than RECT: {line.strip()}")
         elif section == "obstruction" and keyword == "END":
             section = "macro"
         elif section == "macro" and keyword == "END" and words[1:] == [name]:
@@ -192,10 +179,10 @@ def rewrite(lef_path, design, units, points):
         output.append(line)
 
     if section != "done":
-        raise Unreadable(f"{lef_path.name} ends inside MACRO {name}")
+        raise CannotRun(f"{lef_path.name} ends inside MACRO {name}")
     for statement in ("FOREIGN", "SIZE"):
         if statement not in seen:
-            raise Unreadable(f"{lef_path.name} has no {statement} statement in MACRO {name}")
+            raise CannotRun(f"{lef_path.name} has no {statement} statement in MACRO {name}")
     summary = {"name": name, "origin": origin, "size": (width, height), "corner": box[:2],
                "pieces": pieces, "notch": notch, "replaced": replaced, "kept": kept}
     return "\n".join(output) + "\n", summary
@@ -211,7 +198,7 @@ def main():
     try:
         design, units, points = read_die(arguments.def_path)
         text, summary = rewrite(arguments.lef, design, units, points)
-    except (Unreadable, OSError, ValueError, IndexError) as error:
+    except (CannotRun, OSError, ValueError, IndexError) as error:
         fail(str(error))
         sys.exit(1)
 

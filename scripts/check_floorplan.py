@@ -8,7 +8,8 @@ import sys
 import tomllib
 from pathlib import Path
 
-import odb
+from check_support import (fail, failures, is_supply, load_block, passed, pin_boxes, polygon_points, read_pending,
+                           run)
 
 UTILIZATION = 0.515
 B0_UTILIZATION = 0.56
@@ -27,39 +28,6 @@ SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 LIMITS = Path("signoff/loach_ptm.limits.toml")
 SESSION = Path("flow/session.tcl")
 
-failures = []
-pending = set()
-
-
-def fail(message, key=None):
-    if key in pending:
-        print(f"OPEN {message} (listed as {key} in signoff/pending)")
-        return
-    failures.append(message)
-    print(f"FAIL {message}")
-
-
-def read_pending(path):
-    if not Path(path).is_file():
-        raise SystemExit(f"cannot read {path}")
-    for line in Path(path).read_text().splitlines():
-        if line.strip() and not line.startswith("#"):
-            pending.add(line.split()[0])
-
-
-def passed(message):
-    print(f"ok   {message}")
-
-
-def load(path):
-    if not Path(path).is_file():
-        raise SystemExit(f"cannot read {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    if database.getChip() is None or database.getChip().getBlock() is None:
-        raise SystemExit(f"{path} holds no design")
-    return database.getChip().getBlock()
-
 
 def polygon_area(points):
     total = 0.0
@@ -68,6 +36,8 @@ def polygon_area(points):
     return abs(total) / 2
 
 
+# The closing repeat of the first vertex is kept, as the failure messages
+# print the polygon as odb returns it.
 def points_of(polygon, unit):
     return [(point.getX() / unit, point.getY() / unit) for point in polygon.getPoints()]
 
@@ -88,6 +58,11 @@ def cell_area(block, unit):
             continue
         area += master.getWidth() * master.getHeight() / unit ** 2
     return area
+
+
+def macro_area(block, unit):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / unit ** 2
+               for inst in block.getInsts() if inst.getMaster().isBlock())
 
 
 def srams(block):
@@ -127,9 +102,7 @@ def check_outline(block, unit):
 
 
 def check_utilization(block, unit, outline):
-    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / unit ** 2
-                 for inst in block.getInsts() if inst.getMaster().isBlock())
-    free = outline["core_area"] - macros
+    free = outline["core_area"] - macro_area(block, unit)
     cells = cell_area(block, unit)
     utilization = cells / free
     text = f"utilization {100 * utilization:.2f}% (cells {cells:.1f} um2 over free {free:.1f} um2)"
@@ -217,16 +190,17 @@ def wanted_edge(name):
     return "south"
 
 
-def check_pins(block, unit, outline, band):
-    keepout = outline["core_south"] + band + BAND_MARGIN
+# Edge, layer and keep-out of every signal pin. Each placed pin is then
+# handed to compare(name, boxes), which returns its own count of misses.
+def check_pin_edges(block, unit, outline, keepout, keepout_text, compare=None):
     counts = {}
     misses = 0
     for term in block.getBTerms():
         name = term.getName()
-        if term.getSigType() in ("POWER", "GROUND"):
+        if is_supply(term):
             continue
         pins = term.getBPins()
-        boxes = [box for pin in pins for box in pin.getBoxes()]
+        boxes = pin_boxes(term)
         if not boxes or any(pin.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER")
                             for pin in pins):
             fail(f"pin {name} is not placed")
@@ -243,10 +217,19 @@ def check_pins(block, unit, outline, band):
                 fail(f"pin {name} is on {layer}, outside the signal layers")
                 misses += 1
             if edge != "south" and box.yMin() / unit < keepout:
-                fail(f"pin {name} lies within the B0 band and margin")
+                fail(f"pin {name} lies within {keepout_text}")
                 misses += 1
+        if compare is not None:
+            misses += compare(name, boxes)
+    edges = ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items()))
+    return edges, misses
+
+
+def check_pins(block, unit, outline, band):
+    keepout = outline["core_south"] + band + BAND_MARGIN
+    edges, misses = check_pin_edges(block, unit, outline, keepout, "the B0 band and margin")
     if not misses:
-        passed("every pin on its edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items())))
+        passed(f"every pin on its edge: {edges}")
 
 
 # ----------------------------------------------------------------------------
@@ -256,7 +239,7 @@ def check_pins(block, unit, outline, band):
 def check_layers(block):
     misses = 0
     for net in block.getNets():
-        supply = net.getSigType() in ("POWER", "GROUND")
+        supply = is_supply(net)
         for swire in net.getSWires():
             for box in swire.getWires():
                 layer = box.getTechLayer() if not box.isVia() else None
@@ -274,8 +257,7 @@ def check_layers(block):
     if not re.search(r"^\s*set_routing_layers\s+-signal\s+M2-M7\b", settings, re.M):
         fail(f"{SESSION} does not hold signal routing to M2-M7")
         misses += 1
-    supply_layers = {box.getTechLayer().getName() for net in block.getNets()
-                     if net.getSigType() in ("POWER", "GROUND")
+    supply_layers = {box.getTechLayer().getName() for net in block.getNets() if is_supply(net)
                      for swire in net.getSWires() for box in swire.getWires() if not box.isVia()}
     if not SUPPLY_ONLY_LAYERS <= supply_layers:
         fail(f"the supply grid has no straps on {sorted(SUPPLY_ONLY_LAYERS - supply_layers)}")
@@ -327,10 +309,6 @@ def corners(points):
     return kept
 
 
-def dbu_points(polygon):
-    return [(point.getX(), point.getY()) for point in polygon.getPoints()]
-
-
 def raised(points, rise):
     south = min(y for _, y in points)
     return {(x, y + rise if y == south else y) for x, y in points}
@@ -340,8 +318,8 @@ def check_outline_b0(base, block, unit):
     rise = round(FROZEN_BAND_ROWS * ROW_HEIGHT * unit)
     for label, base_polygon, polygon in (("die", base.getDieAreaPolygon(), block.getDieAreaPolygon()),
                                          ("core", base.getCoreAreaPolygon(), block.getCoreAreaPolygon())):
-        base_corners = corners(dbu_points(base_polygon))
-        found = corners(dbu_points(polygon))
+        base_corners = corners(polygon_points(base_polygon))
+        found = corners(polygon_points(polygon))
         expected = raised(base_corners, rise)
         shift = (min(y for _, y in found) - min(y for _, y in base_corners)) / unit
         text = f"B0 {label} south edge {shift:.3f} um ({shift / ROW_HEIGHT:.2f} rows) north of the base's"
@@ -370,9 +348,7 @@ def check_outline_b0(base, block, unit):
 
 
 def check_utilization_b0(base, block, unit, outline):
-    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / unit ** 2
-                 for inst in block.getInsts() if inst.getMaster().isBlock())
-    free = outline["core_area"] - macros
+    free = outline["core_area"] - macro_area(block, unit)
     cells = cell_area(base, base.getDbUnitsPerMicron())
     utilization = cells / free
     text = (f"B0 utilization {100 * utilization:.2f}% (base scan-stage cells {cells:.1f} um2 "
@@ -431,8 +407,7 @@ def pin_shapes_of(boxes):
 
 
 def pin_shapes(block):
-    return {term.getName(): pin_shapes_of([box for pin in term.getBPins() for box in pin.getBoxes()])
-            for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")}
+    return {term.getName(): pin_shapes_of(pin_boxes(term)) for term in block.getBTerms() if not is_supply(term)}
 
 
 def shapes_text(shapes, unit):
@@ -445,46 +420,26 @@ def check_pins_b0(base, block, unit, outline):
     rise = round(FROZEN_BAND_ROWS * ROW_HEIGHT * unit)
     keepout = outline["core_south"] + BAND_MARGIN
     reference = pin_shapes(base)
-    counts = {}
-    misses = 0
-    for term in block.getBTerms():
-        name = term.getName()
-        if term.getSigType() in ("POWER", "GROUND"):
-            continue
-        pins = term.getBPins()
-        boxes = [box for pin in pins for box in pin.getBoxes()]
-        if not boxes or any(pin.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER")
-                            for pin in pins):
-            fail(f"pin {name} is not placed")
-            misses += 1
-            continue
-        for box in boxes:
-            layer = box.getTechLayer().getName()
-            edge = pin_edge(box_of(box, unit), outline)
-            counts[edge] = counts.get(edge, 0) + 1
-            if edge != wanted_edge(name):
-                fail(f"pin {name} lies on the {edge} edge, expected {wanted_edge(name)}")
-                misses += 1
-            if layer not in SIGNAL_LAYERS:
-                fail(f"pin {name} is on {layer}, outside the signal layers")
-                misses += 1
-            if edge != "south" and box.yMin() / unit < keepout:
-                fail(f"pin {name} lies within {BAND_MARGIN} um of the B0 core south edge")
-                misses += 1
+
+    def compare_with_base(name, boxes):
         rise_of_pin = rise if wanted_edge(name) == "south" else 0
         expected = [(layer, x0, y0 + rise_of_pin, x1, y1 + rise_of_pin)
                     for layer, x0, y0, x1, y1 in reference.pop(name, [])]
         found = pin_shapes_of(boxes)
-        if found != expected:
-            base_place = f"{rise_of_pin / unit:.2f} um north of the base's" if rise_of_pin else "the base's"
-            fail(f"pin {name} is at {shapes_text(found, unit)}, expected {base_place} at {shapes_text(expected, unit)}")
-            misses += 1
+        if found == expected:
+            return 0
+        base_place = f"{rise_of_pin / unit:.2f} um north of the base's" if rise_of_pin else "the base's"
+        fail(f"pin {name} is at {shapes_text(found, unit)}, expected {base_place} at {shapes_text(expected, unit)}")
+        return 1
+
+    edges, misses = check_pin_edges(block, unit, outline, keepout, f"{BAND_MARGIN} um of the B0 core south edge",
+                                    compare_with_base)
     for name in sorted(reference):
         fail(f"pin {name} of the base is missing")
         misses += 1
     if not misses:
-        passed("every pin on its edge: " + ", ".join(f"{edge} {count}" for edge, count in sorted(counts.items()))
-               + f"; south pins {rise / unit:.2f} um north of the base's, all others where the base has them")
+        passed(f"every pin on its edge: {edges}; south pins {rise / unit:.2f} um north of the base's, "
+               "all others where the base has them")
 
 
 def check_b0(floorplan, placed):
@@ -512,8 +467,8 @@ def main():
 
     read_pending(arguments.pending)
 
-    floorplan = load(arguments.floorplan)
-    placed = load(arguments.placed)
+    floorplan = load_block(arguments.floorplan)
+    placed = load_block(arguments.placed)
     unit = placed.getDbUnitsPerMicron()
 
     if arguments.revision == "b0":
@@ -534,10 +489,4 @@ def main():
     sys.exit(1 if failures else 0)
 
 
-try:
-    main()
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL the check could not run: {error!r}")
-    sys.exit(2)
+run(main)

@@ -6,11 +6,9 @@
 
 import argparse
 import math
-import sys
 from collections import Counter
-from pathlib import Path
 
-import odb
+from check_support import load_block, run
 
 # The specification's cap on SLVT cells
 LIMIT = 0.28
@@ -31,22 +29,12 @@ def flavour_of(name):
     return None
 
 
-def load(path):
-    if not Path(path).is_file():
-        raise SystemExit(f"FAIL cannot read {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    if database.getChip() is None or database.getChip().getBlock() is None:
-        raise SystemExit(f"FAIL {path} holds no design")
-    return database.getChip().getBlock()
-
-
 def main():
     parser = argparse.ArgumentParser(description="Runs inside openroad -python.")
     parser.add_argument("--database", required=True)
     arguments = parser.parse_args()
 
-    block = load(arguments.database)
+    block = load_block(arguments.database)
 
     # Count by flavour and by exclusion
     counted = Counter()
@@ -102,10 +90,4 @@ def main():
     return 0
 
 
-try:
-    sys.exit(main())
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL the check could not run: {error!r}")
-    sys.exit(2)
+run(main, prefix="FAIL ")

@@ -10,6 +10,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from check_support import fail, failures, passed
+
 CELL = "loach_ptm"
 OUTPUT_LOAD = 10.0
 NAMED_ARC = ("clk_core", "dac_ch0_therm0[0]")
@@ -18,17 +20,6 @@ MODES = {"func": "0", "shift": "1"}
 PIN_HEADER = "name,direction,use,layer,edge,x_um,y_um"
 PIN_EDGES = {"west", "north", "notch upright", "notch level", "east", "south", "area"}
 COORDINATE_TOLERANCE = 0.0005
-
-failures = []
-
-
-def fail(message):
-    failures.append(message)
-    print(f"FAIL {message}")
-
-
-def passed(message):
-    print(f"ok   {message}")
 
 
 # ----------------------------------------------------------------------------

@@ -7,45 +7,15 @@ import sys
 from fractions import Fraction
 from pathlib import Path
 
-import odb
+from check_support import (CannotRun, fail, failures, is_supply, lines, load_block, passed, pin_boxes,
+                           polygon_points, run, say)
 
 ROW_HEIGHT = Fraction(27, 100)
 KEPT_EDGES = ("west", "east", "notch upright", "notch level", "north")
 
-lines = []
-failures = []
-
-
-class CannotRun(Exception):
-    pass
-
-
-def say(line):
-    print(line)
-    lines.append(line)
-
-
-def fail(message):
-    failures.append(message)
-    say(f"FAIL {message}")
-
-
-def passed(message):
-    say(f"ok   {message}")
-
 
 def um(value):
     return f"{float(value):.3f}"
-
-
-def load(path):
-    if not Path(path).is_file():
-        raise CannotRun(f"cannot read {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    if database.getChip() is None or database.getChip().getBlock() is None:
-        raise CannotRun(f"{path} holds no design")
-    return database.getChip().getBlock()
 
 
 # ----------------------------------------------------------------------------
@@ -54,10 +24,7 @@ def load(path):
 
 def corners_of(block):
     unit = block.getDbUnitsPerMicron()
-    corners = [(Fraction(point.getX(), unit), Fraction(point.getY(), unit))
-               for point in block.getDieAreaPolygon().getPoints()]
-    if len(corners) > 1 and corners[0] == corners[-1]:
-        corners.pop()
+    corners = [(Fraction(x, unit), Fraction(y, unit)) for x, y in polygon_points(block.getDieAreaPolygon())]
     if len(corners) < 4:
         raise CannotRun(f"die outline has {len(corners)} corners")
     return corners
@@ -116,8 +83,8 @@ def pins_of(block):
         shapes = sorted((shape_layer(box),
                          Fraction(box.xMin(), unit), Fraction(box.yMin(), unit),
                          Fraction(box.xMax(), unit), Fraction(box.yMax(), unit))
-                        for pin in term.getBPins() for box in pin.getBoxes())
-        pins[term.getName()] = {"supply": term.getSigType() in ("POWER", "GROUND"), "shapes": shapes}
+                        for box in pin_boxes(term))
+        pins[term.getName()] = {"supply": is_supply(term), "shapes": shapes}
     return pins
 
 
@@ -230,8 +197,8 @@ def check(arguments):
     say(f"  revised   {arguments.revised}")
     say("")
 
-    base_block = load(arguments.base)
-    revised_block = load(arguments.revised)
+    base_block = load_block(arguments.base)
+    revised_block = load_block(arguments.revised)
     base_corners = corners_of(base_block)
     revised_corners = corners_of(revised_block)
     base_edges = edges_of(base_corners)
@@ -286,10 +253,4 @@ def main():
     sys.exit(status)
 
 
-try:
-    main()
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL the check could not run: {error!r}")
-    sys.exit(2)
+run(main)

@@ -6,21 +6,11 @@ import argparse
 import sys
 from pathlib import Path
 
-import odb
+from check_support import is_supply, load_block, pin_boxes, polygon_points, run
 
 HEADER = "name,direction,use,layer,edge,x_um,y_um"
 EDGE_ORDER = ["west", "north", "notch upright", "notch level", "east", "south", "area"]
 SUPPLY_LAYERS = {"M8", "M9"}
-
-
-def load(path):
-    if not Path(path).is_file():
-        raise SystemExit(f"cannot read {path}")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, str(path))
-    if database.getChip() is None or database.getChip().getBlock() is None:
-        raise SystemExit(f"{path} holds no design")
-    return database.getChip().getBlock()
 
 
 # ----------------------------------------------------------------------------
@@ -30,9 +20,7 @@ def load(path):
 # The sides on the bounding box take the compass names. The two sides off it
 # are the inner edges of the notch.
 def die_edges(block):
-    points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
-    if len(points) > 1 and points[0] == points[-1]:
-        points.pop()
+    points = polygon_points(block.getDieAreaPolygon())
     box = block.getDieArea()
     edges = []
     for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
@@ -87,8 +75,8 @@ def pin_lines(block):
     errors = []
     for term in block.getBTerms():
         name = term.getName()
-        boxes = [box for pin in term.getBPins() for box in pin.getBoxes()]
-        supply = term.getSigType() in ("POWER", "GROUND")
+        boxes = pin_boxes(term)
+        supply = is_supply(term)
         if not boxes:
             errors.append(f"pin {name} has no shape")
             continue
@@ -135,7 +123,7 @@ def main():
     parser.add_argument("--output", required=True, type=Path, help="pin list, comma separated")
     arguments = parser.parse_args()
 
-    block = load(arguments.database)
+    block = load_block(arguments.database)
     text, errors = pin_lines(block)
     for error in errors:
         print(f"FAIL {error}")
@@ -152,10 +140,4 @@ def main():
     print(f"pin list: {arguments.output}, " + ", ".join(f"{edge} {counts[edge]}" for edge in EDGE_ORDER if edge in counts))
 
 
-try:
-    main()
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL the pin list could not be written: {error!r}")
-    sys.exit(2)
+run(main, "the pin list could not be written")

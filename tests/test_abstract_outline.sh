@@ -5,29 +5,17 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 build=${1:-build/loach_ptm}
 tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
 cases=tests/cases/views
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-passes=0
-failures=0
 
 outline() {
   rm -f "$3"
   python3 scripts/abstract_outline.py --lef "$1" --def "$2" --output "$3" > "$scratch/check.log" 2>&1
-}
-
-expect() {
-  local verdict=$1 label=$2
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    cat "$scratch/check.log"
-    failures=$((failures + 1))
-  fi
 }
 
 # Obstructions that reach into a box, as "x0 y0 x1 y1" in microns
@@ -55,10 +43,10 @@ expect "$([ $status -eq 0 ] && grep -q '^  ORIGIN 0 0 ;$' "$scratch/base.lef" \
   && grep -q '^  SIZE 208.332 BY 129.6 ;$' "$scratch/base.lef" \
   && [ "$(obstructions_in "$scratch/base.lef" '0 0 208.332 129.6' | wc -l)" -eq 40 ] \
   && [ -z "$(obstructions_in "$scratch/base.lef" '104.166 64.8 208.332 129.6')" ] && echo yes)" \
-  "base abstract leaves the notch free"
+  "base abstract leaves the notch free" "$scratch/check.log"
 
 expect "$(cmp -s <(unchanged_part $build/loach_ptm.lef) <(unchanged_part "$scratch/base.lef") && echo yes)" \
-  "base pins and other statements as written"
+  "base pins and other statements as written" "$scratch/check.log"
 
 # ----------------------------------------------------------------------------
 # B0 revision
@@ -79,10 +67,10 @@ expect "$([ $status -eq 0 ] && grep -q '^  ORIGIN 0 -5.4 ;$' "$scratch/b0.lef" \
   && [ "$(obstructions_in "$scratch/b0.lef" '0 0 208.332 129.6' | wc -l)" -eq 40 ] \
   && [ -z "$(obstructions_in "$scratch/b0.lef" '0 0 208.332 5.4')" ] \
   && [ -z "$(obstructions_in "$scratch/b0.lef" '104.166 64.8 208.332 129.6')" ] && echo yes)" \
-  "B0 abstract gives up the band and the notch"
+  "B0 abstract gives up the band and the notch" "$scratch/check.log"
 
 expect "$(cmp -s <(unchanged_part "$scratch/b0_flow.lef") <(unchanged_part "$scratch/b0.lef") && echo yes)" \
-  "B0 pins and other statements as written"
+  "B0 pins and other statements as written" "$scratch/check.log"
 
 # ----------------------------------------------------------------------------
 # Read back
@@ -101,18 +89,18 @@ EOF
   origin=$([ $revision = base ] && echo "0 0" || echo "0 -5400")
   expect "$([ $status -eq 0 ] && ! grep -qE '\[(ERROR|WARNING)' "$scratch/check.log" \
     && grep -q "^master 208332 $height origin $origin$" "$scratch/check.log" && echo yes)" \
-    "$revision abstract reads back in OpenROAD"
+    "$revision abstract reads back in OpenROAD" "$scratch/check.log"
 done
 
 # The GDS must land under the abstract's pins once KLayout places the block
 # through its FOREIGN statement.
 python3 tests/cases/foreign_offset.py "$tech_lef" "$scratch/b0.lef" "$scratch" > "$scratch/check.log" 2>&1
-expect "$([ $? -eq 0 ] && echo yes)" "B0 GDS lines up with the placed abstract"
+expect "$([ $? -eq 0 ] && echo yes)" "B0 GDS lines up with the placed abstract" "$scratch/check.log"
 
 sed 's/^  FOREIGN loach_ptm 0 5.4 ;/  FOREIGN loach_ptm 0 -5.4 ;/' "$scratch/b0.lef" > "$scratch/b0_foreign.lef"
 python3 tests/cases/foreign_offset.py "$tech_lef" "$scratch/b0_foreign.lef" "$scratch" > "$scratch/check.log" 2>&1
 expect "$([ $? -eq 1 ] && grep -q 'off by 0 10.8 um' "$scratch/check.log" && echo yes)" \
-  "FOREIGN offset equal to ORIGIN misplaces the GDS"
+  "FOREIGN offset equal to ORIGIN misplaces the GDS" "$scratch/check.log"
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -121,32 +109,32 @@ expect "$([ $? -eq 1 ] && grep -q 'off by 0 10.8 um' "$scratch/check.log" && ech
 sed '/^DIEAREA/d' "$scratch/b0.def" > "$scratch/no_die.def"
 outline $build/loach_ptm.lef "$scratch/no_die.def" "$scratch/out.lef"
 expect "$([ $? -eq 1 ] && [ ! -e "$scratch/out.lef" ] && grep -q '^FAIL no_die.def has no DIEAREA' "$scratch/check.log" \
-  && echo yes)" "DEF without DIEAREA fails"
+  && echo yes)" "DEF without DIEAREA fails" "$scratch/check.log"
 
 sed -E '/^DIEAREA/c DIEAREA ( 0 0 ) ( 208332 129600 ) ;' "$scratch/b0.def" > "$scratch/box.def"
 outline $build/loach_ptm.lef "$scratch/box.def" "$scratch/out.lef"
 expect "$([ $? -eq 1 ] && grep -q 'is not a rectangle with one corner notched' "$scratch/check.log" && echo yes)" \
-  "die without a notch fails"
+  "die without a notch fails" "$scratch/check.log"
 
 sed '/^  SIZE /d' $build/loach_ptm.lef > "$scratch/no_size.lef"
 outline "$scratch/no_size.lef" $build/final.def "$scratch/out.lef"
 expect "$([ $? -eq 1 ] && [ ! -e "$scratch/out.lef" ] && grep -q 'has no SIZE statement' "$scratch/check.log" \
-  && echo yes)" "LEF without SIZE fails"
+  && echo yes)" "LEF without SIZE fails" "$scratch/check.log"
 
 sed '/^MACRO /d' $build/loach_ptm.lef > "$scratch/no_macro.lef"
 outline "$scratch/no_macro.lef" $build/final.def "$scratch/out.lef"
 expect "$([ $? -eq 1 ] && grep -q 'holds 0 MACRO statements' "$scratch/check.log" && echo yes)" \
-  "LEF without MACRO fails"
+  "LEF without MACRO fails" "$scratch/check.log"
 
 sed '0,/^     RECT  0 0 208.332 129.6 ;/s//     RECT  100 60 110 70 ;/' $build/loach_ptm.lef > "$scratch/notch_obs.lef"
 outline "$scratch/notch_obs.lef" $build/final.def "$scratch/out.lef"
 expect "$([ $? -eq 1 ] && grep -q 'is neither the whole box nor inside the die' "$scratch/check.log" && echo yes)" \
-  "obstruction reaching into the notch fails"
+  "obstruction reaching into the notch fails" "$scratch/check.log"
 
 # Base abstract against the B0 die: its south pins sit in the band
 outline $build/loach_ptm.lef "$scratch/b0.def" "$scratch/out.lef"
 expect "$([ $? -eq 1 ] && grep -q 'pin shape RECT  104.16 0 104.184 0.2 ; lies outside the die' "$scratch/check.log" \
-  && echo yes)" "abstract of the other revision fails"
+  && echo yes)" "abstract of the other revision fails" "$scratch/check.log"
 
 # ----------------------------------------------------------------------------
 # View check on a B0 abstract
@@ -174,13 +162,12 @@ raise_band "$cases/loach_ptm.lef" > "$scratch/b0_case.lef"
 outline "$scratch/b0_case.lef" "$scratch/b0.def" "$scratch/views/loach_ptm.lef"
 check_views
 expect "$([ $? -eq 0 ] && grep -q '^ok   loach_ptm_pins.csv: 6 signal pins and 2 supply shapes agree' "$scratch/check.log" \
-  && echo yes)" "B0 view with its ORIGIN passes the view check"
+  && echo yes)" "B0 view with its ORIGIN passes the view check" "$scratch/check.log"
 
 views
 cp "$scratch/b0_case.lef" "$scratch/views/loach_ptm.lef"
 check_views
 expect "$([ $? -eq 1 ] && grep -q '2 pins disagree with loach_ptm.lef, such as .* is a south pin but lies off that side' \
-  "$scratch/check.log" && echo yes)" "B0 view claiming the band fails the view check"
+  "$scratch/check.log" && echo yes)" "B0 view claiming the band fails the view check" "$scratch/check.log"
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

@@ -5,12 +5,12 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 database=${1:-build/loach_ptm/final.odb}
 spef=${2-build/loach_ptm/final.spef}
 work=${3:-build/checks/test_port_clocks}
 untimed=${4:-$(dirname "$database")/scan_stitch.odb}
-passes=0
-failures=0
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1
@@ -24,21 +24,15 @@ check() {
     scripts/check_port_clocks.tcl > "$work/check.log" 2>&1
 }
 
-expect() {
-  local verdict=$1 label=$2
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    awk '/^database /{on = 1} on' "$work/check.log" | tail -40
-    failures=$((failures + 1))
-  fi
+# A miss shows the report from its database line on, not the tool banner.
+show_log() {
+  awk '/^database /{on = 1} on' "$1" | tail -"$2"
 }
 
 # Database as built, slow corner
 check "$database" "$spef" SS
-expect "$([ $? -eq 0 ] && grep -q '^PASS port clocks SS' "$work/check.log" && echo yes)" "database as built passes at SS"
+expect "$([ $? -eq 0 ] && grep -q '^PASS port clocks SS' "$work/check.log" && echo yes)" \
+  "database as built passes at SS" "$work/check.log" 40
 
 # The register of dac_ch0_therm0[0] clocked through four buffers, with the
 # parasitics estimated, since the copy's new nets are not in the SPEF
@@ -49,27 +43,28 @@ check "$work/delayed.odb" "" SS
 status=$?
 expect "$([ $status -eq 1 ] && [ -n "$register" ] \
   && grep -qF "  $register/CLK is +" "$work/check.log" && grep -q '^FAIL port clocks SS' "$work/check.log" && echo yes)" \
-  "port register clocked late fails"
+  "port register clocked late fails" "$work/check.log" 40
 
 # Placement before the clock tree
 check "$untimed" "" FF
 expect "$([ $? -eq 1 ] && grep -q '^FAIL port clocks: no clock tree is built on clk_core' "$work/check.log" && echo yes)" \
-  "database without a clock tree fails"
+  "database without a clock tree fails" "$work/check.log" 40
 
 # A database that is not there
 check "$work/missing.odb" "" FF
-expect "$([ $? -ne 0 ] && grep -q '^FAIL port clocks: cannot read' "$work/check.log" && echo yes)" "missing database fails"
+expect "$([ $? -ne 0 ] && grep -q '^FAIL port clocks: cannot read' "$work/check.log" && echo yes)" \
+  "missing database fails" "$work/check.log" 40
 
 # A corner without libraries in the session
 check "$database" "$spef" SSG
 expect "$([ $? -eq 1 ] && grep -q '^FAIL port clocks: corner SSG is not one of' "$work/check.log" && echo yes)" \
-  "unknown corner fails"
+  "unknown corner fails" "$work/check.log" 40
 
 # Database as built, typical corner, where the SRAM clock slew is held
 check "$database" "$spef" TT
 cp "$work/check.log" "$work/built_TT.log"
 expect "$(grep -q '^SRAM clock slew  *TT  *[0-9.]*  *60.0 pass ' "$work/check.log" && echo yes)" \
-  "database as built keeps every SRAM clock pin within 60 ps at TT"
+  "database as built keeps every SRAM clock pin within 60 ps at TT" "$work/check.log" 40
 
 # One pair's leaf buffer swapped for BUFx2, with the extracted parasitics of
 # the database as built. Its two SRAMs must be listed only in the case.
@@ -86,7 +81,6 @@ while read -r sram; do
 done <<< "$srams"
 expect "$([ $status -eq 1 ] && [ "$(grep -c . <<< "$srams")" -eq 2 ] && [ $listed = yes ] \
   && grep -q '^SRAM clock slew  *TT .* fail ' "$work/check.log" && grep -q '^FAIL port clocks TT' "$work/check.log" \
-  && echo yes)" "SRAM pair on a BUFx2 leaf buffer fails the slew limit at TT"
+  && echo yes)" "SRAM pair on a BUFx2 leaf buffer fails the slew limit at TT" "$work/check.log" 40
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

@@ -5,28 +5,16 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 database=${1:-build/loach_ptm/final.odb}
 work=${2:-build/checks/test_slvt}
-passes=0
-failures=0
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1
 
 check() {
   openroad -exit -no_init -python scripts/check_slvt.py --database "$1" > "$work/check.log" 2>&1
-}
-
-expect() {
-  local verdict=$1 label=$2
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    cat "$work/check.log"
-    failures=$((failures + 1))
-  fi
 }
 
 make_case() {
@@ -36,29 +24,30 @@ make_case() {
 
 # Database as built
 check "$database"
-expect "$([ $? -eq 0 ] && grep -q '^PASS SLVT share' "$work/check.log" && echo yes)" "database as built passes"
+expect "$([ $? -eq 0 ] && grep -q '^PASS SLVT share' "$work/check.log" && echo yes)" \
+  "database as built passes" "$work/check.log"
 
 # Exactly at the cap
 make_case cap
 check "$work/cap.odb"
 expect "$([ $? -eq 0 ] && grep -q '^PASS SLVT share' "$work/check.log" && echo yes)" \
-  "share at exactly 28% passes"
+  "share at exactly 28% passes" "$work/check.log"
 
 # One cell over the cap
 make_case over
 check "$work/over.odb"
 expect "$([ $? -eq 1 ] && grep -q '^FAIL SLVT share .* is over 28%' "$work/check.log" && echo yes)" \
-  "one SLVT cell over 28% fails"
+  "one SLVT cell over 28% fails" "$work/check.log"
 
 # A master with no flavour
 make_case unknown
 check "$work/unknown.odb"
 expect "$([ $? -eq 1 ] && grep -q 'no threshold flavour for spare_cell' "$work/check.log" && echo yes)" \
-  "cell of unknown flavour fails"
+  "cell of unknown flavour fails" "$work/check.log"
 
 # A database that is not there
 check "$work/missing.odb"
-expect "$([ $? -ne 0 ] && grep -q 'cannot read' "$work/check.log" && echo yes)" "missing database fails"
+expect "$([ $? -ne 0 ] && grep -q 'cannot read' "$work/check.log" && echo yes)" \
+  "missing database fails" "$work/check.log"
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

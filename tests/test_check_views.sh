@@ -5,11 +5,11 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 cases=tests/cases/views
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
-passes=0
-failures=0
 
 views() {
   rm -rf "$scratch/views"
@@ -35,37 +35,25 @@ check() {
     --final-sdc "$scratch/final.sdc" --same-pins "$scratch/other/loach_ptm_pins.csv" > "$scratch/check.log" 2>&1
 }
 
-expect() {
-  local verdict=$1 label=$2
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    cat "$scratch/check.log"
-    failures=$((failures + 1))
-  fi
-}
-
 # Slow and fast views in order, as timed flat
 flat 311.0 181.0
 views loach_ptm_slow.lib loach_ptm_fast.lib
 check
-expect "$([ $? -eq 0 ] && echo yes)" "ordered corners pass"
+expect "$([ $? -eq 0 ] && echo yes)" "ordered corners pass" "$scratch/check.log"
 
 # Corners swapped
 views loach_ptm_fast.lib loach_ptm_slow.lib
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'FF is not faster than SS on 2 of 2' "$scratch/check.log" && echo yes)" \
-  "swapped corners fail"
+  "swapped corners fail" "$scratch/check.log"
 
 # Fast view missing
 views loach_ptm_slow.lib ""
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_FF.lib is missing' "$scratch/check.log" && echo yes)" \
-  "missing view fails"
+  "missing view fails" "$scratch/check.log"
 
 # Fast view cut short
 views loach_ptm_slow.lib loach_ptm_fast.lib
@@ -73,7 +61,7 @@ head -n 60 "$cases/loach_ptm_fast.lib" > "$scratch/views/loach_ptm_FF.lib"
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'did not read it cleanly' "$scratch/check.log" && echo yes)" \
-  "truncated view fails"
+  "truncated view fails" "$scratch/check.log"
 
 # One arc of the fast view on the falling clock edge
 views loach_ptm_slow.lib loach_ptm_fast.lib
@@ -81,7 +69,7 @@ sed -i '0,/timing_type : rising_edge;/s//timing_type : falling_edge;/' "$scratch
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'FF and SS differ in' "$scratch/check.log" && echo yes)" \
-  "changed arc fails"
+  "changed arc fails" "$scratch/check.log"
 
 # Fast view 25 ps off its flat timing
 flat 311.0 205.0
@@ -89,14 +77,14 @@ views loach_ptm_slow.lib loach_ptm_fast.lib
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'FF clk_core -> dac_ch0_therm0\[0\]: view 180.2 ps, flat 205.0 ps' "$scratch/check.log" && echo yes)" \
-  "view off its flat timing fails"
+  "view off its flat timing fails" "$scratch/check.log"
 
 # Flat reference of the fast view missing
 flat 311.0 ""
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'views_FF.rpt is missing' "$scratch/check.log" && echo yes)" \
-  "missing flat reference fails"
+  "missing flat reference fails" "$scratch/check.log"
 
 # Shift constraints with scan enable off
 flat 311.0 181.0
@@ -106,7 +94,7 @@ sed -i 's/set_case_analysis 1 \[get_ports {scan_en}\]/set_case_analysis 0 [get_p
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_shift.sdc does not hold scan_en at 1' "$scratch/check.log" && echo yes)" \
-  "shift constraints without scan fail"
+  "shift constraints without scan fail" "$scratch/check.log"
 
 # Functional constraints that differ from the database's own
 views loach_ptm_slow.lib loach_ptm_fast.lib
@@ -114,7 +102,7 @@ sed -i 's/-max -add_delay/-max/' "$scratch/final.sdc"
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_func.sdc differs from final.sdc at command 4' "$scratch/check.log" && echo yes)" \
-  "changed functional constraints fail"
+  "changed functional constraints fail" "$scratch/check.log"
 
 # Pin list missing
 views loach_ptm_slow.lib loach_ptm_fast.lib
@@ -122,7 +110,7 @@ rm "$scratch/views/loach_ptm_pins.csv"
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_pins.csv is missing' "$scratch/check.log" && echo yes)" \
-  "missing pin list fails"
+  "missing pin list fails" "$scratch/check.log"
 
 # A pin on the wrong layer
 views loach_ptm_slow.lib loach_ptm_fast.lib
@@ -130,7 +118,7 @@ sed -i 's/^reg_ack,output,signal,M5,/reg_ack,output,signal,M4,/' "$scratch/views
 check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '1 pins disagree with loach_ptm.lef, such as reg_ack on M4' "$scratch/check.log" && echo yes)" \
-  "pin on the wrong layer fails"
+  "pin on the wrong layer fails" "$scratch/check.log"
 
 # A pin left out of the list and of the other revision's list
 views loach_ptm_slow.lib loach_ptm_fast.lib
@@ -139,7 +127,7 @@ check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '0 only in the list, 1 only in the abstract such as clk_core' "$scratch/check.log" \
   && grep -q 'differ in 1 pin names, such as clk_core' "$scratch/check.log" && echo yes)" \
-  "missing pin fails"
+  "missing pin fails" "$scratch/check.log"
 
 # South pins moved north in the list and the abstract, but the abstract's box
 # still starting at the old south edge
@@ -150,7 +138,6 @@ check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '2 pins disagree with loach_ptm.lef, such as .* is a south pin but lies off that side' \
   "$scratch/check.log" && echo yes)" \
-  "abstract box off the south pins fails"
+  "abstract box off the south pins fails" "$scratch/check.log"
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

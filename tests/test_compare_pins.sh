@@ -5,10 +5,10 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 base=${1:-build/loach_ptm/final.odb}
 work=${2:-build/checks/test_compare_pins}
-passes=0
-failures=0
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1
@@ -17,18 +17,6 @@ mkdir -p "$work" || exit 1
 compare() {
   (openroad -exit -no_init -python scripts/compare_pins.py --base "$1" --revised "$2" \
     --report "$work/$3.rpt"; exit $?) > "$work/$3.log" 2>&1
-}
-
-expect() {
-  local verdict=$1 label=$2 case=$3
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    cat "$work/$case.log"
-    failures=$((failures + 1))
-  fi
 }
 
 # Case databases are large, so each is removed once compared.
@@ -44,7 +32,7 @@ make_case good
 compare "$base" "$work/good.odb" good
 status=$?
 expect "$([ $status -eq 0 ] && grep -q '^PASS pin comparison:' "$work/good.rpt" \
-  && grep -q '^south  *119  *5.400 um' "$work/good.rpt" && echo yes)" "refit by 20 rows passes" good
+  && grep -q '^south  *119  *5.400 um' "$work/good.rpt" && echo yes)" "refit by 20 rows passes" "$work/good.log"
 rm -f "$work/good.odb"
 
 # West pin one M4 track off
@@ -53,7 +41,7 @@ compare "$base" "$work/west_moved.odb" west_moved
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL west pin fe_ch0_i0\[0\] is off' "$work/west_moved.log" \
   && grep -q '^FAIL pin comparison: 1 difference$' "$work/west_moved.rpt" && echo yes)" \
-  "west pin moved by one track fails" west_moved
+  "west pin moved by one track fails" "$work/west_moved.log"
 rm -f "$work/west_moved.odb"
 
 # South pin one track beyond the band
@@ -61,7 +49,7 @@ make_case south_moved --move-pin clk_core --by-um 0.048
 compare "$base" "$work/south_moved.odb" south_moved
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL south pin clk_core is off' "$work/south_moved.log" && echo yes)" \
-  "south pin moved past the band fails" south_moved
+  "south pin moved past the band fails" "$work/south_moved.log"
 rm -f "$work/south_moved.odb"
 
 # Two south pins trade places
@@ -69,7 +57,7 @@ make_case swapped --swap-pins 'scan_in[0]' 'scan_in[1]'
 compare "$base" "$work/swapped.odb" swapped
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL south pin order differs' "$work/swapped.log" && echo yes)" \
-  "south pins out of order fail" swapped
+  "south pins out of order fail" "$work/swapped.log"
 rm -f "$work/swapped.odb"
 
 # Band of a row and a half
@@ -77,7 +65,7 @@ make_case part_row --band-um 0.405
 compare "$base" "$work/part_row.odb" part_row
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL die south edge moved by 0.405 um' "$work/part_row.log" && echo yes)" \
-  "band of part of a row fails" part_row
+  "band of part of a row fails" "$work/part_row.log"
 rm -f "$work/part_row.odb"
 
 # Notch floor one row higher
@@ -85,7 +73,7 @@ make_case notch --notch-um 0.27
 compare "$base" "$work/notch.odb" notch
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL die corners other than the south edge changed' "$work/notch.log" \
-  && echo yes)" "notch moved by a row fails" notch
+  && echo yes)" "notch moved by a row fails" "$work/notch.log"
 rm -f "$work/notch.odb"
 
 # Pin missing on either side
@@ -93,31 +81,31 @@ make_case dropped --drop-pin reg_ack
 compare "$base" "$work/dropped.odb" dropped
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL pin reg_ack is missing from the revised database' "$work/dropped.log" \
-  && echo yes)" "pin missing from the revision fails" dropped
+  && echo yes)" "pin missing from the revision fails" "$work/dropped.log"
 make_case base_dropped --band-um 0 --drop-pin reg_ack
 make_case good
 compare "$work/base_dropped.odb" "$work/good.odb" added
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL pin reg_ack is not in the base database' "$work/added.log" \
-  && echo yes)" "pin added in the revision fails" added
+  && echo yes)" "pin added in the revision fails" "$work/added.log"
 rm -f "$work/dropped.odb" "$work/base_dropped.odb" "$work/good.odb"
 
 # Base against itself
 compare "$base" "$base" unchanged
 status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL die south edge moved by 0.000 um' "$work/unchanged.log" && echo yes)" \
-  "base against itself fails" unchanged
+  "base against itself fails" "$work/unchanged.log"
 
 # Databases that are not there or not databases
 compare "$base" "$work/missing.odb" missing
 status=$?
 expect "$([ $status -ne 0 ] && grep -q 'cannot read' "$work/missing.log" \
   && grep -q '^FAIL pin comparison: the check could not run' "$work/missing.rpt" && echo yes)" \
-  "missing database fails" missing
+  "missing database fails" "$work/missing.log"
 echo "not a database" > "$work/text.odb"
 compare "$work/text.odb" "$base" text
 status=$?
-expect "$([ $status -ne 0 ] && ! grep -q '^PASS' "$work/text.log" && echo yes)" "file that is not a database fails" text
+expect "$([ $status -ne 0 ] && ! grep -q '^PASS' "$work/text.log" && echo yes)" \
+  "file that is not a database fails" "$work/text.log"
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

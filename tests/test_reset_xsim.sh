@@ -5,11 +5,11 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 cd "$(dirname "$0")/.." || exit 1
 
 work=build/reset_xsim/test
-passes=0
-failures=0
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -32,51 +32,38 @@ run() {
   bash scripts/reset_xsim.sh --build "$work/$name/build" "$@" > "$work/$name.log" 2>&1
 }
 
-expect() {
-  local verdict=$1 label=$2 name=$3
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    tail -15 "$work/$name.log"
-    failures=$((failures + 1))
-  fi
-}
-
 # Clean RTL
 mkdir -p "$work/clean"
 run clean
 expect "$([ $? -eq 0 ] && tail -1 "$work/clean.log" | grep -qx 'RESET XSIM PASS' && echo yes)" \
-  "clean RTL passes" clean
+  "clean RTL passes" "$work/clean.log" 15
 
 # pm_ output flops without their reset
 patched_rtl phase_reset ptm_chain_back.sv "/phase[01] *<= '0;/d" || exit 1
 run phase_reset --rtl "$work/phase_reset"
 status=$?
 expect "$([ $status -ne 0 ] && grep -q 'pm_ch0_phase0 is .*x' "$work/phase_reset.log" && echo yes)" \
-  "pm_ output flops without reset fail" phase_reset
+  "pm_ output flops without reset fail" "$work/phase_reset.log" 15
 
 # Chain gates that stay shut in reset
 patched_rtl gate_shut ptm_chain_ctrl.sv "s/assign gate_enable = running || !rst_n;/assign gate_enable = running;/" || exit 1
 run gate_shut --rtl "$work/gate_shut"
 status=$?
 expect "$([ $status -ne 0 ] && grep -q 'gate passed 0 clock edges' "$work/gate_shut.log" && echo yes)" \
-  "chain gates shut in reset fail" gate_shut
+  "chain gates shut in reset fail" "$work/gate_shut.log" 15
 
 # Acknowledge not held low before clk_core runs
 patched_rtl ack_mask loach_ptm.sv "s/core_acknowledge \&\& port_early_rst_n \&\& port_rst_n/core_acknowledge \&\& port_rst_n/" || exit 1
 run ack_mask --rtl "$work/ack_mask"
 status=$?
 expect "$([ $status -ne 0 ] && grep -q 'FAIL reg_first_core_late' "$work/ack_mask.log" && echo yes)" \
-  "acknowledge unmasked before clk_core runs fails" ack_mask
+  "acknowledge unmasked before clk_core runs fails" "$work/ack_mask.log" 15
 
 # RTL that does not compile
 patched_rtl broken ptm_encoder.sv "s/^endmodule\$//" || exit 1
 run broken --rtl "$work/broken"
 status=$?
 expect "$([ $status -ne 0 ] && grep -q 'RESET XSIM FAIL: compile error' "$work/broken.log" && echo yes)" \
-  "compile error fails" broken
+  "compile error fails" "$work/broken.log" 15
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

@@ -5,11 +5,11 @@
 
 set -uo pipefail
 
+source "$(dirname "$0")/harness/expect.sh"
+
 netlist=${1:-build/loach_ptm/final.v}
 chains=${2:-build/loach_ptm/scan_chains.txt}
 work=${3:-build/checks/test_scan_shift}
-passes=0
-failures=0
 
 rm -rf "$work"
 mkdir -p "$work" || exit 1
@@ -18,18 +18,6 @@ run() {
   local name=$1
   shift
   bash scripts/scan_shift.sh --build "$work/$name" "$@" > "$work/$name.log" 2>&1
-}
-
-expect() {
-  local verdict=$1 label=$2 name=$3
-  if [ "$verdict" = yes ]; then
-    echo "PASS $label"
-    passes=$((passes + 1))
-  else
-    echo "FAIL $label"
-    tail -25 "$work/$name.log"
-    failures=$((failures + 1))
-  fi
 }
 
 # Result line of one chain: chain clock flops inverted first_known compared mismatches
@@ -54,7 +42,8 @@ swap=$!
 
 # Netlist as built
 wait $clean
-expect "$([ $? -eq 0 ] && grep -q '^SCAN SHIFT PASS' "$work/clean.log" && echo yes)" "netlist as built passes" clean
+expect "$([ $? -eq 0 ] && grep -q '^SCAN SHIFT PASS' "$work/clean.log" && echo yes)" \
+  "netlist as built passes" "$work/clean.log" 25
 
 # SI of the flop at position 100 of chain 3 left open: chain 3 stays
 # unknown at scan_out, the other chains pass.
@@ -62,7 +51,7 @@ wait $cut
 status=$?
 line=$(chain_line cut 3)
 expect "$([ $status -ne 0 ] && grep -q '^SCAN SHIFT FAIL: 1 of 17 chains' "$work/cut.log" \
-  && [ "$(echo "$line" | awk '{print $5}')" = -1 ] && echo yes)" "open SI in chain 3 fails" cut
+  && [ "$(echo "$line" | awk '{print $5}')" = -1 ] && echo yes)" "open SI in chain 3 fails" "$work/cut.log" 25
 
 # SI nets of positions 40 and 60 of chain 5 exchanged: the flops between
 # them close a loop and the chain comes out 20 flops short.
@@ -71,18 +60,17 @@ status=$?
 line=$(chain_line swap 5)
 expect "$([ $status -ne 0 ] && grep -q '^SCAN SHIFT FAIL: 1 of 17 chains' "$work/swap.log" \
   && [ "$(echo "$line" | awk '{print $5}')" = "$(echo "$line" | awk '{print $3 - 20}')" ] && echo yes)" \
-  "exchanged SI nets in chain 5 fail" swap
+  "exchanged SI nets in chain 5 fail" "$work/swap.log" 25
 
 # Record with a line that does not parse
 sed '5s/^\([0-9]*\) *[0-9]*/\1 x/' "$chains" > "$work/unparsed.txt"
 run unparsed --netlist "$netlist" --chains "$work/unparsed.txt"
 expect "$([ $? -ne 0 ] && grep -q 'line 5 does not parse' "$work/unparsed.log" && echo yes)" \
-  "record line that does not parse fails" unparsed
+  "record line that does not parse fails" "$work/unparsed.log" 25
 
 # Record that is not there
 run missing --netlist "$netlist" --chains "$work/missing.txt"
 expect "$([ $? -ne 0 ] && grep -q 'chain record .* not found' "$work/missing.log" && echo yes)" \
-  "missing record fails" missing
+  "missing record fails" "$work/missing.log" 25
 
-echo "$passes passed, $failures failed"
-[ $failures -eq 0 ]
+finish

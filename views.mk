@@ -8,7 +8,8 @@ B0_VIEWS     ?= $(B0)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_STAGE   ?= final
-VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py scripts/check_support.py $(SESSION) $(SDC_FILES)
+VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py scripts/check_support.py scripts/clock_latency.tcl \
+                $(SESSION) $(SDC_FILES)
 VIEW_COPIES  := gds lef v spef
 
 .PHONY: views views-base views-b0 test-check-views test-abstract-outline
@@ -45,6 +46,14 @@ $(3)/loach_ptm_%.lib: $(2)/views.hash | $(2)/$(VIEW_STAGE).odb
 $(3)/loach_ptm_%.sdc: $(2)/views.hash constraints/loach_ptm_%.sdc | $(2)/$(VIEW_STAGE).odb
 	$$(call view_session,$(2),views_$$*_sdc,SDC_FILE=constraints/loach_ptm_$$*.sdc VIEW_MODE=$$*)
 
+# Clock insertion delay for the chip's tree, one session a corner
+$(3)/loach_ptm_latency_%.rpt: $(2)/views.hash | $(2)/final.odb
+	@mkdir -p $(2)/logs $$(@D)
+	LATENCY_CORNER=$$* LATENCY_DATABASE=$(2)/final.odb LATENCY_SPEF=$(2)/final.spef LATENCY_REPORT=$$@ \
+	  BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) \
+	  $(OPENROAD) scripts/clock_latency.tcl > $(2)/logs/latency_$$*.log 2>&1 \
+	  || { tail -20 $(2)/logs/latency_$$*.log; rm -f $$@; exit 1; }
+
 $(3)/loach_ptm_pins.csv: $(2)/views.hash | $(2)/final.odb
 	@mkdir -p $(2)/logs $$(@D)
 	openroad -exit -no_init -threads 1 -python scripts/write_pin_list.py --database $(2)/final.odb --output $$@ \
@@ -67,6 +76,7 @@ $(3)/loach_ptm.lef: $(2)/loach_ptm.lef $(2)/final.odb scripts/abstract_outline.p
 
 views-$(1): $(foreach corner,$(VIEW_CORNERS),$(3)/loach_ptm_$(corner).lib) \
             $(foreach mode,$(VIEW_MODES),$(3)/loach_ptm_$(mode).sdc) \
+            $(foreach corner,$(VIEW_CORNERS),$(3)/loach_ptm_latency_$(corner).rpt) \
             $(addprefix $(3)/loach_ptm.,$(VIEW_COPIES)) $(3)/loach_ptm_pins.csv $(2)/final.sdc \
             $(if $(4),$(4)/loach_ptm_pins.csv)
 	python3 scripts/check_views.py --views $(3) --corners $(VIEW_CORNERS) --reports $(2)/reports \

@@ -16,7 +16,7 @@ $(eval $(call content_stamp_in,$(B0),pdn,$(B0)/floorplan.hash flow/pdn.tcl $(SES
 $(eval $(call content_stamp_in,$(B0),place,$(B0)/pdn.hash eco/b0_place.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),global_route,$(B0)/place.hash flow/global_route.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),detail_route,$(B0)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),eco,$(B0)/detail_route.hash flow/eco.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp_in,$(B0),eco,$(B0)/detail_route.hash flow/eco.tcl eco/b0_eco.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),final,$(B0)/eco.hash flow/final.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),gds,$(B0)/final.hash flow/gds_wires.py flow/gds_patch.py))
 
@@ -24,14 +24,15 @@ $(eval $(call content_stamp_in,$(B0),gds,$(B0)/final.hash flow/gds_wires.py flow
 # Stages
 # ----------------------------------------------------------------------------
 
-# The outline stage reads the base's final database. The route, ECO and
-# final stages are the base's own scripts, run in the B0 folder.
+# The outline stage reads the base's final database. The route and final
+# stages are the base's own scripts, run in the B0 folder, and the ECO stage
+# runs the base's before its own Vt swaps.
 $(eval $(call stage_rule,$(B0),floorplan,eco/b0_outline.tcl,$(BUILD)/final.odb,$(B0_ENV)))
 $(eval $(call stage_rule,$(B0),pdn,flow/pdn.tcl,$(B0)/floorplan.odb,$(B0_ENV)))
 $(eval $(call stage_rule,$(B0),place,eco/b0_place.tcl,$(B0)/pdn.odb,$(B0_ENV)))
 $(eval $(call stage_rule,$(B0),global_route,flow/global_route.tcl,$(B0)/vt_swap.odb,$(B0_ENV)))
 $(eval $(call stage_rule,$(B0),detail_route,flow/detail_route.tcl,$(B0)/global_route.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),eco,flow/eco.tcl,$(B0)/detail_route.odb,$(B0_ENV)))
+$(eval $(call stage_rule,$(B0),eco,eco/b0_eco.tcl,$(B0)/detail_route.odb,$(B0_ENV)))
 $(eval $(call stage_rule,$(B0),final,flow/final.tcl,$(B0)/eco.odb $(B0)/scan_chains.txt,$(B0_ENV)))
 $(eval $(call gds_rule,$(B0)))
 
@@ -64,3 +65,14 @@ compare-pins: $(BUILD)/final.odb $(B0)/final.odb
 
 test-compare-pins: $(BUILD)/final.odb
 	bash tests/test_compare_pins.sh $(BUILD)/final.odb build/checks/test_compare_pins
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+.PHONY: image-routed-b0
+
+image-routed-b0: $(B0)/final.gds
+	@mkdir -p runs/img
+	klayout -zz -r scripts/routed_image.py -rd gds=$(B0)/final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=runs/img/loach_ptm_b0_routed.png

@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] .. flow eco.tcl]
 # flavour.
 set guard 10
 set db    [ord::get_db]
-set swaps 0
+set swaps {}
 set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set start_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 while 1 {
@@ -36,8 +36,9 @@ while 1 {
       if {$twin eq "NULL"} {
         continue
       }
-      [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]] swapMaster $twin
-      incr swaps
+      set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
+      $inst swapMaster $twin
+      lappend swaps [list [$inst getName] [$twin getName]]
       incr changed
     }
   }
@@ -49,14 +50,24 @@ while 1 {
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "SLVT twins: %d cells, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
-  $swaps $start_setup $setup $start_hold $hold]
+  [llength $swaps] $start_setup $setup $start_hold $hold]
 if {$hold < 0} {
   error "the SLVT twins break hold: $hold ps"
 }
 
-write_db $build_dir/eco.odb
+# Extraction after a repair drops the router's patches from the wires in
+# memory, and a database written from here broke 25,000 spacing and via
+# rules. The twins go into the ECO stage's own database, read afresh.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/eco.odb
+set routed_block [[$routed getChip] getBlock]
+foreach swap $swaps {
+  lassign $swap name master
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $build_dir/eco.odb
 
 set channel [open $report_dir/eco.rpt a]
-puts $channel [format "%-28s %d" "cells swapped to SLVT" $swaps]
+puts $channel [format "%-28s %d" "cells swapped to SLVT" [llength $swaps]]
 puts $channel [format "%-28s %.1f ps, %.1f ps" "setup, hold after the swaps" $setup $hold]
 close $channel

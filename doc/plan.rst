@@ -1685,9 +1685,11 @@ folder. The steps are listed below.
    7     Repair          the tree keeps its buffers and sinks, long clock wires get
                          repeaters, and setup, hold, slew and load are repaired at SS
                          and FF together, by sizing and buffering alone
-   8     Routing         the global route, detailed route, ECO and final stages of the
-                         base (section 21) run on the B0 database, and the GDS is
-                         written
+   8     Routing         the global route, detailed route and ECO stages of the base
+                         (section 21) run on the B0 database
+   9     SLVT twins      every LVT data cell on a path with less than 10 ps of setup
+                         slack at SS takes its SLVT twin, which keeps the routed wires
+   10    Final           the final stage of the base and the GDS
    ====  ==============  ==============================================================
 
 The compression moves a cell at height y north by
@@ -1705,6 +1707,21 @@ in that step, the placer also moved the NW quarter, and a chain 1 path read
 base put them. The repair of step 7 lifts the case analysis on the scan
 enable, as the scan stitch stage of the base does, because no later repair
 reaches that tree and the move had stretched its far ends to 520 ps of slew.
+
+Step 9 serves because the base's ECO stage, after its repair and a full
+route, left B0 1.8 ps short on one path, and a further round would route the
+block again. An SLVT twin has the footprint and pins of its LVT cell, so the
+wires stand, and the twins are applied to the database that the ECO stage
+wrote before its extraction, which drops the router's patches from the wires
+in memory.
+
+The clock tree of the base does not survive the move intact. Under the chain
+0 SRAMs the spreading draws the sinks of some leaves out along the strip of
+rows there, and the port registers of the register port away from their own
+leaf buffers. Run 15 left 45 register clock pins over the 60 ps slew limit at
+TT and port registers up to 64.8 ps from the mean, so the leaves must be
+split and the port-register leaves made again after step 5, before the
+repair of step 7. That remains open.
 
 The netlist must stay equivalent to the base. Registers keep their names,
 and the scan chains keep the order of the base, so the chain record of
@@ -1730,6 +1747,13 @@ items below.
    outline       no    the die and core south edges move by design
    pins          no    the shapes of the south pins move by design
    ============  ====  ==============================================================
+
+The ``pin_order`` item gives each pin the nearest side of the die's
+bounding box. The B0 box starts 5.40 um higher, so the four notch pins
+``pm_ch1_phase0[0]`` to ``[3]``, at y = 65.8 to 67.3 um, lie nearer its south
+side than its north side and count as moved, although no notch pin moves.
+The item stands in ``signoff/pending`` with a reason that starts with
+``tool:``, and the pin comparison below stands in for it.
 
 In place of the pin shapes, a pin comparison script reads both databases.
 It checks that every west, east and notch pin has the same position, layer

@@ -21,12 +21,449 @@ set start_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "legal placement: setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
 report_clock_skew -digits 1
 
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc center {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Points {x y item} in count groups by k-means, seeded by the points
+# furthest from the seeds already taken
+proc cluster {points count} {
+  set seeds [list [center $points]]
+  while {[llength $seeds] <= $count} {
+    set furthest ""
+    set longest -1
+    foreach point $points {
+      set nearest inf
+      foreach seed $seeds {
+        set nearest [expr {min($nearest, abs([lindex $point 0] - [lindex $seed 0]) + abs([lindex $point 1] - [lindex $seed 1]))}]
+      }
+      if {$nearest > $longest} {
+        set longest $nearest
+        set furthest $point
+      }
+    }
+    lappend seeds [lrange $furthest 0 1]
+  }
+  set seeds [lrange $seeds 1 end]
+
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      set best 0
+      set nearest inf
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $seeds $index] x y
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set best $index
+        }
+      }
+      lset groups $best end+1 $point
+    }
+    set groups [lsearch -all -inline -not -exact $groups {}]
+    set count [llength $groups]
+    set moved [lmap group $groups {center $group}]
+    if {$moved eq $seeds} {
+      break
+    }
+    set seeds $moved
+  }
+  return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The spread drew the chain 0 staging clock gate 98 um from the tree
+# buffer that it drives, toward its enable, so that the ICGx1 drove the wire
+# and its flops arrived 89 ps after the clock's mean. Chain 0 SRAM clock
+# buffers were left 27 to 31 um from their pins, with 106 ps of slew. A
+# clock gate or SRAM clock buffer more than 15 um from its loads is moved
+# onto their centroid, as the base clock tree placed it, so that a BUFx12
+# drives the long wire on its input side.
+set gate_reach [ord::microns_to_dbu 15]
+set moved_drivers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    set output [$inst findITerm GCLK]
+  } elseif {[string match *sram_clock_buffer [$inst getName]]} {
+    set output [$inst findITerm Y]
+  } else {
+    continue
+  }
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend points [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  lassign [center $points] x y
+  lassign [$output getAvgXY] found output_x output_y
+  if {abs($x - $output_x) + abs($y - $output_y) > $gate_reach} {
+    puts [format "%-50s moved %.1f um onto its loads" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x - $output_x) + abs($y - $output_y)}]]]
+    $inst setLocation $x $y
+    incr moved_drivers
+  }
+}
+
+# The spread drew the sinks of some leaves along the rows under the chain 0
+# SRAMs, over as much as 98 um, which left 114 ps of clock slew at the
+# typical corner. In the base only 7 of the 459 register leaves span
+# more than 30 um, and the widest 43 um. A leaf whose register clock pins
+# span more than 30 um, or whose buffer sits more than 15 um from their
+# centroid, is cut by k-means into the fewest groups of at most 30 um. The
+# buffer keeps the group nearest to it and moves to its centroid with its
+# dummy loads. Every other group gets a BUFx12 of its own at its centroid,
+# fed from the buffer's input net so that it sits at the same depth of the
+# tree.
+set leaf_span   [ord::microns_to_dbu 30]
+set leaf_offset [ord::microns_to_dbu 15]
+
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] \
+      || [string match *sram_clock* [$driver getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+        && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  if {![llength $sinks]} {
+    continue
+  }
+  lassign [center $sinks] center_x center_y
+  lassign [$driver getLocation] driver_x driver_y
+  if {[half_perimeter $sinks] > $leaf_span || abs($driver_x - $center_x) + abs($driver_y - $center_y) > $leaf_offset} {
+    lappend leaves [list $net $driver $sinks]
+  }
+}
+
+set split_leaves 0
+set split_buffers 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  for {set count 1} {$count <= [llength $sinks]} {incr count} {
+    set groups [cluster $sinks $count]
+    if {[tcl::mathfunc::max {*}[lmap group $groups {half_perimeter $group}]] <= $leaf_span} {
+      break
+    }
+  }
+
+  lassign [$driver getLocation] driver_x driver_y
+  set kept 0
+  set nearest inf
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [center [lindex $groups $index]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $nearest} {
+      set nearest [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set kept $index
+    }
+  }
+
+  set feed [[$driver findITerm A] getNet]
+  set number 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index == $kept} {
+      $driver setLocation {*}[center $group]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} {
+          $load setLocation {*}[center $group]
+        }
+      }
+      continue
+    }
+    set name "[$driver getName]_split_$number"
+    set buffer [odb::dbInst_create $block $master $name]
+    set split_net [odb::dbNet_create $block "${name}_net"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $split_net
+    foreach point $group {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation {*}[center $group]
+    $buffer setPlacementStatus PLACED
+    incr number
+    incr split_buffers
+  }
+  puts [format "%-64s %3d sinks  %5.1f um  %d groups" [$net getName] [llength $sinks] \
+    [ord::dbu_to_microns [half_perimeter $sinks]] [llength $groups]]
+  incr split_leaves [expr {[llength $groups] > 1}]
+}
+puts "clock leaves rebuilt: [llength $leaves], split: $split_leaves, new leaf buffers: $split_buffers"
+
+detailed_placement -max_displacement {60 60}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port registers more than 22 ps from their clock's mean at either corner
+# get leaf buffers of their own, as in the base clock tree stage. They are
+# grouped by tree, by side of the mean and by 25 um square, and each group
+# is tapped from the net of its tree whose arrival brings it nearest the mean.
+proc latency {pin clock} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  return [dict get [::clock_arrival::at_vertex $vertex rise] $clock]
+}
+
+proc tree_root {net} {
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc port_offset {pin latencies means} {
+  set offset 0
+  foreach corner {SS FF} {
+    set offset [expr {max($offset, abs([dict get $latencies $pin $corner] - [dict get $means $corner]))}]
+  }
+  return $offset
+}
+
+proc port_registers {clock latencies} {
+  set found {}
+  foreach {ports direction} [dict get $::port_ports $clock] {
+    foreach port [get_ports $ports] {
+      if {$direction eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+      }
+      foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [dict exists $latencies [get_full_name $cell]/CLK]} {
+          lappend found [get_full_name $cell]/CLK
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set port_ports {
+  clk_core {{fe_* scan_in[*]} input {dac_* pm_* scan_out[*]} output}
+  clk_reg  {{reg_req reg_we reg_addr* reg_wdata* scan_in[*]} input {reg_ack reg_rdata* scan_out[*]} output}
+}
+
+proc port_latencies {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latencies [dict create]
+  dict for {pin corners} $pins {
+    dict set latencies [sta::get_full_name $pin] $corners
+  }
+  return [list $latencies $means]
+}
+
+set reach [ord::microns_to_dbu 25]
+set port_groups [dict create]
+foreach clock {clk_core clk_reg} {
+  lassign [port_latencies $clock] latencies means
+  set clock_means($clock) $means
+  set worst 0
+  foreach pin [port_registers $clock $latencies] {
+    set offset [port_offset $pin $latencies $means]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset <= 22e-12} {
+      continue
+    }
+    set late [expr {[dict get $latencies $pin SS] > [dict get $means SS]}]
+    set flop [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    lassign [$flop getLocation] x y
+    set root [tree_root [[$flop findITerm CLK] getNet]]
+    dict lappend port_groups [list $clock [$root getName] $late [expr {$x / $reach}] [expr {$y / $reach}]] \
+      [list $flop $pin]
+  }
+  puts [format "%s port registers: worst %.1f ps from the mean before" $clock [ps $worst]]
+}
+
+set count 0
+set port_leaves {}
+dict for {key members} $port_groups {
+  while {[$block findInst port_clock_buffer_$count] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block $master port_clock_buffer_$count]
+  set net [odb::dbNet_create $block port_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    set clock_pin [[lindex $member 0] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  $buffer setLocation {*}[center [lmap member $members {[lindex $member 0] getLocation}]]
+  $buffer setPlacementStatus PLACED
+  lappend port_leaves [list $buffer $net $key $members]
+}
+detailed_placement -max_displacement {60 60}
+global_connect
+estimate_parasitics -placement
+
+# Each group is tried on up to four nets, nearest the estimate first. The
+# estimate is the tap's arrival, 25 ps and 0.15 ps/um of the distance to
+# it, and the 25 ps are corrected from each trial.
+set port_report {}
+foreach port_leaf $port_leaves {
+  lassign $port_leaf buffer own_net key members
+  lassign $key clock root
+  set means $clock_means($clock)
+  set pins [lmap member $members {lindex $member 1}]
+  lassign [$buffer getLocation] buffer_x buffer_y
+
+  set candidates {}
+  foreach net [tree_nets [$block findNet $root]] {
+    set driver [net_driver $net]
+    if {$net eq $own_net || $driver eq "" || [string match *sram_clock* [$net getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+    set output [string map {\\ {}} [$driver getName]]/[expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+    lappend candidates [list $net [latency $output $clock] $distance]
+  }
+
+  set offset 25e-12
+  set tried {}
+  set best {}
+  for {set trial 0} {$trial < 4} {incr trial} {
+    set choice {}
+    set lowest inf
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$net in $tried} {
+        continue
+      }
+      set cost 0
+      foreach corner {SS FF} {
+        set estimate [expr {[dict get $arrival $corner] + $offset + 0.15e-12 * $distance}]
+        set cost [expr {max($cost, abs($estimate - [dict get $means $corner]))}]
+      }
+      set cost [expr {$cost + 0.05e-12 * $distance}]
+      if {$cost < $lowest} {
+        set lowest $cost
+        set choice $candidate
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice net arrival distance
+    lappend tried $net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    set worst 0
+    foreach pin $pins {
+      set pin_latency [latency $pin $clock]
+      foreach corner {SS FF} {
+        set worst [expr {max($worst, abs([dict get $pin_latency $corner] - [dict get $means $corner]))}]
+      }
+    }
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $net $worst]
+    }
+    if {$worst <= 12e-12} {
+      break
+    }
+    set measured [dict get [latency [lindex $pins 0] $clock] SS]
+    set offset [expr {$offset + $measured - ([dict get $arrival SS] + $offset + 0.15e-12 * $distance)}]
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $best 0]
+  lappend port_report [format "%-22s %-8s %3d registers  tap %-60s  worst %5.1f ps" [$buffer getName] $clock \
+    [llength $members] [[lindex $best 0] getName] [ps [lindex $best 1]]]
+}
+estimate_parasitics -placement
+puts [join $port_report \n]
+
+set port_lines {}
+foreach clock {clk_core clk_reg} {
+  lassign [port_latencies $clock] latencies means
+  set worst 0
+  set registers [port_registers $clock $latencies]
+  foreach pin $registers {
+    set worst [expr {max($worst, [port_offset $pin $latencies $means])}]
+  }
+  lappend port_lines [format "%-28s %.1f ps (%d registers)" "$clock port register offset" [ps $worst] [llength $registers]]
+}
+puts [join $port_lines \n]
+
 # ----------------------------------------------------------------------------
 # Clock nets and timing at both corners
 # ----------------------------------------------------------------------------
 
-# The tree keeps its buffers and sinks. Clock wires that the move stretched
-# get repeaters, and the rest is sizing and buffering.
+# Clock wires that the move stretched get repeaters, and the rest is sizing
+# and buffering.
 repair_clock_nets
 estimate_parasitics -placement
 
@@ -67,4 +504,9 @@ report_clock_skew -digits 1
 set channel [open $report_dir/place.rpt a]
 puts $channel [format "\n%-28s %.1f ps, %.1f ps" "legal setup, hold slack" $start_setup $start_hold]
 puts $channel [format "%-28s %d" "hold buffers" $hold_buffers]
+puts $channel [format "%-28s %d" "clock gates, SRAM buffers moved" $moved_drivers]
+puts $channel [format "%-28s %d of %d, %d new buffers" "clock leaves split" $split_leaves [llength $leaves] $split_buffers]
+puts $channel [format "%-28s %d" "port register leaves" [llength $port_leaves]]
+puts $channel [join $port_report \n]
+puts $channel [join $port_lines \n]
 close $channel

@@ -12,6 +12,9 @@ same build folder, first on commit 1915d40 and then on commit 6e202d3, whose
 B0 ECO stages add the SLVT twins below. The content stamps held every
 earlier stage, so only the B0 ECO, final, GDS and checking steps ran again.
 
+.. image:: img/loach_ptm_b0_routed.png
+   :alt: B0 revision of run 15, routed, M3 to M7
+
 ECO and SLVT twins
 ------------------
 
@@ -53,6 +56,47 @@ its routing check and 22,636 DRC markers.
 The stage now picks the twins in that session and applies them by name to
 the database that the base's ECO stage wrote before extracting (commit
 6e202d3), and the B0 ECO, final and GDS steps of run 15 ran again.
+
+Against the base
+----------------
+
+The sign-off command's figures of both revisions in run 15 are listed
+below. The frozen check counts cells against the base's final database, tap
+cells included: the refit removed the base's 2,034 taps and placed 1,572 on
+the new rows.
+
+.. table:: Base and B0 in run 15
+
+   ========================================  ==============  ==============
+   Figure                                    Base            B0
+   ========================================  ==============  ==============
+   Cells added, removed, resized, moved      -               1,954, 2,202,
+                                                             57, 47,855
+   Nets routed again                         -               60,058
+   Placed cells                              59,047          58,799
+   Cell area                                 7,268.79 um2    7,244.15 um2
+   Worst setup, SS, func                     +5.3 ps         +13.6 ps
+   Worst hold (FF)                           +4.5 ps         +3.7 ps
+   Router faults, DRC markers                0, 0            0, 0
+   Drop, VDD and VSS                         1.61%, 1.29%    1.65%, 1.29%
+   Power on the workload                     76.5 mW         76.3 mW
+   Starting utilization of the free area     49.53%          53.84%
+   Wire length                               291,187 um      270,671 um
+   Clock skew                                90.2 ps         160.7 ps
+   Clock pin slew at TT                      29.9 ps         113.6 ps
+   Port registers from the mean, SS          24.8 ps         64.8 ps
+   Verdict                                   SIGNOFF PASS    SIGNOFF FAIL
+                                                             (clocks, frozen)
+   ========================================  ==============  ==============
+
+The workload on each final netlist (gate simulation of the sign-off command)
+gave 2,125.4 MS/s on both chains and latencies of 19 cycles on amplitude and
+phase, in both revisions. The pin comparison passed: 131 west, 144 east and
+48 notch pins unmoved, 119 south pins 5.400 um north in order. The own
+checks of B0 passed the SLVT share (7.80%) and the scan shift through 17
+chains, and failed the port clocks (64.8 ps at SS, SRAM clock pin slew
+109.0 ps at TT); ``make views-b0`` failed its read-back on one arc (SS view
+383.4 ps against 377.1 ps flat).
 
 Clock tree
 ----------
@@ -99,3 +143,51 @@ the south side (60.4 um against 63.8 um), so these pins count as moved to
 another edge and the pins after them as reordered. The item is listed in
 ``signoff/pending`` with a reason that starts with ``tool:``, and the pin
 comparison stands in.
+
+Clock leaves made again (run 16)
+--------------------------------
+
+Run 16 took the power grid database of run 14 through the place stage of
+commit 6b5fec7 and the global route stage at four threads. The place stage now
+mends the tree on the legal placement before its repairs, in three steps.
+
+1. A clock gate or SRAM clock buffer more than 15 um from the centroid of its
+   loads is moved onto it. The spreading had drawn the staging clock gate of
+   chain 0 97 um from the tree buffer that it drives, so that its ICGx1 drove
+   the wire and its flops arrived 89 ps after the mean, and had left the
+   chain 0 SRAM clock buffers 27 to 31 um from their pins. Three cells moved.
+2. A leaf whose register clock pins span more than 30 um, or whose buffer
+   stands more than 15 um from their centroid, is cut by k-means into the
+   fewest groups of at most 30 um. In the base only 7 of 459 register leaves
+   span more than 30 um, the widest 43 um. The buffer keeps the group nearest
+   to it, and every other group gets a BUFx12 of its own fed from the same
+   net. 30 leaves were rebuilt, 25 of them split, with 31 new buffers.
+3. Port registers more than 22 ps from their clock's mean get leaf buffers
+   of their own, by the method of the base's clock tree stage. 12 were added,
+   and the worst port register came from 63.0 to 21.9 ps. The step repeats
+   about 40 lines of the base's clock tree stage, because the base's scripts
+   stay as they are while B0 is built on them.
+
+.. table:: B0 place and global route stages with and without the clock steps
+
+   ==========================================  ============  ============  ============  ============
+   Figure                                      Place,        Place,        Global        Global
+                                               before        after         route,        route,
+                                                                           before        after
+   ==========================================  ============  ============  ============  ============
+   Worst setup at SS                           +6.8 ps       +14.7 ps      -0.6 ps       +0.6 ps
+   Worst hold                                  +10.0 ps      +9.9 ps       +10.0 ps      +10.0 ps
+   Hold buffers                                868           863           -             98
+   Worst register clock pin slew at TT         97.1 ps       24.7 ps       141.2 ps      29.8 ps
+   Register clock pins over 60 ps              34            0             56            0
+   Worst SRAM clock pin slew at TT             106.2 ps      38.8 ps       150.5 ps      41.2 ps
+   Worst port register from the mean, SS       106.1 ps      22.3 ps       -             -
+   ==========================================  ============  ============  ============  ============
+
+The slews were read with the stage's parasitics (placement estimate, then
+global routes), and the port registers with the placement estimate by the
+own port clock check. The "before" slew and port figures come from an
+earlier run of the same flow from an identical power grid database, whose
+setup figures were +7.0 and -2.5 ps. Run 16 was not routed in detail nor
+judged by the sign-off command, so the clock faults of run 15 stay open
+until a whole run carries this stage.

@@ -32,6 +32,13 @@ a figure that the stage does not produce.
                                                                                                     order, run 11 sign-off
    12  cbff81a     12    sign-off        +5.3       0         +4.5      0         0    7,268.79    one whole run from an
                                                                                                     empty build folder
+   13  cbff81a     12    B0 global       -0.6       -0.6      +10.0     0         -    7,243.99    B0 placement variants
+                         route (trials)
+   14  cbff81a     12    B0 sign-off     -1.8       -1.8      +3.7      0         0    7,244.15    B0 refit
+   15  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    B0 refit
+   15  cbff81a     12    sign-off, B0    +13.6      0         +3.7      0         0    7,244.15    B0 refit
+   16  cbff81a     12    B0 global       +0.6       0         +10.0     0         -    7,251.47    B0 refit, clock leaves
+                         route                                                                      made again
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -50,6 +57,19 @@ router's patches in the ECO stage (20,626 faults in sign-off's routing check)
 and its GDS eight wire ends, and the ECO, final and GDS steps run again by
 hand with both fixes gave 0. Run 12 is one ``make signoff`` from an empty
 build folder on commit a6d1ca9, whose RTL is that of commit cbff81a.
+Runs 13 to 15 start the B0 refit from the final database of the base. Run
+13 tried four placements of the compressed south part to global route, at
+four and two threads, and its row gives the one kept (commit 66fc25b). Run
+14 took that flow to GDS and sign-off on the database of run 12 at six
+threads. Run 15 is one ``make signoff`` from an empty build folder on commit
+66fc25b at eight threads, which rebuilt the base and took B0 to detailed
+routing. It went on in the same build folder with ``make signoff-b0
+checks-b0 compare-pins`` on commit 6e202d3, whose B0 ECO stage adds SLVT
+twins on the paths left short; the stages before it were held by their
+content stamps. Its B0 row gives that run's figures. B0 setup and hold are
+the sign-off command's, after the B0 ECO stage. Run 16 took the power grid
+database of run 14 through the place stage of commit 6b5fec7, which makes the
+clock leaves again, and the global route stage, at four threads.
 
 2 Records
 =========
@@ -82,4 +102,9 @@ The records of the runs that decided something are listed below.
    ``2026-12-20_run11_signoff.rst``      ECO keeps the router's patches; database wires
                                          drawn into the GDS
    ``2026-12-20_closure.rst``            one whole run from an empty build folder
+   ``2026-12-20_b0_placement.rst``       B0 cells spread by a timing-driven placement of
+                                         the compressed part alone; scan enable tree
+                                         repaired twice
+   ``2026-12-20_b0_refit.rst``           SLVT twins after the B0 ECO; clock tree and pin
+                                         order of B0 left open
    ====================================  ==============================================

@@ -10,47 +10,59 @@ with an outline notched at its northeast quarter.
 
 ![Routed block](runs/img/loach_ptm_routed.png)
 
-## Targets and results
+## Release state
 
-The table lists the specification's targets against the figures of run 12
-of the run table (`runs/README.rst`): one `make signoff THREADS=8
-SIGNOFF_CORES=8` from an empty build folder on commit a6d1ca9, which built
-every stage from synthesis to GDS, ran the sign-off command and then
-`make checks`. Timing, power and drop are the sign-off command's own
-figures. Paths and power that touch the SRAMs rest on their typical-only
-model and are estimates.
+Both revisions are built by one flow. The base revision is signed off by
+the sign-off command (SIGNOFF PASS) with one own target open, its starting
+utilization. The B0 revision, the refit to the shortened outline, is built
+as an ECO on the base's final database and is not signed off: its clock tree
+breaks the clock pin slew and port-register skew limits, and the sign-off
+command's pin order item cannot judge a notched outline whose bounding box
+shrinks (open with a `tool:` reason, the own pin comparison passes). Release
+1.0 is not made.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains | bench `workload` |
-| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | bench `workload` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps in the functional mode, +679.0 ps in shift | sign-off `slack` |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +9.0 ps at SS, +6.8 ps at TT, +4.5 ps at FF | sign-off `slack` |
-| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 24.8 ps of their clock's mean (sign-off limit 47 ps, own limit 30 ps) | sign-off `sdc`, `clocks`; `make checks` |
-| SLVT share | at most 28% of cells | 8.04% (4,750 of 59,047 cells) | `make check-slvt` |
-| Starting utilization | 51.5% of the free area | 49.53% at the scan stage: missed, open in `signoff/pending` | floorplan check |
-| Utilization after the B0 strip | 56% | 53.84% on this netlist with the frozen 20-row band; B0 not built | floorplan check |
-| Static IR drop | within 2% per rail | 1.61% on VDD, 1.29% on VSS, at 76.5 mW (estimate) | sign-off `ir` |
-| Size | about 50,000 cells | 56,137 synthesized cells, 59,047 placed | sign-off `size`, `placement` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the sign-off command, and every own check passes, but the block is not signed off: the starting utilization is open in `signoff/pending` | `make signoff` |
+The figures come from run 15 of the run table (`runs/README.rst`). It is one
+`make signoff THREADS=8 SIGNOFF_CORES=6` from an empty build folder on commit
+66fc25b, which rebuilt the base from synthesis to sign-off and took B0
+through detailed routing, and then `make signoff-b0 checks-b0 compare-pins`
+in the same build folder on commit 6e202d3, whose B0 ECO stage adds SLVT
+twins on the paths left short. Since then, commit 6b5fec7 makes the B0 clock
+leaves again in the place stage, which cleared both clock faults at global
+route (run 16) but has not yet been routed in detail or signed off. Timing,
+power and drop are the sign-off command's own figures. Paths and power that
+touch the SRAMs rest on their typical-only model and are estimates.
+`signoff run --release` gave SIGNOFF PASS on the base and SIGNOFF FAIL on B0 (frozen, clocks; 28 checks passed).
 
-Power is 76.5 mW on the workload at TT. Of it, 12.6 mW is the
-standard cells' (clock tree 2.9, sequential 3.9, combinational
-5.8), and 63.9 mW the macros'. The macro figure is the SRAMs' own
-Liberty power on the workload, 23.9 mW for eight (2.86 mW internal and
-0.13 mW leakage each, from `power/instances.tsv` of the sign-off run), plus the 5 mW for each SRAM that the specification sets for IR and the
-locked limits add to every instance (`power.macro_mw`), 40.0 mW in all.
+| Target | Specification | Base | B0 | Source |
+|---|---|---|---|---|
+| Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |
+| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (func), +679.0 ps (shift) | +13.6 ps (func), +683.4 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.0, +6.8, +4.5 ps | +19.0, +15.6, +3.7 ps | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 24.8 ps of their clock's mean (sign-off limit 47 ps, own 30 ps) | met; port registers up to 64.8 ps from the mean: both limits broken, open | sign-off `clocks`; `make checks`, `make checks-b0` |
+| Clock pin slew at TT | at most 60 ps | 29.9 ps | 113.6 ps on 45 of 4,562 pins: open | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 8.04% | 7.80% | `make check-slvt`, `make check-slvt-b0` |
+| Starting utilization of the free area | 51.5% (base), 56% (B0) | 49.53%: missed, open | 53.84%: missed, open | floorplan check |
+| Static IR drop | within 2% per rail | 1.61% VDD, 1.29% VSS at 76.5 mW (estimate) | 1.65% VDD, 1.29% VSS at 76.3 mW (estimate) | sign-off `ir` |
+| Size | about 50,000 cells | 56,137 synthesized, 59,047 placed | 56,137 synthesized, 58,799 placed | sign-off `size`, `placement` |
+| Outline | 208.332 x 129.600 um, notched (B0: band of 20 rows off the south edge) | 26,999.8 um2 bounding box | 208.332 x 124.200 um, 25,874.8 um2 | sign-off `goals` |
+| Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | `make compare-pins` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, every own check passes but the utilization | SIGNOFF FAIL on `clocks` and `frozen` (pin order), both listed in `signoff/pending`; own checks: port clocks and views read-back fail, utilization open | `make signoff` |
+
+Power of the base is 76.5 mW on the workload at TT. Of it, 12.6 mW is the
+standard cells' (clock tree 2.9, sequential 3.9, combinational 5.8), and
+63.9 mW the macros'. The macro figure is the SRAMs' own Liberty power on the
+workload, 23.9 mW for eight (2.86 mW internal and 0.13 mW leakage each, from
+`power/instances.tsv` of the sign-off run), plus the 5 mW for each SRAM that
+the specification sets for IR and the locked limits add to every instance
+(`power.macro_mw`), 40.0 mW in all.
 
 ## Status
 
-The block is not signed off. Run 12 passed every sign-off check and every own
-check, and the floorplan check reports one open item: the netlist of the RTL
-with the read-data fix fills 49.53% of the frozen free area, against a starting utilization of 51.5% within 0.5
-points, and that miss stands in `signoff/pending` (record
-`runs/2026-12-20_synthesis_fix.rst`). The RTL was frozen at commit 3a18787
-and changed once after the freeze, at commit cbff81a, for design review R16.
-The outline stays at 208.332 x 129.600 um with its 104.166 x 64.800 um notch
-and the 20-row (5.40 um) B0 band. What is closed and open is listed below.
+What is closed and open is listed below. The RTL was frozen at commit
+3a18787 and changed once after the freeze, at commit cbff81a, for design
+review R16. The base outline stays at 208.332 x 129.600 um with its
+104.166 x 64.800 um notch, and B0 gives up the 20-row (5.40 um) band.
 
 | Item | State |
 |---|---|
@@ -59,15 +71,17 @@ and the 20-row (5.40 um) B0 band. What is closed and open is listed below.
 | RTL | frozen at 3a18787, changed after the freeze at cbff81a for R16 (plan, section 22) |
 | Testbench, eleven runs | all pass, on Verilator seeds 1 to 30 too |
 | Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed below |
-| Gate simulation | 22 of 22 on the synthesized and the final netlist of run 12 |
-| Layout to GDS, hand-off views | run 12, from an empty build folder; `make views` on run 12 passes its read-back check at SS, TT and FF |
-| Sign-off | SIGNOFF PASS in run 12 (28 checks passed, 6 not applicable) |
-| Own checks | SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; floorplan check open on the utilization |
-| Starting utilization | open: 49.53% against 51.5% (see above) |
-| SRAM clock lead (R1) | chain 0 55.4 to 57.0 ps, chain 1 60.8 to 66.1 ps at FF against about 60 ps, SRAM input hold at least +29.7 ps at FF in sign-off (estimate); closed |
-| SRAM clock pin slew | 42.2 ps at most at TT, against the 60 ps of register clock pins |
-| Hold buffers | 880 at the clock tree stage with the chains in clock leaf order, against 2,087 in placement order |
-| B0 refit | not started |
+| Gate simulation | 22 of 22 on the synthesized and the final netlist of each revision |
+| Base layout and sign-off | run 15 from an empty build folder: SIGNOFF PASS (28 checks passed, 6 not applicable), figures equal to run 12's; `--release`: SIGNOFF PASS |
+| Base own checks | SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; floorplan check open on the utilization |
+| Starting utilization | open in both revisions: 49.53% against 51.5%, and 53.84% against 56% for B0 (records `runs/2026-12-20_synthesis_fix.rst`, `runs/2026-12-20_b0_placement.rst`) |
+| B0 refit | built by `make b0` from the base's final database (plan, section 23); run 15 |
+| B0 sign-off | SIGNOFF FAIL in run 15: 27 checks passed, `clocks` (clock pin slew, port skew) and `frozen` (pin order) failed, 4 not applicable; the failures stand in `signoff/pending` |
+| B0 clock tree | open: 45 register clock pins over 60 ps of slew at TT (113.6 ps), port registers up to 64.8 ps from the mean, SRAM clock pin slew 109.0 ps at TT (record `runs/2026-12-20_b0_refit.rst`) |
+| B0 pin order | open with a `tool:` reason; `make compare-pins` passes |
+| Pin comparison | PASS: 131 west, 144 east, 24 and 24 notch pins unmoved, 119 south pins moved 5.400 um north in order |
+| Hand-off views | `make views` builds both revisions' sets and reads them back (base passes; B0 fails on one arc, the SS view 6.3 ps over flat timing, open) |
+| Release 1.0 | not made |
 
 ### Surviving mutants
 
@@ -104,10 +118,12 @@ below.
 | `make synth` | synthesized netlist, `build/loach_ptm/synth.v` |
 | `make place` | placed database, `build/loach_ptm/detail_place.odb` |
 | `make gds` | every stage to `final.odb`, `final.gds`, `final.v`, `final.spef`, `final.sdc` and the abstract LEF |
-| `make views` | Liberty views at SS, TT and FF and the other hand-off views in `build/loach_ptm/views` |
-| `make signoff` | every sign-off check on the routed block, then `make checks` |
-| `make checks` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on the final views |
-| `make test-checks` | the tests of those checks, each on a bad input |
+| `make b0` | the B0 refit from the base's final database to `build/loach_ptm_b0/final.gds` |
+| `make views` | each revision's hand-off set in `build/loach_ptm/views` and `build/loach_ptm_b0/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
+| `make signoff` | every sign-off check on both revisions, the own checks on both and the pin comparison |
+| `make checks`, `make checks-b0` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on each revision's final views; the B0 floorplan check |
+| `make compare-pins` | the base-to-B0 pin comparison, report in `build/loach_ptm_b0/reports/pins.rpt` |
+| `make test-layout-checks` | the tests of the own checks that need routed blocks, each on bad inputs |
 | `make flow-ci` | flow through global placement and the floorplan check |
 | `make test` | model tests, cross-check, reset simulation, view-check test |
 | `make ci` | everything CI runs |
@@ -133,7 +149,7 @@ The project needs these tools on the machine:
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | models of the SRAM macro and the clock gate cell |
 | `model/` | bit-exact Python reference model |
@@ -141,6 +157,7 @@ The project needs these tools on the machine:
 | `tests/` | model tests, cross-check harness, own checks and their cases |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the OpenROAD stages |
+| `eco/` | B0 refit stages on the base's final database |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |

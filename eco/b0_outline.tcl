@@ -243,15 +243,38 @@ tapcell -distance 25 \
 # The density target is the lowest that the B0 free area allows, as the
 # base's 0.70 is below it. The grid check of the power grid stage needs
 # every cell on its row.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"
-      && [ord::dbu_to_microns [lindex [$inst getLocation] 1]] >= $compress_top} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
+#
+# The cells on the ports' nets are held too. Global placement drew them
+# along their inner nets, up to 112 um from their pins (run 15): the port
+# nets then carried up to 18 fF of wire, which the block's timing view
+# counts twice, once in its arcs and once as the pin's capacitance. The
+# compression moved them north by the band, as their south pins.
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set port_cells [[$iterm getInst] getName] [$iterm getInst]
   }
 }
-puts "cells held in place: [llength $held]"
+set held {}
+set held_ports 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[ord::dbu_to_microns [lindex [$inst getLocation] 1]] >= $compress_top} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  } elseif {[dict exists $port_cells [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr held_ports
+  }
+}
+puts "cells held in place: [llength $held], $held_ports of them on port nets in the compressed part"
 
 read_constraints
 global_placement -skip_initial_place -density 0.75 -timing_driven

@@ -16,6 +16,7 @@ CELL = "loach_ptm"
 OUTPUT_LOAD = 10.0
 NAMED_ARC = ("clk_core", "dac_ch0_therm0[0]")
 FLAT_TOLERANCE = 5.0
+OUTPUT_CAPACITANCE = 1.0
 MODES = {"func": "0", "shift": "1"}
 PIN_HEADER = "name,direction,use,layer,edge,x_um,y_um"
 PIN_EDGES = {"west", "north", "notch upright", "notch level", "east", "south", "area"}
@@ -112,6 +113,28 @@ def timed_arcs(library, work):
         fail(f"{library.name}: {len(empty)} arcs without a delay, such as {' '.join(empty[0])}")
     passed(f"{library.name}: {len(ports)} ports, {len(arcs)} arcs read back")
     return arcs
+
+
+# ----------------------------------------------------------------------------
+# Output pins
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives an output pin the capacitance of its port net
+# inside the block, whose wire its arcs already include. A parent counts it
+# again as load, so a long port net makes the view slower than flat timing.
+def check_output_capacitance(library):
+    found = re.findall(r'pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([\d.]+);',
+                       library.read_text())
+    if not found:
+        fail(f"{library.name}: no output pin with a capacitance")
+        return
+    worst = max(found, key=lambda item: float(item[1]))
+    over = [name for name, value in found if float(value) > OUTPUT_CAPACITANCE]
+    if over:
+        fail(f"{library.name}: {len(over)} of {len(found)} outputs carry over {OUTPUT_CAPACITANCE:g} fF,"
+             f" such as {worst[0]} at {float(worst[1]):.2f} fF")
+    else:
+        passed(f"{library.name}: all {len(found)} outputs at most {float(worst[1]):.2f} fF ({worst[0]})")
 
 
 # ----------------------------------------------------------------------------
@@ -354,6 +377,7 @@ def main():
             if not library.is_file():
                 fail(f"{library} is missing")
                 continue
+            check_output_capacitance(library)
             arcs = timed_arcs(library, Path(scratch))
             if arcs is not None:
                 views[corner] = arcs

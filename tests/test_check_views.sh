@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# test_check_views.sh  The view check passes once and fails twelve times
+# test_check_views.sh  The view check passes once and fails thirteen times
 # ============================================================================
 
 set -uo pipefail
@@ -111,6 +111,15 @@ check
 status=$?
 expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_pins.csv is missing' "$scratch/check.log" && echo yes)" \
   "missing pin list fails" "$scratch/check.log"
+
+# An output pin carrying 18 fF of port wire, as B0 of run 15 did
+views loach_ptm_slow.lib loach_ptm_fast.lib
+sed -i -E '0,/direction : output;/{n;s/capacitance : [0-9.]+;/capacitance : 18.1539;/}' "$scratch/views/loach_ptm_SS.lib"
+check
+status=$?
+expect "$([ $status -eq 1 ] && grep -q 'loach_ptm_SS.lib: 1 of [0-9]* outputs carry over 1 fF, such as .* at 18.15 fF' \
+  "$scratch/check.log" && echo yes)" \
+  "long port net fails" "$scratch/check.log"
 
 # A pin on the wrong layer
 views loach_ptm_slow.lib loach_ptm_fast.lib

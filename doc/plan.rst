@@ -1433,6 +1433,17 @@ parent is optimistic by the difference between early and late paths (21.5 ps
 at FF in the first comparison). They model the functional mode alone, and the
 SRAM's typical-only view serves every corner.
 
+``write_timing_model`` gives each output pin the capacitance of its port net
+inside the block, although the output's arcs already include that wire, so a
+parent that adds the pin capacitance to its load counts the wire twice. On a
+long port net the view is then slower than flat timing, which makes hold at
+the parent optimistic. The view check therefore fails any output over 1 fF,
+beside its comparison of one output arc with flat timing (tolerance 5 ps).
+Run 15's B0 views failed both, with 41 outputs over 1 fF (scan_out[1] at
+18.15 fF) and ``dac_ch0_therm0[0]`` 6.3 ps over flat timing at SS, from port
+buffers that its spreading step had moved away from their pins (section
+23.2); the base's largest is 0.48 fF.
+
 21.5 Layout runs
 ----------------
 
@@ -1678,13 +1689,16 @@ folder. The steps are listed below.
                          height is compressed in y, from 1.08 to 63.72 um onto 6.48 to
                          63.72 um, and the chain 0 SRAM pairs move north by 4.32 um
    5     Spreading       a timing-driven global placement starts from the compressed
-                         places, with the cells north of 63.72 um held, and every cell
-                         is then legalized
+                         places, with the cells north of 63.72 um and the cells on the
+                         ports' nets held, and every cell is then legalized
    6     Power grid      the grid script of the base (section 15) builds the grid on
                          the new core
-   7     Repair          the tree keeps its buffers and sinks, long clock wires get
-                         repeaters, and setup, hold, slew and load are repaired at SS
-                         and FF together, by sizing and buffering alone
+   7     Repair          clock gates and SRAM clock buffers move onto their loads,
+                         clock leaves wider than 30 um are split, port registers far
+                         from their clock's mean get leaf buffers of their own, long
+                         clock wires get repeaters, and setup, hold, slew and load
+                         are repaired at SS and FF together, by sizing and buffering
+                         alone
    8     Routing         the global route, detailed route and ECO stages of the base
                          (section 21) run on the B0 database
    9     SLVT twins      every LVT data cell on a path with less than 10 ps of setup
@@ -1704,9 +1718,15 @@ to 42 um sideways, and a path of chain 0 read -281 ps at the legal placement.
 The spreading step moves them along their nets first. With every cell free
 in that step, the placer also moved the NW quarter, and a chain 1 path read
 -65 ps at global route, so the cells north of 63.72 um are held where the
-base put them. The repair of step 7 lifts the case analysis on the scan
-enable, as the scan stitch stage of the base does, because no later repair
-reaches that tree and the move had stretched its far ends to 520 ps of slew.
+base put them. The cells on the ports' nets (348 in the compressed part) are
+held too. Run 15 let the placer draw them along their inner nets, up to
+112 um from their pins, and its B0 views then carried up to 18 fF of port
+wire on 41 outputs, which a parent counts twice (section 21.4). The
+compression has already moved them north with the south pins, and at most
+5.4 um off the west and east pins. The repair of step 7 lifts the case
+analysis on the scan enable, as the scan stitch stage of the base does,
+because no later repair reaches that tree and the move had stretched its far
+ends to 520 ps of slew.
 
 Step 9 serves because the base's ECO stage, after its repair and a full
 route, left B0 1.8 ps short on one path, and a further round would route the
@@ -1718,10 +1738,19 @@ in memory.
 The clock tree of the base does not survive the move intact. Under the chain
 0 SRAMs the spreading draws the sinks of some leaves out along the strip of
 rows there, and the port registers of the register port away from their own
-leaf buffers. Run 15 left 45 register clock pins over the 60 ps slew limit at
-TT and port registers up to 64.8 ps from the mean, so the leaves must be
-split and the port-register leaves made again after step 5, before the
-repair of step 7. That remains open.
+leaf buffers. Run 15, whose step 7 kept the tree as it was, left 45 register
+clock pins over the 60 ps slew limit at TT and port registers up to 64.8 ps
+from the mean. Step 7 therefore makes the leaves again before its repair.
+A clock gate or SRAM clock buffer more than 15 um from the centroid of its
+loads moves onto it. A leaf whose register clock pins span more than 30 um,
+or whose buffer sits more than 15 um from them, is cut by k-means into the
+fewest groups of at most 30 um; the buffer keeps the nearest group, and each
+other group gets a BUFx12 fed from the buffer's input net, at the same depth
+of the tree. Port registers more than 22 ps from their clock's mean get leaf
+buffers of their own, as in the base's clock tree stage (section 19.3). In the
+base only 7 of 459 register leaves span more than 30 um. Run 16 took this
+to global route: every register clock pin under 42 ps of slew at TT and
+port registers within 22.3 ps of the mean.
 
 The netlist must stay equivalent to the base. Registers keep their names,
 and the scan chains keep the order of the base, so the chain record of

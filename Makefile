@@ -106,7 +106,11 @@ $(eval $(call openroad_stage,detail_route,$(BUILD)/global_route.odb))
 $(eval $(call openroad_stage,eco,$(BUILD)/detail_route.odb))
 $(eval $(call openroad_stage,final,$(BUILD)/eco.odb))
 
-$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+# The scan stitch stage writes the chain record, and the clock tree stage
+# writes it again when it stitches the chains in leaf order. A rule that
+# copies the record must wait for the second: with -j 2, run 18's B0 took
+# the first, and its final stage failed on the chain trace.
+$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb
 
 floorplan:   $(BUILD)/floorplan.odb
 pdn:         $(BUILD)/pdn.odb

@@ -39,6 +39,19 @@ a figure that the stage does not produce.
    15  cbff81a     12    sign-off, B0    +13.6      0         +3.7      0         0    7,244.15    B0 refit
    16  cbff81a     12    B0 global       +0.6       0         +10.0     0         -    7,251.47    B0 refit, clock leaves
                          route                                                                      made again
+   17  cbff81a     12    B0 ECO, then    +13.5      0         +1.6      0         -    7,232.76    release runs; B0 port
+                         sign-off                                                                   cells held
+                         clocks, slack
+   18  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    release runs; chain
+                                                                                                    record race
+   18  cbff81a     12    sign-off, B0    +13.5      0         +1.6      0         0    7,232.76    release runs
+   19  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    release runs; release
+                                                                                                    1.0
+   19  cbff81a     12    sign-off, B0    +13.5      0         +1.6      0         0    7,232.76    release runs; release
+                                                                                                    1.0
+   20  cbff81a     12    B0 ECO, then    +19.5      0         +2.6      0         -    7,238.31    release runs; side
+                         sign-off                                                                   pin cells kept
+                         clocks, slack
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -70,6 +83,18 @@ content stamps. Its B0 row gives that run's figures. B0 setup and hold are
 the sign-off command's, after the B0 ECO stage. Run 16 took the power grid
 database of run 14 through the place stage of commit 6b5fec7, which makes the
 clock leaves again, and the global route stage, at four threads.
+Run 17 took B0 from the final database of run 15 through every B0 stage of
+commit b3ce7e4 at four threads, and the sign-off command's clocks and slack
+checks alone judged it. Run 18 is one ``make signoff`` from an empty build
+folder on commit b3ce7e4 at eight threads; its B0 final stage stopped on a
+chain record that make had copied too early, and ``make -k -j 2 signoff-b0
+checks checks-b0 compare-pins`` went on in the same folder on commit db7c482.
+Its base final database is byte for byte that of run 15. Run 19 is one
+``make signoff`` from an empty build folder on commit db7c482 at eight
+threads, the run of release 1.0. Run 20 took B0 from the base final
+database of run 18 through every B0 stage at four threads, with the cells of
+west and east pins kept at their base height, and the sign-off command's
+clocks and slack checks alone judged it.
 
 2 Records
 =========
@@ -107,4 +132,7 @@ The records of the runs that decided something are listed below.
                                          repaired twice
    ``2026-12-20_b0_refit.rst``           SLVT twins after the B0 ECO; clock tree and pin
                                          order of B0 left open
+   ``2026-12-21_release.rst``            B0 port cells held in the spreading; chain
+                                         record waits for the clock tree stage;
+                                         release 1.0 run
    ====================================  ==============================================

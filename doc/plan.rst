@@ -1687,7 +1687,9 @@ folder. The steps are listed below.
                          in the same order
    4     Cells           the core between the old core south edge and the notch
                          height is compressed in y, from 1.08 to 63.72 um onto 6.48 to
-                         63.72 um, and the chain 0 SRAM pairs move north by 4.32 um
+                         63.72 um, but for the cells on the nets of west and east
+                         pins, which keep their height, and the chain 0 SRAM pairs
+                         move north by 4.32 um
    5     Spreading       a timing-driven global placement starts from the compressed
                          places, with the cells north of 63.72 um and the cells on the
                          ports' nets held, and every cell is then legalized
@@ -1722,8 +1724,12 @@ base put them. The cells on the ports' nets (348 in the compressed part) are
 held too. Run 15 let the placer draw them along their inner nets, up to
 112 um from their pins, and its B0 views then carried up to 18 fF of port
 wire on 41 outputs, which a parent counts twice (section 21.4). The
-compression has already moved them north with the south pins, and at most
-5.4 um off the west and east pins. The repair of step 7 lifts the case
+compression has already moved them north with the south pins. The cells on
+the nets of west and east pins (204) are not compressed, since those pins
+stay: compressed, they stood up to 6 um from their pins, and two outputs of
+the B0 views of runs 18 and 19 carried 1.03 fF. Run 20 tried this step
+after the release run: the largest output capacitance of its SS view fell to
+0.59 fF. The repair of step 7 lifts the case
 analysis on the scan enable, as the scan stitch stage of the base does,
 because no later repair reaches that tree and the move had stretched its far
 ends to 520 ps of slew.

@@ -123,7 +123,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The cells on the nets of west and east pins keep their height, as those
+# pins do, where it lies in the new core. Compressed with the rest, they
+# stood up to 6 um from their pins, and two outputs of run 18's B0 views
+# carried over 1 fF of port wire.
+set side_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box xMin] != [$die xMin] && [$box xMax] != [$die xMax]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set side_cells [[$iterm getInst] getName] 1
+  }
+}
+
 set moved 0
+set kept 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
@@ -134,12 +154,17 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set y_um [ord::dbu_to_microns $y]
   if {$y_um < $compress_top} {
-    set y_new [expr {$core_south + ($y_um - $base_core_south) * $scale}]
+    if {[dict exists $side_cells [$inst getName]]} {
+      set y_new [expr {max($y_um, $core_south)}]
+      incr kept
+    } else {
+      set y_new [expr {$core_south + ($y_um - $base_core_south) * $scale}]
+    }
     $inst setLocation $x [um $y_new]
     incr moved
   }
 }
-puts "cells moved north: $moved"
+puts "cells moved north: $moved, of them $kept on west and east port nets at their base height where the core allows"
 
 # ============================================================================
 # Outline and tracks

@@ -39,6 +39,14 @@ Release 1.0 is therefore not complete: B0 lacks SIGNOFF PASS, for a fault of
 the sign-off command's check, and one own check of B0 fails. The hand-off
 views of both revisions are built from run 19's databases.
 
+After run 19, commit 3fef027 changed the B0 floorplan stage so that the
+cells on the nets of west and east pins keep their height, the cure of the
+two outputs over 1 fF. Run 20 took B0 through every stage with it at four
+threads: the largest output capacitance of its SS view is 0.59 fF, and the
+sign-off command's slack and clocks checks pass (setup +19.5 ps, hold
++2.6 ps). No whole run carries it yet, so `make b0` at the head of main
+builds that B0, not run 19's. The base is the same at both commits.
+
 | Target | Specification | Base | B0 | Source |
 |---|---|---|---|---|
 | Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |

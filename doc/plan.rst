@@ -1788,7 +1788,8 @@ bounding box. The B0 box starts 5.40 um higher, so the four notch pins
 ``pm_ch1_phase0[0]`` to ``[3]``, at y = 65.8 to 67.3 um, lie nearer its south
 side than its north side and count as moved, although no notch pin moves.
 The item stands in ``signoff/pending`` with a reason that starts with
-``tool:``, and the pin comparison below stands in for it.
+``tool:``, and the pin comparison below stands in for it. Run again with
+signoff 1.6d, the item gave the same seven changes.
 
 In place of the pin shapes, a pin comparison script reads both databases.
 It checks that every west, east and notch pin has the same position, layer

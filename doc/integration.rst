@@ -37,10 +37,10 @@ customer approves the stepping. The two revisions are listed below.
    ========  ==========================  ========================  ===============================
    Revision  Die bounding box (um)       Build folder              Sign-off
    ========  ==========================  ========================  ===============================
-   Base      208.332 x 129.600           ``build/loach_ptm``       SIGNOFF PASS in run 19 (and
-                                                                   runs 12, 15, 18), with the
-                                                                   starting utilization open
-   B0        208.332 x 124.200           ``build/loach_ptm_b0``    SIGNOFF OPEN in run 19, not
+   Base      208.332 x 129.600           ``build/loach_ptm``       SIGNOFF PASS in run 21 (and
+                                                                   runs 12, 15, 18, 19), with
+                                                                   the starting utilization open
+   B0        208.332 x 124.200           ``build/loach_ptm_b0``    SIGNOFF OPEN in run 21, not
                                                                    signed off: the pin order
                                                                    item of the frozen check is
                                                                    open as a fault of that
@@ -214,12 +214,13 @@ Each output pin of the Liberty views carries, as its capacitance, the wire
 of its port net inside the block, which its arcs already include. A chip
 tool that adds it to the load times the output that much later, which makes
 hold at the chip optimistic again. In the base's views no output carries
-more than 0.48 fF. In B0's views of run 19 two outputs carry 1.03 fF
-(``dac_ch0_therm0[12]`` and ``[9]``), over the view check's 1 fF, and the
-rest at most 0.98 fF. At SS each fF adds about 2.5 ps to such an output.
+more than 0.48 fF, and in B0's views of run 21 none more than 0.59 fF
+(``scan_out[16]`` in both); the view check fails any output over 1 fF. At SS
+each fF adds about 2.5 ps to such an output.
 
-The smallest hold slack of the block, from sign-off at FF, is +4.5 ps in the
-base and +1.6 ps in B0, the latter from the input ``fe_ch1_q1[10]``. The chip
+The smallest hold slack of the block, from sign-off at FF in run 21, is
++4.5 ps in the base and +2.6 ps in B0, both on paths inside the block. The
+chip
 must therefore time hold at the block's inputs with the block's own netlist
 and SPEF, not with the Liberty views alone.
 
@@ -253,26 +254,27 @@ constraints as read after the clock tree is built. Every figure is the
 arrival of the rising edge, taken midway between its early and late arrival
 (5% derate either way), with the constraints' BUFx4_ASAP7_75t_L driving the
 pin. The SRAM rows rest on the typical-only SRAM view and are estimates. The
-figures of run 19 are listed below.
+figures of run 21 are listed below; the base's equal those of run 19,
+whose base database is the same.
 
 .. table:: Clock insertion delay (ps)
 
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
    Sinks                            Base SS         Base TT         Base FF         B0 SS           B0 TT           B0 FF
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
-   ``clk_core`` registers, mean     273.9           203.6           163.8           270.7           203.6           166.1
-   ``clk_core`` registers, range    246.7 to 337.0  180.5 to 261.7  143.2 to 219.0  225.7 to 317.1  164.5 to 251.4  129.9 to 214.9
-   ``clk_core`` SRAM clock pins,    185.4           137.2           109.6           179.0           133.0           107.0
+   ``clk_core`` registers, mean     273.9           203.6           163.8           268.8           201.2           163.4
+   ``clk_core`` registers, range    246.7 to 337.0  180.5 to 261.7  143.2 to 219.0  225.0 to 315.7  164.6 to 249.7  130.4 to 213.2
+   ``clk_core`` SRAM clock pins,    185.4           137.2           109.6           179.8           133.7           107.7
    mean
-   ``clk_core`` SRAM clock pins,    174.0 to 198.3  127.5 to 145.5  100.8 to 115.4  167.8 to 195.0  123.0 to 144.7  97.9 to 116.1
+   ``clk_core`` SRAM clock pins,    174.0 to 198.3  127.5 to 145.5  100.8 to 115.4  169.1 to 194.7  124.0 to 144.7  98.9 to 116.6
    range
-   ``clk_reg`` registers, mean      74.0            55.4            44.5            71.7            53.7            43.3
-   ``clk_reg`` registers, range     72.2 to 75.9    53.7 to 57.1    42.8 to 46.2    69.5 to 74.3    51.5 to 56.0    41.0 to 45.5
+   ``clk_reg`` registers, mean      74.0            55.4            44.5            72.8            54.5            43.9
+   ``clk_reg`` registers, range     72.2 to 75.9    53.7 to 57.1    42.8 to 46.2    70.7 to 76.3    52.4 to 57.7    41.7 to 47.1
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
 
 The B0 tree is the base's, moved with its sinks, with its leaves made again
 after the refit's placement (plan, section 23.2). Its mean register latency
-lies within 3.2 ps of the base's at every corner.
+lies within 5.1 ps of the base's at every corner.
 
 The base figures cover 4,475 registers and eight SRAM clock pins on
 ``clk_core`` and 87 registers on ``clk_reg``. The SRAM clock pins are tapped
@@ -349,15 +351,15 @@ chip analysis must cover.
 The 2% of the supply by which the specification bounds static drop on each
 rail is the share of this block alone. The drop of the chip grid from its
 supply to the M9 straps adds to it, so the chip budget must leave room for
-both. The base figures of sign-off, at TT (0.70 V) with the power of the
-testbench's workload and 5 mW for each SRAM, are listed below.
+both. The figures of sign-off in run 21, at TT (0.70 V) with the power of
+the testbench's workload and 5 mW for each SRAM, are listed below.
 
 .. table:: Power and static drop at TT
 
    ====================  ====================  ==========
    Figure                Base                  B0
    ====================  ====================  ==========
-   Power                 76.5 mW               76.4 mW
+   Power                 76.5 mW               76.3 mW
    SRAM share of power   63.9 mW               63.9 mW
    Drop on VDD           11.3 mV (1.61%)       11.5 mV (1.65%)
    Drop on VSS           9.05 mV (1.29%)       9.02 mV (1.29%)

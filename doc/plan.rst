@@ -1727,9 +1727,9 @@ wire on 41 outputs, which a parent counts twice (section 21.4). The
 compression has already moved them north with the south pins. The cells on
 the nets of west and east pins (204) are not compressed, since those pins
 stay: compressed, they stood up to 6 um from their pins, and two outputs of
-the B0 views of runs 18 and 19 carried 1.03 fF. Run 20 tried this step
-after the release run: the largest output capacitance of its SS view fell to
-0.59 fF. The repair of step 7 lifts the case
+the B0 views of runs 18 and 19 carried 1.03 fF. Run 20 tried this step on
+B0 alone, and the release run 21 carries it: the largest output capacitance
+of the B0 views fell to 0.59 fF at each corner. The repair of step 7 lifts the case
 analysis on the scan enable, as the scan stitch stage of the base does,
 because no later repair reaches that tree and the move had stretched its far
 ends to 520 ps of slew.
@@ -1789,7 +1789,8 @@ bounding box. The B0 box starts 5.40 um higher, so the four notch pins
 side than its north side and count as moved, although no notch pin moves.
 The item stands in ``signoff/pending`` with a reason that starts with
 ``tool:``, and the pin comparison below stands in for it. Run again with
-signoff 1.6d, the item gave the same seven changes.
+signoff 1.6d, on run 15's B0 and in the release run 21, the item gave the
+same seven changes.
 
 In place of the pin shapes, a pin comparison script reads both databases.
 It checks that every west, east and notch pin has the same position, layer

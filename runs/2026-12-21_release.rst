@@ -7,10 +7,13 @@ database of run 15. Run 18 is one ``make signoff`` from an empty build folder
 on commit b3ce7e4 at eight threads; it stopped at the B0 final stage on a
 race in the make rules, and went on in the same folder on commit db7c482.
 Run 19 is one ``make signoff`` from an empty build folder on commit db7c482
-at eight threads, the release run. The sign-off command is signoff 1.6d.
+at eight threads. Run 20 tried a change of the B0 floorplan stage on B0
+alone. Run 21 is one ``make signoff`` from an empty build folder on commit
+498fccb at eight threads, which carries that change: it is the release run.
+The sign-off command is signoff 1.6d.
 
 .. image:: img/loach_ptm_b0_routed.png
-   :alt: B0 revision of run 19, routed, M3 to M7
+   :alt: B0 revision of run 21, routed, M3 to M7
 
 Port nets of B0 (run 17)
 ------------------------
@@ -121,8 +124,8 @@ gave the same seven changes as before; the notch pins ``pm_ch1_phase0[0]``
 to ``[3]`` did not move (pin comparison below). The row stays in
 ``signoff/pending`` with its ``tool:`` reason.
 
-Release run (run 19)
---------------------
+First release run (run 19)
+--------------------------
 
 Run 19 is one ``make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record``
 from an empty build folder on commit db7c482. It ran from 01:54 to 04:25
@@ -213,3 +216,83 @@ base final database of run 18 through every stage at four threads.
 
 Run 20 was judged by the sign-off command's ``slack`` and ``clocks`` checks
 and by the capacitance of its SS view alone; no whole run carries it yet.
+
+Release run with the side pins kept (run 21)
+--------------------------------------------
+
+Run 21 is one ``make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record``
+from an empty build folder on commit 498fccb, which carries the B0 floorplan
+change of run 20 (commit 3fef027). It ran from 05:27 to 07:51 UTC. Its base
+final database is byte for byte that of runs 15, 18 and 19, and its B0
+databases, from the floorplan stage to the final one, are byte for byte those
+of run 20, although run 20 ran at four threads. ``--record`` renewed the B0
+rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS loach_ptm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN loach_ptm_b0 (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+   OPEN  frozen       1 of 2 items passed, 204 s
+         fail pin_order: 7 changes: clk_core (was bottom edge after clk_reg, is bottom edge after pm_ch1_phase0[3]), pm_ch1_phase0[0] (was top edge after the corner, is bottom edge after clk_reg), ...
+   PASS pin comparison: 323 pins unmoved on the kept edges and the notch, 119 south pins moved north by 5.400 um in order
+   PASS SLVT share 7.739% within 28%
+   PASS port clocks SS: every port register within 28.2 ps of its clock's mean, limit 30.0 ps, worst SRAM clock slew 53.9 ps
+   SCAN SHIFT PASS: 17 chains, 624 shift cycles
+   OPEN B0 utilization 53.84% (base scan-stage cells 6888.3 um2 over B0 free 12793.4 um2), target 56.0% (listed as b0_floorplan_utilization in signoff/pending)
+
+The ``pin_order`` item, run again with signoff 1.6d, gives the same seven
+changes as in runs 15 to 19; its row keeps the ``tool:`` reason.
+``signoff run --release`` on both configurations, each with its own
+``--out``, gave the same verdicts as in run 19.
+
+.. code-block:: text
+
+   SIGNOFF PASS loach_ptm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL loach_ptm_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+``make views`` (``-j 3``, two threads a session) built both revisions' sets,
+and both read back clean. The ``b0_views`` row left ``signoff/pending``.
+
+.. code-block:: text
+
+   ok   loach_ptm_SS.lib: all 242 outputs at most 0.59 fF (scan_out[16])
+   ok   SS clk_core -> dac_ch0_therm0[0]: view 395.2 ps, flat 395.0 ps
+   ok   loach_ptm_pins.csv: 442 signal pins and 38 supply shapes agree with loach_ptm.lef
+   ok   views and views hold the same 444 pin names
+   views: all checks passed
+
+.. table:: Base and B0 in run 21, with B0 of run 19
+
+   ========================================  ==============  ==============  ==============
+   Figure                                    Base            B0, run 21      B0, run 19
+   ========================================  ==============  ==============  ==============
+   Cells added, removed, resized, moved      -               1,807, 2,202,   1,753, 2,202,
+                                                             1, 47,762       3, 47,789
+   Nets routed again                         -               59,848          59,868
+   Placed cells                              59,047          58,652          58,598
+   Cell area                                 7,268.79 um2    7,238.31 um2    7,232.76 um2
+   Worst setup, SS, func                     +5.3 ps         +19.5 ps        +13.5 ps
+   Worst hold, SS, TT, FF                    +9.0, +6.8,     +9.5, +7.4,     +2.5, +2.9,
+                                             +4.5 ps         +2.6 ps         +1.6 ps
+   Router faults, DRC markers                0, 0            0, 0            0, 0
+   Drop, VDD and VSS                         1.61%, 1.29%    1.65%, 1.29%    1.65%, 1.29%
+   Power on the workload                     76.5 mW         76.3 mW         76.4 mW
+   Starting utilization of the free area     49.53%          53.84%          53.84%
+   Wire length                               291,187 um      266,013 um      265,716 um
+   Clock skew                                90.2 ps         90.7 ps         91.4 ps
+   Clock pin slew at TT                      29.9 ps         27.4 ps         28.3 ps
+   Port registers from the mean, SS          24.8 ps         28.2 ps         27.0 ps
+   Outputs over 1 fF in the views            0 (0.48 fF)     0 (0.59 fF)     2 (1.03 fF)
+   SLVT share                                8.04%           7.74%           7.74%
+   Verdict                                   SIGNOFF PASS    SIGNOFF OPEN    SIGNOFF OPEN
+                                                             (frozen,        (frozen,
+                                                             pin_order)      pin_order)
+   ========================================  ==============  ==============  ==============
+
+The B0 worst hold is now inside the block, from
+``amplitude_address[1]`` to ``amplitude_memory[1]`` of chain 0, lane 1, at
+FF; the input ``fe_ch1_q1[10]`` of run 19 is no longer the worst. The port
+registers of B0 lie 1.2 ps further from the mean than in run 19, within the
+sign-off limit of 47.05 ps and the own limit of 30 ps. The workload on each
+final netlist gave 2,125.4 MS/s on both chains and 19 cycles of latency on
+amplitude and phase.

@@ -45,13 +45,17 @@ a figure that the stage does not produce.
    18  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    release runs; chain
                                                                                                     record race
    18  cbff81a     12    sign-off, B0    +13.5      0         +1.6      0         0    7,232.76    release runs
-   19  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    release runs; release
-                                                                                                    1.0
-   19  cbff81a     12    sign-off, B0    +13.5      0         +1.6      0         0    7,232.76    release runs; release
-                                                                                                    1.0
+   19  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    release runs; first
+                                                                                                    release run
+   19  cbff81a     12    sign-off, B0    +13.5      0         +1.6      0         0    7,232.76    release runs; first
+                                                                                                    release run
    20  cbff81a     12    B0 ECO, then    +19.5      0         +2.6      0         -    7,238.31    release runs; side
                          sign-off                                                                   pin cells kept
                          clocks, slack
+   21  cbff81a     12    sign-off, base  +5.3       0         +4.5      0         0    7,268.79    release runs; release
+                                                                                                    1.0
+   21  cbff81a     12    sign-off, B0    +19.5      0         +2.6      0         0    7,238.31    release runs; release
+                                                                                                    1.0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -91,10 +95,13 @@ chain record that make had copied too early, and ``make -k -j 2 signoff-b0
 checks checks-b0 compare-pins`` went on in the same folder on commit db7c482.
 Its base final database is byte for byte that of run 15. Run 19 is one
 ``make signoff`` from an empty build folder on commit db7c482 at eight
-threads, the run of release 1.0. Run 20 took B0 from the base final
+threads, the first release run. Run 20 took B0 from the base final
 database of run 18 through every B0 stage at four threads, with the cells of
 west and east pins kept at their base height, and the sign-off command's
-clocks and slack checks alone judged it.
+clocks and slack checks alone judged it. Run 21 is one ``make signoff`` from
+an empty build folder on commit 498fccb at eight threads, the run of release
+1.0: its base final database is byte for byte that of run 19, and its B0
+databases those of run 20.
 
 2 Records
 =========
@@ -133,6 +140,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-20_b0_refit.rst``           SLVT twins after the B0 ECO; clock tree and pin
                                          order of B0 left open
    ``2026-12-21_release.rst``            B0 port cells held in the spreading; chain
-                                         record waits for the clock tree stage;
-                                         release 1.0 run
+                                         record waits for the clock tree stage; side
+                                         pin cells kept at their height; release 1.0
+                                         run
    ====================================  ==============================================

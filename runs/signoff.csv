@@ -32,18 +32,18 @@ loach_ptm_b0,bench_ch1_phase_latency,19
 loach_ptm_b0,bench_cycles,18048
 loach_ptm_b0,bench_workload_end_ns,16982.9
 loach_ptm_b0,bench_workload_start_ns,14122.3
-loach_ptm_b0,cell_area_um2,7232.76
+loach_ptm_b0,cell_area_um2,7238.31
 loach_ptm_b0,ch0_latency_difference,0
 loach_ptm_b0,ch1_latency_difference,0
 loach_ptm_b0,core_area_um2,25161.2
 loach_ptm_b0,die_area_um2,25874.8
 loach_ptm_b0,excepted_endpoints,344
 loach_ptm_b0,exceptions,10
-loach_ptm_b0,hold_slack_ns,0.001632
+loach_ptm_b0,hold_slack_ns,0.002641
 loach_ptm_b0,max_delays_ns,0.941
 loach_ptm_b0,period_ns,0.941
-loach_ptm_b0,power_mw,76.3503
-loach_ptm_b0,setup_slack_ns,0.013518
+loach_ptm_b0,power_mw,76.3367
+loach_ptm_b0,setup_slack_ns,0.019493
 loach_ptm_b0,synth_cells,56137
 loach_ptm_b0,timed_endpoints,19894
-loach_ptm_b0,wire_length_um,265716
+loach_ptm_b0,wire_length_um,266013

@@ -12,56 +12,53 @@ with an outline notched at its northeast quarter.
 
 ## Release state
 
-Release 1.0 is built by run 19 of the run table (`runs/README.rst`): one
+Release 1.0 is built by run 21 of the run table (`runs/README.rst`): one
 `make signoff THREADS=8 SIGNOFF_CORES=6` from an empty build folder on
-commit db7c482, which builds the base from synthesis to sign-off, builds B0
+commit 498fccb, which builds the base from synthesis to sign-off, builds B0
 as a refit of the base's final database, signs both off and runs every own
-check and the pin comparison. The figures below come from that run. Timing,
-power and drop are the sign-off command's own figures. Paths and power that
-touch the SRAMs rest on their typical-only model and are estimates.
+check and the pin comparison. The figures below come from that run, and the
+hand-off views (`make views`) of both revisions were built from its
+databases. Timing, power and drop are the sign-off command's own figures.
+Paths and power that touch the SRAMs rest on their typical-only model and
+are estimates. The base of run 21 is byte for byte that of run 19, the first
+release run; its B0 differs by the floorplan change of commit 3fef027, which
+keeps the cells of west and east pins at their height.
 
 - Base: SIGNOFF PASS (28 checks passed, 6 not applicable), and
   `signoff run --release`: SIGNOFF PASS (29 checks passed). Every own check
-  passes but the starting utilization.
+  passes but the starting utilization, and its views read back clean.
 - B0: SIGNOFF OPEN, not signed off (28 checks passed, 5 not applicable). The
   one item open is the `pin_order` item of the `frozen` check, which gives
   each pin the nearest side of the die's bounding box: B0's box starts
   5.40 um higher, so four notch pins that did not move count as moved to the
   south edge. It stands in `signoff/pending` with a `tool:` reason, and the
-  own pin comparison stands in for it and passes. `signoff run --release`:
-  SIGNOFF FAIL on `frozen` alone (29 checks passed), since the release bars
-  admit no open item.
+  own pin comparison stands in for it and passes. signoff 1.6d, run again in
+  run 21, gives the same result. `signoff run --release`: SIGNOFF FAIL on
+  `frozen` alone (29 checks passed), since the release bars admit no open
+  item. Every own check passes but the starting utilization, and its views
+  read back clean (largest output pin capacitance 0.59 fF).
 - Open own items: the starting utilization of both revisions (49.53% against
-  51.5%, 53.84% against 56%), and the B0 view check, which finds two outputs
-  of the B0 Liberty views with 1.03 fF of port wire against its 1 fF limit.
+  51.5%, 53.84% against 56%).
 
 Release 1.0 is therefore not complete: B0 lacks SIGNOFF PASS, for a fault of
-the sign-off command's check, and one own check of B0 fails. The hand-off
-views of both revisions are built from run 19's databases.
-
-After run 19, commit 3fef027 changed the B0 floorplan stage so that the
-cells on the nets of west and east pins keep their height, the cure of the
-two outputs over 1 fF. Run 20 took B0 through every stage with it at four
-threads: the largest output capacitance of its SS view is 0.59 fF, and the
-sign-off command's slack and clocks checks pass (setup +19.5 ps, hold
-+2.6 ps). No whole run carries it yet, so `make b0` at the head of main
-builds that B0, not run 19's. The base is the same at both commits.
+the sign-off command's check, and both revisions miss their starting
+utilization.
 
 | Target | Specification | Base | B0 | Source |
 |---|---|---|---|---|
 | Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |
 | Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (func), +679.0 ps (shift) | +13.5 ps (func), +695.6 ps (shift) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.0, +6.8, +4.5 ps | +2.5, +2.9, +1.6 ps | sign-off `slack` |
-| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 24.8 ps of their clock's mean (sign-off limit 47 ps, own 30 ps) | met; port registers within 27.0 ps of the mean | sign-off `clocks`; `make checks`, `make checks-b0` |
-| Clock pin slew at TT | at most 60 ps | 29.9 ps | 28.3 ps | sign-off `clocks` |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +5.3 ps (func), +679.0 ps (shift) | +19.5 ps (func), +688.3 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.0, +6.8, +4.5 ps | +9.5, +7.4, +2.6 ps | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 24.8 ps of their clock's mean (sign-off limit 47 ps, own 30 ps) | met; port registers within 28.2 ps of the mean | sign-off `clocks`; `make checks`, `make checks-b0` |
+| Clock pin slew at TT | at most 60 ps | 29.9 ps | 27.4 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 8.04% | 7.74% | `make check-slvt`, `make check-slvt-b0` |
 | Starting utilization of the free area | 51.5% (base), 56% (B0) | 49.53%: missed, open | 53.84%: missed, open | floorplan check |
-| Static IR drop | within 2% per rail | 1.61% VDD, 1.29% VSS at 76.5 mW (estimate) | 1.65% VDD, 1.29% VSS at 76.4 mW (estimate) | sign-off `ir` |
-| Size | about 50,000 cells | 56,137 synthesized, 59,047 placed | 56,137 synthesized, 58,598 placed | sign-off `size`, `placement` |
+| Static IR drop | within 2% per rail | 1.61% VDD, 1.29% VSS at 76.5 mW (estimate) | 1.65% VDD, 1.29% VSS at 76.3 mW (estimate) | sign-off `ir` |
+| Size | about 50,000 cells | 56,137 synthesized, 59,047 placed | 56,137 synthesized, 58,652 placed | sign-off `size`, `placement` |
 | Outline | 208.332 x 129.600 um, notched (B0: band of 20 rows off the south edge) | 26,999.8 um2 bounding box | 208.332 x 124.200 um, 25,874.8 um2 | sign-off `goals` |
 | Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | `make compare-pins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; every own check passes but the utilization | SIGNOFF OPEN on `frozen` (pin order, `tool:` row); own: utilization and view check open | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; every own check passes but the utilization | SIGNOFF OPEN on `frozen` (pin order, `tool:` row); every own check passes but the utilization | `make signoff` |
 
 Power of the base is 76.5 mW on the workload at TT. Of it, 12.6 mW is the
 standard cells' (clock tree 2.9, sequential 3.9, combinational 5.8), and
@@ -86,17 +83,17 @@ review R16. The base outline stays at 208.332 x 129.600 um with its
 | Testbench, eleven runs | all pass, on Verilator seeds 1 to 30 too |
 | Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed below |
 | Gate simulation | 22 of 22 on the synthesized and the final netlist of each revision |
-| Base layout and sign-off | run 19 from an empty build folder: SIGNOFF PASS, figures equal to runs 12, 15 and 18; `--release`: SIGNOFF PASS |
+| Base layout and sign-off | run 21 from an empty build folder: SIGNOFF PASS, final database byte for byte that of runs 15, 18 and 19; `--release`: SIGNOFF PASS |
 | Base own checks | SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; floorplan check open on the utilization; views read back clean |
 | Starting utilization | open in both revisions: 49.53% against 51.5%, and 53.84% against 56% for B0 (records `runs/2026-12-20_synthesis_fix.rst`, `runs/2026-12-20_b0_placement.rst`) |
-| B0 refit | built by `make b0` from the base's final database (plan, section 23); run 19 |
-| B0 sign-off | SIGNOFF OPEN in run 19: 28 checks passed, `frozen` open on `pin_order` only (a `tool:` row), 5 not applicable; `--release`: SIGNOFF FAIL on `frozen` alone |
-| B0 clock tree | closed: leaves made again in the place stage; clock pin slew 28.3 ps at TT, port registers within 27.0 ps of the mean (record `runs/2026-12-21_release.rst`) |
-| B0 own checks | SLVT share 7.74%, port clocks (27.0 ps at SS, SRAM clock pin slew 52.5 ps at SS), scan shift through 17 chains and the pin comparison pass; utilization open |
-| B0 pin order | open with a `tool:` reason (signoff 1.6d gives the same result); `make compare-pins` passes |
+| B0 refit | built by `make b0` from the base's final database (plan, section 23); run 21 |
+| B0 sign-off | SIGNOFF OPEN in run 21: 28 checks passed, `frozen` open on `pin_order` only (a `tool:` row), 5 not applicable; `--release`: SIGNOFF FAIL on `frozen` alone |
+| B0 clock tree | closed: leaves made again in the place stage; clock pin slew 27.4 ps at TT, port registers within 28.2 ps of the mean in run 21 (record `runs/2026-12-21_release.rst`) |
+| B0 own checks | SLVT share 7.74%, port clocks (28.2 ps at SS, SRAM clock pin slew 53.9 ps at SS), scan shift through 17 chains and the pin comparison pass; utilization open |
+| B0 pin order | open with a `tool:` reason (signoff 1.6d gives the same result in run 21); `make compare-pins` passes |
 | Pin comparison | PASS: 131 west, 144 east, 24 and 24 notch pins unmoved, 119 south pins moved 5.400 um north in order |
-| Hand-off views | `make views` builds both revisions' sets and reads them back; base passes; B0 fails on two outputs with 1.03 fF of port wire against 1 fF (its comparison with flat timing passes within 2.2 ps), open |
-| Release 1.0 | built by run 19; not complete while B0 lacks SIGNOFF PASS and its view check fails |
+| Hand-off views | `make views` builds both revisions' sets and reads them back; both pass on run 21 (largest output pin capacitance 0.48 fF base, 0.59 fF B0; view against flat timing within 0.2 ps) |
+| Release 1.0 | built by run 21; not complete while B0 lacks SIGNOFF PASS (a `tool:` row) and both revisions miss their starting utilization |
 
 ### Surviving mutants
 

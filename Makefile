@@ -53,8 +53,8 @@ $(eval $(call content_stamp,cts,$(BUILD)/scan_stitch.hash flow/cts.tcl flow/cloc
 $(eval $(call content_stamp,vt_swap,$(BUILD)/cts.hash flow/vt_swap.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,global_route,$(BUILD)/vt_swap.hash flow/global_route.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,detail_route,$(BUILD)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,eco,$(BUILD)/detail_route.hash flow/eco.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,final,$(BUILD)/eco.hash flow/final.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,eco,$(BUILD)/detail_route.hash flow/eco.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp,final,$(BUILD)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp,gds,$(BUILD)/final.hash flow/gds_wires.py flow/gds_patch.py))
 
 # ----------------------------------------------------------------------------

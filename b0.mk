@@ -16,8 +16,8 @@ $(eval $(call content_stamp_in,$(B0),pdn,$(B0)/floorplan.hash flow/pdn.tcl $(SES
 $(eval $(call content_stamp_in,$(B0),place,$(B0)/pdn.hash eco/b0_place.tcl flow/clock_leaves.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),global_route,$(B0)/place.hash flow/global_route.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),detail_route,$(B0)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),eco,$(B0)/detail_route.hash flow/eco.tcl eco/b0_eco.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),final,$(B0)/eco.hash flow/final.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp_in,$(B0),eco,$(B0)/detail_route.hash flow/eco.tcl flow/annotated.tcl eco/b0_eco.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp_in,$(B0),final,$(B0)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(B0),gds,$(B0)/final.hash flow/gds_wires.py flow/gds_patch.py))
 
 # ----------------------------------------------------------------------------

@@ -8,7 +8,7 @@ B0_VIEWS     ?= $(B0)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 VIEW_STAGE   ?= final
-VIEW_INPUTS  := flow/views.tcl scripts/write_pin_list.py scripts/check_support.py scripts/clock_latency.tcl \
+VIEW_INPUTS  := flow/views.tcl flow/annotated.tcl scripts/write_pin_list.py scripts/check_support.py scripts/clock_latency.tcl \
                 $(SESSION) $(SDC_FILES)
 VIEW_COPIES  := gds lef v spef
 

@@ -5,10 +5,10 @@
 set corners  {SS FF}
 set flavours {LVT SLVT}
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] annotated.tcl]
 
 read_stage detail_route
 set ::clock_tree_built 1
-read_constraints
 
 set block [ord::get_db_block]
 
@@ -46,8 +46,9 @@ proc router_violations {file} {
 
 # Extraction drops the router's patches from the wires in memory, and this
 # stage writes its database even when it repairs nothing. The detailed route
-# stage's own SPEF, extracted from the same wires, is read instead.
-read_spef $build_dir/detail_route.spef
+# stage's own SPEF, extracted from the same wires, is read instead, and the
+# constraints over it.
+read_constraints_on $build_dir/detail_route.spef
 
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses  [sta::endpoint_violation_count min]

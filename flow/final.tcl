@@ -5,10 +5,10 @@
 set corners  {SS FF}
 set flavours {LVT SLVT}
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] annotated.tcl]
 
 read_stage eco
 set ::clock_tree_built 1
-read_constraints
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -53,11 +53,14 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill TAPCELL_ASAP7_75t_L] $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $build_dir/loach_ptm.lef
-write_sdc -no_timestamp $build_dir/final.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+
+# The written constraints name the reference register that the extracted
+# block gives.
+read_constraints_on $build_dir/final.spef
+write_sdc -no_timestamp $build_dir/final.sdc
 
 report_stage final extracted

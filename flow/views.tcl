@@ -19,10 +19,17 @@ if {[info exists ::env(VIEW_MODE)]} {
   set corners  {SS FF}
   set flavours {LVT SLVT}
   source [file join [file dirname [info script]] session.tcl]
+  source [file join [file dirname [info script]] annotated.tcl]
 
   read_stage $stage
   set ::clock_tree_built 1
-  read_constraints
+  if {[file exists $build_dir/$stage.spef]} {
+    read_constraints_on $build_dir/$stage.spef
+  } elseif {$stage eq "final"} {
+    error "$build_dir/final.spef is missing"
+  } else {
+    read_constraints
+  }
   write_sdc -no_timestamp $view_dir/loach_ptm_$mode.sdc
   puts "view: $view_dir/loach_ptm_$mode.sdc"
   exit

@@ -1486,6 +1486,26 @@ untouched nets and crashed, so every signal and clock net then loses its wires
 and the whole block is routed again on its global routes, which takes about as
 long as the detailed route stage.
 
+The stage reads the SDC over the SPEF: the SPEF first, then the SDC, then the
+SPEF once more, so that the SDC's port loads reach the nets' reduced models
+(``flow/annotated.tcl``). The final stage and the mode views read it the same
+way. The port budgets count from the register that ``at_mean_arrival``
+picks, the one nearest the clock's mean arrival in the timing that the
+session holds when the SDC is read. Up to run 28 the stage read the SDC
+before the SPEF, so the register was picked from unannotated wires. On run
+28's final B0 database and SPEF, ``scripts/reference_pick.tcl`` shows the
+effect: read before the SPEF, the SDC picks a CORDIC register of chain 0,
+lane 1, and the worst input hold at SS reads +11.1 ps; read over it, the SDC
+picks a CORDIC register of chain 1, lane 1, and the same endpoint
+(``scan_in[15]``) reads -1.0 ps, against sign-off's -2.3 ps. At FF the worst
+input (``scan_in[3]``) reads +3.3 ps before and -3.0 ps over the SPEF,
+against sign-off's -2.4 ps. The rest of the gap comes from one register
+serving two corners: with SS and FF loaded, the SDC picks the register
+nearest the mean at both, while sign-off reads one corner at a time and
+picks one for each. The repair's hold margin of 5 ps is meant to cover it.
+On the base's routed database of run 28 the new order finds no miss (hold
++3.1 ps at FF), so the base's ECO stage still repairs nothing.
+
 21.4 Final views
 ----------------
 

@@ -37,17 +37,16 @@ customer approves the stepping. The two revisions are listed below.
    ========  ==========================  ========================  ===============================
    Revision  Die bounding box (um)       Build folder              Sign-off
    ========  ==========================  ========================  ===============================
-   Base      200.232 x 131.220           ``build/loach_ptm``       SIGNOFF PASS in run 28 (and
-                                                                   run 26); ``--release``:
-                                                                   SIGNOFF PASS
-   B0        200.232 x 125.820           ``build/loach_ptm_b0``    SIGNOFF FAIL in run 28, not
-                                                                   signed off: hold at its
-                                                                   inputs missed by 2.4 ps
-                                                                   (section 5); the pin order
+   Base      200.232 x 131.220           ``build/loach_ptm``       SIGNOFF PASS in run 30 (and
+                                                                   runs 26 and 28);
+                                                                   ``--release``: SIGNOFF PASS
+   B0        200.232 x 125.820           ``build/loach_ptm_b0``    SIGNOFF OPEN in run 30, not
+                                                                   signed off: the pin order
                                                                    item of the frozen check is
                                                                    open as a fault of that
                                                                    check, and the own pin
-                                                                   comparison passes
+                                                                   comparison passes; every
+                                                                   other check passes
    ========  ==========================  ========================  ===============================
 
 Each revision has its own sign-off configuration, and both include the same
@@ -215,18 +214,20 @@ The plan gives the figures of the read-back check (section 21.4).
 Each output pin of the Liberty views carries, as its capacitance, the wire
 of its port net inside the block, which its arcs already include. A chip
 tool that adds it to the load times the output that much later, which makes
-hold at the chip optimistic again. In the views of run 28 no output
+hold at the chip optimistic again. In the views of run 30 no output
 carries more than 0.29 fF in the base and 0.30 fF in B0 (``reg_rdata[3]``
 in both); the view check fails any output over 1 fF. At SS
 each fF adds about 2.5 ps to such an output.
 
-The smallest hold slack of the base, from sign-off at FF in run 28, is
-+5.6 ps, on a path inside the block. B0 misses hold at its inputs in run 28:
--2.3 ps at SS and -2.4 ps at FF, on ``scan_in[3]``, ``scan_in[11]``,
-``scan_in[15]`` and ``fe_ch0_i1[3]`` to ``[5]``, with the input delays of
-the constraints. The chip must therefore time hold at the block's inputs
-with the block's own netlist and SPEF, not with the Liberty views alone,
-and B0's inputs are not signed off.
+The smallest hold slack of the base, from sign-off at FF in run 30, is
++5.6 ps, on a path inside the block. B0's is +4.4 ps at SS and +4.7 ps at
+FF, at a scan input (``scan_in[8]``), with the input delays of the
+constraints. Run 28 missed hold at B0's inputs by 2.4 ps before the flow
+read its constraints over the extracted parasitics (plan, section 21.3):
+hold at the inputs depends on which register the port budgets count from,
+and on the leaf that clocks the capturing register. The chip must therefore
+time hold at the block's inputs with the block's own netlist and SPEF, not
+with the Liberty views alone.
 
 6 Clocks
 ========
@@ -258,26 +259,26 @@ constraints as read after the clock tree is built. Every figure is the
 arrival of the rising edge, taken midway between its early and late arrival
 (5% derate either way), with the constraints' BUFx4_ASAP7_75t_L driving the
 pin. The SRAM rows rest on the typical-only SRAM view and are estimates. The
-figures of run 28 are listed below.
+figures of run 30 are listed below; the base's equal run 28's.
 
 .. table:: Clock insertion delay (ps)
 
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
    Sinks                            Base SS         Base TT         Base FF         B0 SS           B0 TT           B0 FF
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
-   ``clk_core`` registers, mean     261.5           193.9           155.6           264.0           195.9           157.4
-   ``clk_core`` registers, range    241.7 to 291.7  176.7 to 219.9  140.0 to 182.0  240.1 to 304.7  174.8 to 231.2  137.7 to 189.9
-   ``clk_core`` SRAM clock pins,    166.5           122.5           97.4            166.4           122.4           97.3
+   ``clk_core`` registers, mean     261.5           193.9           155.6           264.1           196.0           157.5
+   ``clk_core`` registers, range    241.7 to 291.7  176.7 to 219.9  140.0 to 182.0  240.2 to 304.4  174.9 to 231.0  137.8 to 189.8
+   ``clk_core`` SRAM clock pins,    166.5           122.5           97.4            166.6           122.5           97.4
    mean
-   ``clk_core`` SRAM clock pins,    156.2 to 176.5  116.7 to 129.3  93.8 to 102.3   155.5 to 175.4  116.0 to 128.0  93.2 to 101.0
+   ``clk_core`` SRAM clock pins,    156.2 to 176.5  116.7 to 129.3  93.8 to 102.3   155.7 to 176.0  116.2 to 128.5  93.4 to 101.5
    range
-   ``clk_reg`` registers, mean      72.2            53.8            43.1            71.6            53.4            42.9
-   ``clk_reg`` registers, range     70.8 to 73.6    52.3 to 55.2    41.6 to 44.5    69.7 to 73.2    51.6 to 55.1    41.0 to 44.8
+   ``clk_reg`` registers, mean      72.2            53.8            43.1            71.7            53.5            43.0
+   ``clk_reg`` registers, range     70.8 to 73.6    52.3 to 55.2    41.6 to 44.5    69.8 to 73.4    51.6 to 55.3    41.0 to 44.9
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
 
 The B0 tree is the base's, moved with its sinks, with its leaves made again
 after the refit's placement (plan, section 23.2). Its mean register latency
-lies within 2.5 ps of the base's at every corner.
+lies within 2.6 ps of the base's at every corner.
 
 The base figures cover 4,475 registers and eight SRAM clock pins on
 ``clk_core`` and 87 registers on ``clk_reg``. The SRAM clock pins are tapped
@@ -354,7 +355,7 @@ chip analysis must cover.
 The 2% of the supply by which the specification bounds static drop on each
 rail is the share of this block alone. The drop of the chip grid from its
 supply to the M9 straps adds to it, so the chip budget must leave room for
-both. The figures of sign-off in run 28, at TT (0.70 V) with the power of
+both. The figures of sign-off in run 30, at TT (0.70 V) with the power of
 the testbench's workload and 5 mW for each SRAM, are listed below.
 
 .. table:: Power and static drop at TT

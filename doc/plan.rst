@@ -1689,13 +1689,17 @@ and sign-off of the frozen RTL".
 21.6 Release run
 ----------------
 
-Run 28 is one ``make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record``
-from an empty build folder on commit 8ee7693, on the outline of section
-14.1 and with the clock tree stage of section 19.3. Its base stages are
-listed below, with the parasitics named, so none of them is a sign-off
-figure.
+Run 30 is one ``make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record``
+from an empty build folder on commit da0f03e, on the outline of section
+14.1, with the clock tree stage of section 19.3 and the ECO stage of section
+21.3. It is the release run, and supersedes run 28, the same command on
+commit 8ee7693, whose ECO stage read the SDC before the SPEF. The base of
+run 30 repeated run 28's byte for byte up to its final database, and every
+stage report gave the same figures; the wall times below are run 28's, and
+run 30's differ by up to 110 s a stage. The base stages are listed below,
+with the parasitics named, so none of them is a sign-off figure.
 
-.. table:: Base stage results of run 28
+.. table:: Base stage results of runs 28 and 30
 
    ============  ========  =========  ===========  ===========  ==========  ========  ========  ==========
    Stage         Wall (s)  Instances  Cells (um2)  Utilization  Parasitics  WNS (ps)  TNS (ps)  Hold (ps)
@@ -1721,7 +1725,7 @@ the global route stage 34 more. The global route had no overflow, and the
 detailed router ended with no violation. Sign-off judged the final block as
 listed below; the figures are the sign-off command's.
 
-.. table:: Sign-off of the base, run 28
+.. table:: Sign-off of the base, runs 28 and 30
 
    ===================================  ==============  ==============  ==============
    Figure                               SS              TT              FF
@@ -1739,7 +1743,8 @@ workload at TT is 75.8 mW, 63.9 mW of it in the SRAMs, and the static drop
 13.6 mV (1.94%) on VDD and 11.5 mV (1.65%) on VSS, at a chain 1 lane 1 SRAM.
 Power and drop are estimates, since the SRAM has a typical-only view. The
 own checks gave an SLVT share of 6.22% and port registers within 22.5 ps of
-their clock's mean. The B0 figures of the run are given in section 23.3.
+their clock's mean. Run 30 repeated every one of these figures. The B0
+figures of run 30 are given in section 23.3.
 Against run 21 on the first outline, the base gained 42.4 ps of setup slack
 and lost 54,761 um of wire, and its static drop on VDD rose from 1.61% to
 1.94%.
@@ -1981,7 +1986,7 @@ tool's report names five of them and counts "2 more"; that these are
 one x ordered by name, and is not printed by the tool. The item stands in
 ``signoff/pending`` with a reason that starts with ``tool:``, and the pin
 comparison below stands in for it. Run again with signoff 1.6d on the
-outline of section 14.1, in runs 26 and 28, the item gave seven changes, as
+outline of section 14.1, in runs 26, 28 and 30, the item gave seven changes, as
 on the first outline in runs 15 and 21. With that row alone open, B0's
 verdict is SIGNOFF OPEN, and ``signoff run --release`` gives SIGNOFF FAIL on
 ``frozen``, since the release bars admit no open item.
@@ -1994,24 +1999,26 @@ and shape in both, and that every south pin has moved north by exactly
 The B0 configuration has its own goal, ``die_area_um2``, for the B0 bounding
 box of 200.232 x 125.820 um (25,193.2 um2).
 
-In run 28, the release run, B0 passed 27 sign-off checks and the own
-checks: the floorplan check at 55.97%, SLVT share 5.99%, port registers
-within 24.6 ps of the mean at SS, scan shift through 17 chains, the pin
-comparison and the read-back of its views. Setup at SS is +36.6 ps in the
-functional mode and +733.1 ps in the shift mode, the clock skew 64.6 ps, the
-clock pin slew 27.4 ps at TT, the power 75.9 mW and the static drop 1.92% on
-VDD and 1.48% on VSS. Hold at the block's inputs is missed: -2.3 ps at SS on
-one endpoint (``scan_in[15]``) and -2.4 ps at FF on five (``scan_in[3]``,
-``scan_in[11]``, ``fe_ch0_i1[3]`` to ``[5]``), with +1.7 ps at TT, while the
-flow's final stage read +3.0 ps on the same database, so the ECO stage of
-step 8 repaired nothing. The input delays count from the clock arrival at a
-chain 0 back-end register, ``chain_back.word0[1][0]``, which
-``at_mean_arrival`` picks and which in B0's sign-off sits 21 ps before the
-clock's mean at SS, and the worst capturing flop sits on a late leaf of
-chain 0, lane 1, 39 ps after the mean. The flow's timing of the same final
-database and SPEF reads these endpoints 6 to 13 ps better than sign-off
-(+11.1 ps at SS on the worst, +3.3 to +6.7 ps at FF on the others); which
-part of that gap is the reference pin and which the parasitics has not been
-measured. The verdict is SIGNOFF FAIL on ``slack``, with ``frozen``
-open on ``pin_order``. The miss is open; a hold repair of the input paths
-with a margin over the flow's timing has not been built or run.
+In run 28, B0 passed 27 sign-off checks and every own check, and missed
+hold at its inputs: -2.3 ps at SS on one endpoint (``scan_in[15]``) and
+-2.4 ps at FF on five (``scan_in[3]``, ``scan_in[11]``, ``fe_ch0_i1[3]`` to
+``[5]``), while the flow's final stage read +3.0 ps on the same database,
+so the ECO stage of step 8 repaired nothing. The cause was the order in
+which the ECO and final stages read the constraints: the SDC before the
+SPEF, so that ``at_mean_arrival`` picked the input delays' reference
+register from unannotated wires (section 21.3). Read over the SPEF, the
+flow gives -1.0 ps and -3.0 ps on those endpoints.
+
+In run 30, the release run, the ECO stage read the constraints over the
+SPEF, counted 7 hold misses, inserted 10 hold buffers and routed the block
+again with no router violation; the SLVT twins swapped no cell. B0 then
+passed 28 sign-off checks, with ``frozen`` open on ``pin_order`` alone and
+5 checks not applicable: SIGNOFF OPEN. Setup at SS is +37.0 ps in the
+functional mode and +733.1 ps in the shift mode; hold is +4.4 ps at SS,
++6.6 ps at TT and +4.7 ps at FF, on a scan input of a chain 1 predistorter
+register (``scan_in[8]``). The clock skew is 64.2 ps, the clock pin slew
+26.9 ps at TT, the power 75.9 mW and the static drop 1.92% on VDD and 1.48%
+on VSS. The own checks passed: the floorplan check at 55.97%, SLVT share
+5.99%, port registers within 24.1 ps of the mean at SS, scan shift through
+17 chains, the pin comparison and the read-back of its views.
+``signoff run --release`` gives SIGNOFF FAIL on ``frozen`` alone.

@@ -69,9 +69,14 @@ a figure that the stage does not produce.
    27  cbff81a     12    B0 final        +36.6      0         +3.0      0         0    7,199.82    outline derived again; B0
                                                                                                     clock tree held
    28  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    outline derived again;
-                                                                                                    release 1.0
+                                                                                                    superseded by run 30
    28  cbff81a     12    sign-off, B0    +36.6      0         -2.4      0         0    7,199.82    outline derived again;
-                                                                                                    release 1.0
+                                                                                                    superseded by run 30
+   29  cbff81a     12    B0 sign-off     +37.0      0         +4.4      0         -    7,201.57    input hold; slack and
+                         (slack,                                                                    clocks only
+                         clocks)
+   30  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    input hold; release 1.0
+   30  cbff81a     12    sign-off, B0    +37.0      0         +4.4      0         0    7,201.57    input hold; release 1.0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -138,7 +143,13 @@ threads, the run of release 1.0; its B0 database is byte for byte that of
 run 27, and its B0 missed hold at its inputs in sign-off (-2.4 ps at FF).
 The base rows of runs 25, 26 and 28 give the sign-off command's figures,
 which the three runs repeated, and the B0 rows of runs 26 and 28 the
-sign-off command's.
+sign-off command's. Run 29 took B0 alone, with the ECO, final and view
+stages reading the SDC over the SPEF (commit da0f03e), from a copy of run
+28's base build folder at eight threads; the sign-off command's slack and
+clocks checks alone judged it. Run 30 is one ``make signoff`` from an empty
+build folder on commit da0f03e at eight threads, the run of release 1.0: its
+base final database is byte for byte that of run 28, its B0 ECO database
+that of run 29, and its rows give the sign-off command's figures.
 
 2 Records
 =========
@@ -183,4 +194,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-21_outline_again.rst``      outline derived again at 51.49%; port-register
                                          leaves fed by a tap buffer; B0 clock tree held
                                          in the spreading; release 1.0 run 28
+   ``2026-12-21_input_hold.rst``         ECO, final and view stages read the SDC over
+                                         the SPEF; B0 input hold repaired; release 1.0
+                                         run 30
    ====================================  ==============================================

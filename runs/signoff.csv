@@ -32,18 +32,18 @@ loach_ptm_b0,bench_ch1_phase_latency,19
 loach_ptm_b0,bench_cycles,18048
 loach_ptm_b0,bench_workload_end_ns,16982.9
 loach_ptm_b0,bench_workload_start_ns,14122.3
-loach_ptm_b0,cell_area_um2,7199.82
+loach_ptm_b0,cell_area_um2,7201.57
 loach_ptm_b0,ch0_latency_difference,0
 loach_ptm_b0,ch1_latency_difference,0
 loach_ptm_b0,core_area_um2,24493.6
 loach_ptm_b0,die_area_um2,25193.2
 loach_ptm_b0,excepted_endpoints,344
 loach_ptm_b0,exceptions,10
-loach_ptm_b0,hold_slack_ns,-0.002369
+loach_ptm_b0,hold_slack_ns,0.004427
 loach_ptm_b0,max_delays_ns,0.941
 loach_ptm_b0,period_ns,0.941
-loach_ptm_b0,power_mw,75.8786
-loach_ptm_b0,setup_slack_ns,0.036619
+loach_ptm_b0,power_mw,75.8851
+loach_ptm_b0,setup_slack_ns,0.036953
 loach_ptm_b0,synth_cells,56137
 loach_ptm_b0,timed_endpoints,19894
-loach_ptm_b0,wire_length_um,251059
+loach_ptm_b0,wire_length_um,251075

@@ -14,19 +14,18 @@ with an outline notched at its northeast quarter.
 
 ## Release 1.0
 
-Release 1.0 is built by run 28 of the run table (`runs/README.rst`): one
+Release 1.0 is built by run 30 of the run table (`runs/README.rst`): one
 `make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` from an empty
-build folder on commit 8ee7693. It builds the base from synthesis to
+build folder on commit da0f03e. It builds the base from synthesis to
 sign-off, builds B0 as a refit of the base's final database, signs both off
 and runs the own checks and the pin comparison. `signoff run --release`,
 `make check-floorplan` and `make views` then ran on the same build folder.
-The commits after 8ee7693 change records, documents, `signoff/pending` and
-the make rules of the own checks, not the flow: the figures below are run
-28's. Timing, power and drop are the sign-off command's own figures. Paths
-and power that touch the SRAMs rest on their typical-only model and are
-estimates. The run record "Outline derived again, skew on the worst paths, B0 clock
-tree held, release run 28" compares run 28 with run 21, the previous
-release run.
+The commits after da0f03e change records, documents and a diagnostic
+script, not the flow: the figures below are run 30's. Timing, power and
+drop are the sign-off command's own figures. Paths and power that touch the
+SRAMs rest on their typical-only model and are estimates. The run record
+"B0 input hold: constraints read over the parasitics, release run 30"
+compares run 30 with run 21 and run 28, the previous release runs.
 
 What is signed off:
 
@@ -35,41 +34,34 @@ What is signed off:
   passes: the floorplan check (51.49% of the free area at the floorplan,
   target 51.5%), SLVT share, port-register clocks and SRAM clock slew at SS,
   TT and FF, scan shift through 17 chains, and the read-back of its views.
+  Run 30's base is byte for byte run 28's.
 
 What is not signed off, and what stands in:
 
-- B0: SIGNOFF FAIL, not signed off (27 checks passed, 5 not applicable).
-  Two checks are not passed:
-  - `slack` fails on hold at the block's inputs: -2.3 ps at SS (1 of 9,704
-    endpoints, `scan_in[15]` to a predistorter scan input) and -2.4 ps at
-    FF (5 endpoints, 4.8 ps in all: `scan_in[3]`, `scan_in[11]` and
-    `fe_ch0_i1[3]` to `[5]`); setup passes at +36.6 ps. The flow's own
-    final report read +3.0 ps of hold on the same database. The ECO stage
-    repairs only what the flow's timing sees, so nothing was repaired.
-    This miss is open work, not a row of `signoff/pending`.
-  - `frozen` is open on its `pin_order` item, which gives each pin the
-    nearest side of the die's bounding box. B0's box starts 5.40 um
-    higher, so the four notch pins `pm_ch1_phase0[0]` to `[3]`, which did
-    not move, count as moved from the north to the south edge, and
-    `clk_core`, `pm_ch1_phase0[4]` and `[10]` change neighbours with them:
-    seven changes. It stands in `signoff/pending` with a `tool:` reason,
-    the only row there. The own pin comparison (`make compare-pins`)
-    stands in for it and passes: 323 pins of the west and east edges and
-    the notch unmoved, 119 south pins moved 5.400 um north in order.
-  `signoff run --release` gives SIGNOFF FAIL on `slack` and `frozen` (28
-  checks passed): the release bars admit no open item, so `frozen` fails
-  there too. Every own check of B0 passes,
-  the floorplan check at 55.97% (target 56%) included, and its views read
-  back clean.
+- B0: SIGNOFF OPEN, not signed off (28 checks passed, 5 not applicable).
+  The one open item is the `pin_order` item of `frozen`, which gives each
+  pin the nearest side of the die's bounding box. B0's box starts 5.40 um
+  higher, so the four notch pins `pm_ch1_phase0[0]` to `[3]`, which did
+  not move, count as moved from the north to the south edge, and
+  `clk_core`, `pm_ch1_phase0[4]` and `[10]` change neighbours with them:
+  seven changes. It stands in `signoff/pending` with a `tool:` reason, the
+  only row there. The own pin comparison (`make compare-pins`) stands in
+  for it and passes: 323 pins of the west and east edges and the notch
+  unmoved, 119 south pins moved 5.400 um north in order. `signoff run
+  --release` gives SIGNOFF FAIL on `frozen` alone, since the release bars
+  admit no open item. Every own check of B0 passes, the floorplan check at
+  55.97% (target 56%) included, and its views read back clean.
 
-Release 1.0 is therefore not complete: B0 misses hold at its inputs by
-2.4 ps, and lacks SIGNOFF PASS on the `tool:` row as well.
+B0's hold at its inputs, missed by 2.4 ps in run 28, is met in run 30
+(+4.4 ps at SS, +4.7 ps at FF): the ECO stage now reads the constraints
+over the extracted parasitics, as sign-off does, so it saw the misses and
+repaired them with 10 hold buffers ("Loach-PTM Polar Transmit Modulator",
+section 21.3).
 
 ### Weaknesses
 
-- B0 misses hold at its inputs by up to 2.4 ps in sign-off, where the
-  flow's own timing reads +3.0 ps, and lacks SIGNOFF PASS for the sign-off
-  command's `pin_order` rule (above).
+- B0 lacks SIGNOFF PASS for the sign-off command's `pin_order` rule
+  (above).
 - The SRAM has a typical-only Liberty view. Every path, power and drop
   figure that touches it is an estimate, to be measured again with a
   characterized memory model ("Loach-PTM Integration Notes", section 9).
@@ -77,10 +69,17 @@ Release 1.0 is therefore not complete: B0 misses hold at its inputs by
   B0, against 2%, at a chain 1 lane 1 SRAM: the margin rests on the SRAM
   power estimate and the 5 mW per SRAM of the specification. On the first
   outline it was 1.61%.
-- Hold at FF leaves +5.6 ps in the base, inside the block; B0 misses it
-  at its inputs (above). The chip must time hold at the block's inputs
-  with its netlist and SPEF, not with the Liberty views alone ("Loach-PTM
+- Hold leaves +5.6 ps at FF in the base, inside the block, and +4.4 ps in
+  B0, at a scan input. The chip must time hold at the block's inputs with
+  its netlist and SPEF, not with the Liberty views alone ("Loach-PTM
   Integration Notes", section 5).
+- With SS and FF loaded, the ECO and final stages count the port budgets
+  from one register for both corners, while sign-off picks one for each
+  corner; on run 28's B0 the flow read input hold up to 1.3 ps better than
+  sign-off, inside the ECO stage's 5 ps hold margin. The detailed route
+  stage still reads the SDC before the SPEF, so its report reads input hold
+  optimistically (B0, run 30: +3.0 ps, where the ECO stage counted 7
+  misses); it repairs nothing.
 - The ten worst setup paths of the base give 5.3 to 23.1 ps of the period
   to skew after routing, 13.9 ps on average, against 8.4 ps in run 21. The
   tap feed of the port-register leaves is kept for the port registers and
@@ -118,17 +117,17 @@ takes effect.
 |---|---|---|---|---|
 | Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |
 | Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +685.2 ps (shift) | +36.6 ps (func), +733.1 ps (shift) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.7, +9.7, +5.6 ps | -2.3, +1.7, -2.4 ps: missed at the inputs, open | sign-off `slack` |
-| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS (sign-off limit 47.05 ps, own 30 ps) | met; port registers within 24.6 ps of the mean at SS | sign-off `clocks`; `make checks`, `make checks-b0` |
-| Clock pin slew at TT | at most 60 ps | 26.2 ps | 27.4 ps | sign-off `clocks` |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.1 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.7, +9.7, +5.6 ps | +4.4, +6.6, +4.7 ps | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS (sign-off limit 47.05 ps, own 30 ps) | met; port registers within 24.1 ps of the mean at SS | sign-off `clocks`; `make checks`, `make checks-b0` |
+| Clock pin slew at TT | at most 60 ps | 26.2 ps | 26.9 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 6.22% | 5.99% | `make check-slvt`, `make check-slvt-b0` |
 | Starting utilization of the free area | 51.5% (base), 56% (B0) | 51.49% | 55.97% | floorplan checks |
 | Static IR drop | within 2% per rail | 1.94% VDD, 1.65% VSS at 75.8 mW (estimate) | 1.92% VDD, 1.48% VSS at 75.9 mW (estimate) | sign-off `ir` |
-| Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,382 placed | sign-off `size`, `placement` |
+| Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | sign-off `size`, `placement` |
 | Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | sign-off `goals`, floorplan checks |
 | Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | `make compare-pins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF FAIL on `slack` (hold at the inputs, open) with `frozen` open (pin order, `tool:` row); every own check passes | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); every own check passes | `make signoff` |
 
 Power of the base is 75.8 mW on the workload at TT. Of it, 11.8 mW is the
 standard cells' (clock tree 2.7, sequential 3.8, combinational 5.4), and
@@ -139,7 +138,7 @@ specification sets for IR and the locked limits add to every instance
 
 ## Status
 
-What is closed and open is listed below, from run 28 on commit 8ee7693. The
+What is closed and open is listed below, from run 30 on commit da0f03e. The
 RTL was frozen at commit 3a18787 and changed once after the freeze, at
 commit cbff81a, for design review R16. The outline was derived again on the
 netlist of that RTL: 200.232 x 131.220 um with its 100.116 x 65.610 um
@@ -154,15 +153,15 @@ notch, and B0 gives up the 20-row (5.40 um) band.
 | Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed above |
 | Gate simulation | 22 of 22 on the synthesized and the final netlist of each revision |
 | Outline | derived again at 51.49% and 55.97% ("Loach-PTM Polar Transmit Modulator", section 14.1); both floorplan checks pass |
-| Base layout and sign-off | run 28 from an empty build folder: SIGNOFF PASS; `--release`: SIGNOFF PASS |
+| Base layout and sign-off | run 30 from an empty build folder: SIGNOFF PASS; `--release`: SIGNOFF PASS |
 | Base own checks | floorplan, SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; views read back clean |
 | B0 refit | built by `make b0` from the base's final database ("Loach-PTM Polar Transmit Modulator", section 23); its spreading holds the clock tree since commit 8ee7693, which cured the port-register skew of run 26 |
-| B0 sign-off | SIGNOFF FAIL in run 28: 27 checks passed, `slack` failed on hold at the inputs (-2.3 ps SS, -2.4 ps FF, 6 endpoints), `frozen` open on `pin_order` (a `tool:` row), 5 not applicable: open |
-| B0 own checks | floorplan check (55.97%), SLVT share 5.99%, port clocks (24.6 ps at SS), scan shift through 17 chains and the pin comparison pass; views read back clean |
-| B0 pin order | open with a `tool:` reason, run again in run 28 (seven changes, named in `signoff/pending`); `make compare-pins` passes |
-| Hand-off views | `make views` built both revisions' sets from run 28 and read them back: both pass (largest output pin capacitance 0.29 fF base, 0.30 fF B0) |
+| B0 sign-off | SIGNOFF OPEN in run 30: 28 checks passed, `frozen` open on `pin_order` (a `tool:` row), 5 not applicable; hold at the inputs, missed in run 28, met since the ECO stage reads the constraints over the SPEF (commit da0f03e) |
+| B0 own checks | floorplan check (55.97%), SLVT share 5.99%, port clocks (24.1 ps at SS), scan shift through 17 chains and the pin comparison pass; views read back clean |
+| B0 pin order | open with a `tool:` reason, run again in run 30 (seven changes, named in `signoff/pending`); `make compare-pins` passes |
+| Hand-off views | `make views` built both revisions' sets from run 30 and read them back: both pass (largest output pin capacitance 0.29 fF base, 0.30 fF B0) |
 | Skew on the worst setup paths | recorded before and after the tap feed ("Loach-PTM Polar Transmit Modulator", section 19.5); not lowered after routing |
-| Release 1.0 | built by run 28; not complete: base signed off, B0 misses hold at its inputs by 2.4 ps and keeps the `tool:` row |
+| Release 1.0 | built by run 30 on commit da0f03e: base signed off (SIGNOFF PASS, `--release` PASS); B0 SIGNOFF OPEN on the `tool:` row alone, with `make compare-pins` standing in |
 
 ## Use
 

@@ -150,9 +150,10 @@ then ran on both configurations in the same build folder, each with its own
 .. code-block:: text
 
    SIGNOFF PASS loach_ptm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF FAIL loach_ptm_b0 (not signed off): frozen (pin_order, the same seven changes); every other check passed or was not applicable
+   SIGNOFF FAIL loach_ptm_b0 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
 
-The release bars admit no open item, so B0's ``frozen`` fails there.
+The release bars admit no open item, so B0's ``frozen`` fails there, on
+``pin_order`` with the same seven changes.
 ``make check-floorplan`` passed (51.49%, band 8.00%, B0 55.97%), and
 ``make views`` built both sets and read them back: all checks passed, with
 no output over 0.29 fF in the base's views and 0.30 fF in B0's

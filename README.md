@@ -48,8 +48,8 @@ What is not signed off, and what stands in:
   only row there. The own pin comparison (`make compare-pins`) stands in
   for it and passes: 323 pins of the west and east edges and the notch
   unmoved, 119 south pins moved 5.400 um north in order. `signoff run
-  --release` gives SIGNOFF FAIL on `frozen` alone, since the release bars
-  admit no open item. Every own check of B0 passes, the floorplan check at
+  --release` gives SIGNOFF FAIL on `frozen` alone (29 checks passed), since
+  the release bars admit no open item. Every own check of B0 passes, the floorplan check at
   55.97% (target 56%) included, and its views read back clean.
 
 B0's hold at its inputs, missed by 2.4 ps in run 28, is met in run 30

@@ -243,3 +243,4 @@ include b0.mk
 include tests.mk
 include checks.mk
 include views.mk
+include eco1.mk

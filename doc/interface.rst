@@ -191,8 +191,12 @@ given below.
    access in flight at ``rst_core_n``, not     performed once, after the core leaves reset,
    done before the core registers reset        and a read returns the word from after the
                                                reset
-   high half whose SRAM write falls on the     the entry is written, and the access is
-   edge at which the core registers reset      performed again after the reset and refused
+   high half whose SRAM write falls on the     ECO 1 revisions: performed once, before the
+   edge at which the core registers reset      reset. The entry is written, ``reg_ack``
+                                               rises as without the reset, and the sticky
+                                               error is not set. Release 1.0 revisions:
+                                               the entry is written, and the access is
+                                               performed again after the reset and refused
                                                with the sticky error
    access in flight at ``rst_reg_n``           performed in the core if its request had
                                                reached the core, else lost; no acknowledge
@@ -216,7 +220,9 @@ done at the fourth ``clk_core`` edge after the ``clk_reg`` edge that takes the
 request, a high-half write one edge later, after its SRAM write, and a table
 read two edges later. An access done at or before the second edge after the
 pin falls is done before the reset, and ``reg_ack`` rises at the third
-``clk_reg`` edge after the taking edge, as without the reset. An access held
+``clk_reg`` edge after the taking edge, as without the reset. In the ECO 1
+revisions a high-half write whose SRAM write falls on the third edge is done
+at that edge too, and is acknowledged in the same way. An access held
 through a core reset is captured at the fifth ``clk_core`` edge after
 ``rst_core_n`` rises, so a register access takes effect at the sixth, and
 ``reg_ack`` rises at the third ``clk_reg`` edge after the access is done. The
@@ -224,6 +230,26 @@ bridge resets at the third ``clk_reg`` edge after ``rst_reg_n`` falls, so
 ``reg_ack`` can still rise at the first two edges, and it takes a request
 again from the fifth edge after ``rst_reg_n`` rises. Firmware should write the
 chain registers again after a core reset, which clears them.
+
+A high-half write done at the edge at which the core registers reset lands
+in the bank that was the shadow before the reset. With bank A active before
+the reset, that is bank B, which stays the shadow. With bank B active, it is
+bank A, which the reset makes active, so the entry is then in the active
+table from the first pair after the reset, and the register port can read it
+back only once a commit has made bank A the shadow again.
+
+.. table:: Revisions and the high-half write at a core reset
+
+   ===================  =============================  ========================
+   Revision             Sign-off configuration         Outcome
+   ===================  =============================  ========================
+   base, release 1.0    ``loach_ptm``                  repeated and refused
+   B0, release 1.0      ``loach_ptm_b0``               repeated and refused
+   ECO 1 on the base    ``loach_ptm_eco1``             performed once
+   ECO 1 on B0          ``loach_ptm_b0_eco1``          performed once
+   ===================  =============================  ========================
+
+Every other outcome in this section holds for all four revisions.
 
 Firmware should treat an access in flight at ``rst_reg_n`` as unknown and
 repeat it after the reset. A repeated COMMIT names the same bank, so it leaves

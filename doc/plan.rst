@@ -25,10 +25,22 @@ The tables sit in eight 256x64 single-port SRAMs, an active and a shadow table
 for each lane, so that firmware rewrites the shadow while transmit reads the
 active one. A frame strobe from the front end swaps them.
 
-The design is one flat level, ``loach_ptm``, in ASAP7. The base revision is
-signed off by ``signoff/loach_ptm.toml``. The B0 revision, refit to an outline
-shortened at its south edge, is signed off by ``signoff/loach_ptm_b0.toml``.
-Both include the limits file ``signoff/loach_ptm.limits.toml``.
+The design is one flat level, ``loach_ptm``, in ASAP7, and ships in the four
+revisions below. Release 1.0 is the base and B0. ECO 1 is a functional change
+made on the routed database of each (section 24), and the two ECO 1
+revisions make release 1.1. All four include the limits file
+``signoff/loach_ptm.limits.toml``.
+
+.. table:: Revisions
+
+   ==========  ==================================  ==================================  =====
+   Revision    Start                               Sign-off configuration              ECO 1
+   ==========  ==================================  ==================================  =====
+   base        frozen RTL, full flow               ``signoff/loach_ptm.toml``          no
+   B0          base final database, outline refit  ``signoff/loach_ptm_b0.toml``       no
+   base ECO 1  base final database                 ``signoff/loach_ptm_eco1.toml``     yes
+   B0 ECO 1    B0 final database                   ``signoff/loach_ptm_b0_eco1.toml``  yes
+   ==========  ==================================  ==================================  =====
 
 The ports and registers are specified in the interface document
 (``doc/interface.rst``). This document specifies the function, the number
@@ -451,13 +463,14 @@ access that the reset cuts short is not done, and the core performs it after
 the reset, on cleared registers. The clock edges of each case and the
 outcome seen at the port are given in the interface document (section 4).
 
-A high-half table write whose SRAM write falls on the edge at which the core
-registers reset is cut short after its entry is written. It is performed
-again after the reset and is refused with the sticky error, because the
-reset clears the chain's staged flag. The flag is set by a low-half write and
-cleared by an entry write. Without it the repeated write would land in the
-other bank, since the reset makes bank A active, with a low half staged for
-the first.
+In release 1.0, a high-half table write whose SRAM write falls on the edge
+at which the core registers reset is cut short after its entry is written.
+It is performed again after the reset and is refused with the sticky error,
+because the reset clears the chain's staged flag. The flag is set by a
+low-half write and cleared by an entry write. Without it the repeated write
+would land in the other bank, since the reset makes bank A active, with a low
+half staged for the first. The ECO 1 revisions count such a write as done at
+that edge (section 24).
 
 A request that the master still holds when ``rst_reg_n`` ends is taken as a new
 access. An access whose request had reached the core before the reset is then
@@ -2022,3 +2035,49 @@ on VSS. The own checks passed: the floorplan check at 55.97%, SLVT share
 5.99%, port registers within 24.1 ps of the mean at SS, scan shift through
 17 chains, the pin comparison and the read-back of its views.
 ``signoff run --release`` gives SIGNOFF FAIL on ``frozen`` alone.
+
+24 ECO 1
+========
+
+24.1 Change
+-----------
+
+In release 1.0 one register access is not performed exactly once. A
+high-half table write issues its SRAM write from the TABLE state of the
+core's access sequence (``rtl/ptm_core_regs.sv``), and is done at the edge
+that returns the sequence to IDLE, which is also the edge at which the SRAM
+takes the write. Every access is counted as not done when the synchronized
+core reset is asserted at the edge that would end it. For a register write or
+a table read this is exact, because the reset clears what the register write
+changed, and a read repeated after the reset has no effect. For a high-half
+write it is not, because the SRAM is not reset and has taken the entry at
+that edge. The access is then performed again after the reset and refused
+with the sticky error, since the reset has cleared the staged flag, and
+firmware sees an error for a write that took effect.
+
+ECO 1 counts the end of an entry write as done whatever the state of the
+core reset at that edge. The done term of the TABLE state is taken out of the
+reset mask:
+
+.. table:: Done condition of the core's access sequence
+
+   ============  =========================================  =========================================
+   State         Release 1.0                                ECO 1
+   ============  =========================================  =========================================
+   DECODE        register access, core reset inactive       register access, core reset inactive
+   TABLE         entry write, core reset inactive           entry write
+   READ          core reset inactive                        core reset inactive
+   ============  =========================================  =========================================
+
+The acknowledge level is then set at the reset edge, is kept through the
+reset as for any access done before it (section 12.3) and stops the core from
+taking the held request again. The bridge completes the access as without
+the reset, and the staged flag, which the reset clears, is not consulted
+again. The entry lands in the bank that was the shadow at the edge of the
+write, because the bank register changes to A at that same edge and the SRAM
+enables are formed from its value before the edge. The interface document
+gives the outcome at the port (section 4).
+
+The change adds no register and no port. Only the next state of the
+acknowledge level (``core_regs.acknowledge``) changes, so every other
+register's next-state function is the same as in release 1.0.

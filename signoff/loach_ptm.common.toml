@@ -1,9 +1,8 @@
 # ============================================================================
-# loach_ptm.common.toml  Sign-off settings shared by both revisions
+# loach_ptm.common.toml  Sign-off settings shared by every revision
 # ============================================================================
 
-include = "signoff/loach_ptm.limits.toml"
-design  = "design.json"
+include  = "signoff/loach_ptm.limits.toml"
 patience = 3
 
 # ---------------------------------------------------------------- modes

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include = "signoff/loach_ptm.common.toml"
+design  = "design.json"
 
 [files]
 synth = "build/loach_ptm/synth.v"

@@ -1,11 +1,17 @@
 # ============================================================================
-# eco1.mk  ECO 1 sources, synthesis and layout on both released databases
+# eco1.mk  ECO 1 on the routed base and B0 databases
 # ============================================================================
 
-ECO1_DIR := build/eco1
-ECO1_SRC := $(ECO1_DIR)/src
+ECO1_DIR    := build/eco1
+ECO1_SRC    := $(ECO1_DIR)/src
+ECO1        := build/loach_ptm_eco1
+B0_ECO1     := build/loach_ptm_b0_eco1
+ECO1_LOGS   := $(ECO1_DIR)/logs
+NLDM        := $(PLATFORM_DIR)/lib/NLDM
+ECO_LIBERTY := $(sort $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_*LVT_SS_nldm_*.lib.gz)) \
+                      $(wildcard $(NLDM)/asap7sc7p5t_SEQ_*LVT_SS_nldm_*.lib))
 
-.PHONY: eco1-source
+.PHONY: eco1-source eco1-synth eco1 b0-eco1
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -26,3 +32,113 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/source.hash
 	cp $< $@
 
 eco1-source: $(ECO1_SRC)/applied
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# Release 1.0's settings, with only the source files changed
+$(eval $(call content_stamp_in,$(ECO1_DIR),synth,$(ECO1_DIR)/source.hash flow/config.mk))
+
+$(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.hash | $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_LOGS)
+	rm -rf $(ECO1_DIR)/orfs
+	$(TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ECO1_DIR)/orfs NUM_CORES=$(THREADS) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO1_SRC)/,$(RTL))" \
+	  $(CURDIR)/$(ECO1_DIR)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v > $(ECO1_LOGS)/synth.log 2>&1
+	cp $(ECO1_DIR)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v $@
+
+eco1-synth: $(ECO1_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# ECO stages of one revision
+# ----------------------------------------------------------------------------
+
+# Arguments: build folder, start folder. The patch is found on the start's
+# final database and applied there. The touched nets are routed in a second
+# session, and the base's final stage fills, traces the chains and writes
+# the views.
+ECO1_SESSION := eco/eco1_session.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)
+
+define eco1_revision
+$(eval $(call content_stamp_in,$(1),patch,$(2)/final.hash $(ECO1_DIR)/synth.hash eco/eco1_patch.py))
+$(eval $(call content_stamp_in,$(1),apply,$(1)/patch.hash eco/eco1_apply.tcl $(ECO1_SESSION)))
+$(eval $(call content_stamp_in,$(1),routed,$(1)/apply.hash eco/eco1_route.tcl $(ECO1_SESSION)))
+$(eval $(call content_stamp_in,$(1),final,$(1)/routed.hash eco/eco1_merge.py flow/final.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
+$(eval $(call content_stamp_in,$(1),gds,$(1)/final.hash flow/gds_wires.py flow/gds_patch.py))
+
+$(1)/patch.tcl: $(1)/patch.hash | $(2)/final.odb $(ECO1_DIR)/synth.v
+	@mkdir -p $(1)/logs
+	openroad -exit -no_init -threads 1 -python eco/eco1_patch.py --database $(2)/final.odb \
+	  --netlist $(ECO1_DIR)/synth.v --liberty $(ECO_LIBERTY) --expect 1 --patch $$@ \
+	  > $(1)/logs/patch.log 2>&1 || { tail -20 $(1)/logs/patch.log; rm -f $$@; exit 1; }
+	@grep -E '^(registers|changed|patch|new cell|removed cell|placed|fill)' $(1)/logs/patch.log
+
+$(call stage_rule,$(1),apply,eco/eco1_apply.tcl,$(1)/patch.tcl,BUILD_DIR=$(1) START_DIR=$(2) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
+$(call stage_rule,$(1),routed,eco/eco1_route.tcl,$(1)/apply.odb,BUILD_DIR=$(1) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
+
+$(1)/eco.odb: $(1)/routed.odb eco/eco1_merge.py
+	openroad -exit -no_init -threads 1 -python eco/eco1_merge.py --patched $(1)/apply.odb --routed $$< \
+	  --touched $(1)/touched_nets.txt --output $$@ > $(1)/logs/merge.log 2>&1 || { tail -20 $(1)/logs/merge.log; rm -f $$@; exit 1; }
+	@tail -1 $(1)/logs/merge.log
+$(call stage_rule,$(1),final,flow/final.tcl,$(1)/eco.odb $(1)/scan_chains.txt,BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
+$(call gds_rule,$(1))
+
+# The chains keep the start's order, and the final stage traces them
+# against this record.
+$(1)/scan_chains.txt: $(2)/scan_chains.txt $(1)/final.hash
+	cp $$< $$@
+
+$(1)/final.v $(1)/final.spef $(1)/final.sdc $(1)/loach_ptm.lef: $(1)/final.odb
+endef
+
+$(eval $(call eco1_revision,$(ECO1),$(BUILD)))
+$(eval $(call eco1_revision,$(B0_ECO1),$(B0)))
+
+eco1:    $(ECO1)/final.gds
+b0-eco1: $(B0_ECO1)/final.gds
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+ECO1_CHECKS_DIR    := build/checks_eco1
+B0_ECO1_CHECKS_DIR := build/checks_b0_eco1
+
+.PHONY: checks-eco1 checks-b0-eco1 check-floorplan-eco1 check-floorplan-b0-eco1 compare-pins-eco1 compare-pins-b0-eco1
+
+$(eval $(call revision_checks,-eco1,$(ECO1)/final.odb,$(ECO1)/final.spef,$(ECO1)/final.v,$(ECO1)/scan_chains.txt,$(ECO1_CHECKS_DIR)))
+$(eval $(call revision_checks,-b0-eco1,$(B0_ECO1)/final.odb,$(B0_ECO1)/final.spef,$(B0_ECO1)/final.v,$(B0_ECO1)/scan_chains.txt,$(B0_ECO1_CHECKS_DIR)))
+
+checks-eco1: check-floorplan-eco1 compare-pins-eco1
+checks-b0-eco1: check-floorplan-b0-eco1 compare-pins-b0-eco1
+
+check-floorplan-eco1: $(BUILD)/scan.odb $(ECO1)/final.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --floorplan $(BUILD)/scan.odb --placed $(ECO1)/final.odb
+
+check-floorplan-b0-eco1: $(BUILD)/scan.odb $(B0_ECO1)/final.odb
+	openroad -exit -no_init -python scripts/check_floorplan.py --revision b0 \
+	  --floorplan $(BUILD)/scan.odb --placed $(B0_ECO1)/final.odb
+
+# Every pin of an ECO revision stays where its start has it.
+compare-pins-eco1: $(BUILD)/final.odb $(ECO1)/final.odb
+	openroad -exit -no_init -python scripts/compare_pins.py --same-outline \
+	  --base $(BUILD)/final.odb --revised $(ECO1)/final.odb --report $(ECO1)/reports/pins.rpt
+
+compare-pins-b0-eco1: $(B0)/final.odb $(B0_ECO1)/final.odb
+	openroad -exit -no_init -python scripts/compare_pins.py --same-outline \
+	  --base $(B0)/final.odb --revised $(B0_ECO1)/final.odb --report $(B0_ECO1)/reports/pins.rpt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-eco1 signoff-b0-eco1 eco1-bench-release
+
+signoff-eco1: $(ECO1)/final.gds $(ECO1)/final.odb $(ECO1_DIR)/synth.v $(ECO1_SRC)/applied
+	signoff run signoff/loach_ptm_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_eco1
+
+signoff-b0-eco1: $(B0_ECO1)/final.gds $(B0_ECO1)/final.odb $(ECO1_DIR)/synth.v $(ECO1_SRC)/applied
+	signoff run signoff/loach_ptm_b0_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_b0_eco1

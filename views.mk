@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk  Hand-off views of both routed revisions
+# views.mk  Hand-off views of every routed revision
 # ============================================================================
 
 BASE_VIEWS   ?= $(BUILD)/views
@@ -12,7 +12,7 @@ VIEW_INPUTS  := flow/views.tcl flow/annotated.tcl scripts/write_pin_list.py scri
                 $(SESSION) $(SDC_FILES)
 VIEW_COPIES  := gds lef v spef
 
-.PHONY: views views-base views-b0 test-check-views test-abstract-outline
+.PHONY: views views-base views-b0 views-eco1 views-b0-eco1 test-check-views test-abstract-outline
 
 # ----------------------------------------------------------------------------
 # One session of views.tcl
@@ -85,12 +85,14 @@ endef
 
 $(eval $(call view_set,base,$(BUILD),$(BASE_VIEWS),))
 $(eval $(call view_set,b0,$(B0),$(B0_VIEWS),$(BASE_VIEWS)))
+$(eval $(call view_set,eco1,build/loach_ptm_eco1,build/loach_ptm_eco1/views,$(BASE_VIEWS)))
+$(eval $(call view_set,b0-eco1,build/loach_ptm_b0_eco1,build/loach_ptm_b0_eco1/views,$(B0_VIEWS)))
 
 # ----------------------------------------------------------------------------
 # Hand-off sets
 # ----------------------------------------------------------------------------
 
-views: views-base views-b0
+views: views-base views-b0 views-eco1 views-b0-eco1
 
 test-check-views:
 	bash tests/test_check_views.sh

@@ -1,5 +1,5 @@
 # ============================================================================
-# compare_pins.py  Pin positions of a refitted block against its base
+# compare_pins.py  Pin positions of a revision against its start
 # ============================================================================
 
 import argparse
@@ -46,11 +46,16 @@ def edges_of(corners):
     return edges
 
 
-def check_band(base_corners, revised_corners):
+def check_band(base_corners, revised_corners, same):
     base_south = min(y for _, y in base_corners)
     band = min(y for _, y in revised_corners) - base_south
     rows = band / ROW_HEIGHT
-    if band <= 0 or rows.denominator != 1:
+    if same:
+        if band != 0:
+            fail(f"die south edge moved by {um(band)} um, where the revision keeps the outline of its start")
+        else:
+            passed("die south edge unchanged")
+    elif band <= 0 or rows.denominator != 1:
         fail(f"die south edge moved by {um(band)} um, not a positive whole number of {um(ROW_HEIGHT)} um rows")
     else:
         passed(f"die south edge moved north by {um(band)} um, {rows} rows")
@@ -204,7 +209,7 @@ def check(arguments):
     base_edges = edges_of(base_corners)
     revised_edges = edges_of(revised_corners)
 
-    band, rows = check_band(base_corners, revised_corners)
+    band, rows = check_band(base_corners, revised_corners, arguments.same_outline)
     base = pins_of(base_block)
     revised = pins_of(revised_block)
     counts, largest, south, supplies = compare_pins(base, revised, base_edges, revised_edges, band)
@@ -226,6 +231,9 @@ def check(arguments):
 
     if failures:
         say(f"FAIL pin comparison: {len(failures)} difference{'' if len(failures) == 1 else 's'}")
+    elif arguments.same_outline:
+        kept = sum(counts.get(edge, 0) for edge in KEPT_EDGES)
+        say(f"PASS pin comparison: {kept + len(south)} pins unmoved, {len(south)} of them on the south edge")
     else:
         kept = sum(counts.get(edge, 0) for edge in KEPT_EDGES)
         say(f"PASS pin comparison: {kept} pins unmoved on the kept edges and the notch, "
@@ -237,6 +245,8 @@ def main():
     parser.add_argument("--base", required=True, help="database of the base revision")
     parser.add_argument("--revised", required=True, help="database of the refitted revision")
     parser.add_argument("--report", required=True, help="report file, written afresh")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="the revision keeps the die of its start, so every pin stays in place")
     arguments = parser.parse_args()
 
     report = Path(arguments.report)

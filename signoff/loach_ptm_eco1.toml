@@ -5,14 +5,17 @@
 include = "signoff/loach_ptm.common.toml"
 design  = "$design_file"
 
-# The release design file runs the ECO's bench on the released RTL.
+# With the release design file and the released netlists in place of these,
+# the ECO's bench runs on release 1.0 (make eco1-on-release).
 [vars]
-design_file = "eco/eco1/design.json"
+design_file  = "eco/eco1/design.json"
+synth_file   = "build/eco1/synth.v"
+revision_dir = "build/loach_ptm_eco1"
 
 [files]
-synth = "build/eco1/synth.v"
-odb   = "build/loach_ptm_eco1/final.odb"
-gds   = "build/loach_ptm_eco1/final.gds"
+synth = "$synth_file"
+odb   = "$revision_dir/final.odb"
+gds   = "$revision_dir/final.gds"
 
 # ---------------------------------------------------------------- ECO
 

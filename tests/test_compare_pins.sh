@@ -96,6 +96,32 @@ status=$?
 expect "$([ $status -eq 1 ] && grep -q '^FAIL die south edge moved by 0.000 um' "$work/unchanged.log" && echo yes)" \
   "base against itself fails" "$work/unchanged.log"
 
+# Same outline, as for an ECO revision: the start against itself passes,
+# and a moved south pin or a refitted outline fails
+compare_same() {
+  (openroad -exit -no_init -python scripts/compare_pins.py --same-outline --base "$1" --revised "$2" \
+    --report "$work/$3.rpt"; exit $?) > "$work/$3.log" 2>&1
+}
+
+compare_same "$base" "$base" same
+status=$?
+expect "$([ $status -eq 0 ] && grep -q '^PASS pin comparison: .* pins unmoved, 119 of them on the south edge' "$work/same.rpt" \
+  && echo yes)" "start against itself with the same outline passes" "$work/same.log"
+
+make_case same_south_moved --band-um 0 --move-pin clk_core --by-um 0.048
+compare_same "$base" "$work/same_south_moved.odb" same_south_moved
+status=$?
+expect "$([ $status -eq 1 ] && grep -q '^FAIL south pin clk_core is off' "$work/same_south_moved.log" && echo yes)" \
+  "south pin moved with the same outline fails" "$work/same_south_moved.log"
+rm -f "$work/same_south_moved.odb"
+
+make_case same_refit
+compare_same "$base" "$work/same_refit.odb" same_refit
+status=$?
+expect "$([ $status -eq 1 ] && grep -q '^FAIL die south edge moved by 5.400 um' "$work/same_refit.log" && echo yes)" \
+  "refitted outline with the same outline asked fails" "$work/same_refit.log"
+rm -f "$work/same_refit.odb"
+
 # Databases that are not there or not databases
 compare "$base" "$work/missing.odb" missing
 status=$?

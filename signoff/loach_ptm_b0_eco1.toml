@@ -1,0 +1,42 @@
+# ============================================================================
+# loach_ptm_b0_eco1.toml  Sign-off configuration of ECO 1 on B0
+# ============================================================================
+
+include = "signoff/loach_ptm.common.toml"
+design  = "$design_file"
+
+# With the release design file and the released netlists in place of these,
+# the ECO's bench runs on release 1.0 (make eco1-on-release).
+[vars]
+design_file  = "eco/eco1/design.json"
+synth_file   = "build/eco1/synth.v"
+revision_dir = "build/loach_ptm_b0_eco1"
+
+[files]
+synth = "$synth_file"
+odb   = "$revision_dir/final.odb"
+gds   = "$revision_dir/final.gds"
+
+# ---------------------------------------------------------------- ECO
+
+[frozen]
+start  = "build/loach_ptm_b0/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO 1 is a functional change made on B0's final database, with new cells in free sites and no start cell moved"
+
+# ---------------------------------------------------------------- goals
+
+# B0 bounding box: 200.232 x 125.820 um, the base's less the 5.40 um band
+[[goal]]
+figure = "die_area_um2"
+max    = 25193.3
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"

@@ -10,7 +10,11 @@ alone. Each finding was worked through a concrete case and the plan was
 corrected. The specification in the plan document carries the corrections.
 Findings R12 to R15 came from a second reading of the plan against the
 requirements, once the RTL was written. R16 was found by the ``core_reset_short``
-run after the RTL freeze and changed the frozen RTL. Each finding is covered by a testbench
+run after the RTL freeze and changed the frozen RTL. R17 is the weakness that
+ECO 1 removes (plan, section 24). The fix was reviewed before its RTL patch,
+from the specification and the fix alone, by working resets of either clock
+domain and of both across every kind of access, and an access in the first
+cycle after each reset, through it. That review gave R18 to R20. Each finding is covered by a testbench
 run or a flow report, named in the last column. Runs of the testbench are named
 by their ``+test`` argument.
 
@@ -175,6 +179,50 @@ The findings, their fixes and their coverage are listed below.
        word and the single ``reg_ack`` checked; the same for a high-half
        write. Four-state reset simulation with ``clk_core`` starting after
        ``rst_reg_n`` is released.
+
+   * - R17
+     - A high-half write whose SRAM write falls on the edge at which the
+       core registers reset (``rst_core_n`` falling after the second
+       ``clk_core`` edge after the taking edge) writes its entry, is performed
+       again after the reset and is refused with the sticky error. With bank
+       B active the entry lies in bank A, which the reset makes active.
+     - medium
+     - ECO 1: the entry write's done term is taken out of the core-reset
+       mask, so the access is done at that edge, acknowledged once and not
+       repeated (plan, section 24.1; interface, section 4). Release 1.0's
+       databases keep the weakness.
+     - ``core_reset_short`` of the ECO bench: the pin falling after edges 0
+       to 4 across a high half, with bank A and with bank B active.
+       ``make eco1-on-release`` shows the run failing on release 1.0.
+   * - R18
+     - The fix alone leaves the bench of release 1.0, which still expects
+       the repeat and the sticky error, so the ECO's bench check fails in
+       ``core_reset_short`` at the reset after edge 2. The released bench has
+       no case with bank B active.
+     - medium
+     - The ECO bench patch (``eco/eco1/bench.patch``) checks the new outcome
+       with either bank active and adds a table read swept across the reset.
+     - ``core_reset_short`` of the ECO bench on both ECO netlists, and
+       ``make eco1-on-release``.
+   * - R19
+     - The comment above the done condition still said that an access cut
+       short by a core reset is not done, with no reason for the new term.
+     - low
+     - The RTL patch gives the reason in the comment.
+     - none beyond R17, whose test fails on the reverted logic
+   * - R20
+     - ``rst_core_n`` and ``rst_reg_n`` falling together after edge 1 lose
+       an access that had reached the core, and after edge 2 a high half
+       writes its entry with no ``reg_ack``, in all four revisions. The
+       interface gave no outcome for the pair, and its ECO 1 row promised an
+       acknowledge.
+     - low
+     - No RTL change. The interface states the outcome of both resets, the
+       edge at which a request has reached the core and the outcome of a
+       repeated high half whose first write was lost (section 4).
+     - ``reg_reset`` of the ECO bench: both pins falling together after
+       edges 0 to 4 across a register write, a COMMIT and a high half with
+       either bank active
 
 3 Results
 =========

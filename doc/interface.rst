@@ -193,14 +193,19 @@ given below.
                                                reset
    high half whose SRAM write falls on the     ECO 1 revisions: performed once, before the
    edge at which the core registers reset      reset. The entry is written, ``reg_ack``
-                                               rises as without the reset, and the sticky
-                                               error is not set. Release 1.0 revisions:
+                                               rises as without the reset unless
+                                               ``rst_reg_n`` falls with ``rst_core_n``, and
+                                               the sticky error is not set. Release 1.0
+                                               revisions:
                                                the entry is written, and the access is
                                                performed again after the reset and refused
                                                with the sticky error
    access in flight at ``rst_reg_n``           performed in the core if its request had
                                                reached the core, else lost; no acknowledge
    request still held when ``rst_reg_n`` ends  taken as a new access and performed again
+   access in flight at ``rst_core_n`` and      in the core as for ``rst_core_n`` alone, so an
+   ``rst_reg_n`` falling together              access that the core reset cuts short is
+                                               lost; no acknowledge
    access in the first cycle after either      accepted as in normal operation
    reset
    ==========================================  ===============================================
@@ -251,7 +256,15 @@ back only once a commit has made bank A the shadow again.
 
 Every other outcome in this section holds for all four revisions.
 
+A request has reached the core once the first flop of the core's request
+synchronizer has taken it, at the first ``clk_core`` edge after the
+``clk_reg`` edge that takes the request. An access whose ``rst_reg_n`` falls
+before that edge is lost.
+
 Firmware should treat an access in flight at ``rst_reg_n`` as unknown and
 repeat it after the reset. A repeated COMMIT names the same bank, so it leaves
 the same bank active. A repeated high-half write is refused and sets the sticky
-error, and the entry holds the first write.
+error, because the first cleared the staged flag. The entry then holds the
+first write, or its old word where a core reset at the same time cut the
+first short. A high half whose first request had not reached the core is
+performed once, without an error.

@@ -64,7 +64,7 @@ ECO1_SESSION := eco/eco1_session.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)
 define eco1_revision
 $(eval $(call content_stamp_in,$(1),patch,$(2)/final.hash $(ECO1_DIR)/synth.hash eco/eco1_patch.py))
 $(eval $(call content_stamp_in,$(1),apply,$(1)/patch.hash eco/eco1_apply.tcl $(ECO1_SESSION)))
-$(eval $(call content_stamp_in,$(1),routed,$(1)/apply.hash eco/eco1_route.tcl $(ECO1_SESSION)))
+$(eval $(call content_stamp_in,$(1),routed,$(1)/apply.hash eco/eco1_route.tcl eco/eco1_check.tcl $(ECO1_SESSION)))
 $(eval $(call content_stamp_in,$(1),final,$(1)/routed.hash eco/eco1_merge.py flow/final.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
 $(eval $(call content_stamp_in,$(1),gds,$(1)/final.hash flow/gds_wires.py flow/gds_patch.py))
 
@@ -76,11 +76,25 @@ $(1)/patch.tcl: $(1)/patch.hash | $(2)/final.odb $(ECO1_DIR)/synth.v
 	@grep -E '^(registers|changed|patch|new cell|removed cell|placed|fill)' $(1)/logs/patch.log
 
 $(call stage_rule,$(1),apply,eco/eco1_apply.tcl,$(1)/patch.tcl,BUILD_DIR=$(1) START_DIR=$(2) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
-$(call stage_rule,$(1),routed,eco/eco1_route.tcl,$(1)/apply.odb,BUILD_DIR=$(1) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
+# Up to five rounds, each in a session of its own. A round that finds a
+# neighbour to route again writes no routed database.
+$(1)/routed.odb: $(1)/routed.hash | $(1)/apply.odb
+	@mkdir -p $(1)/logs
+	rm -f $$@ $(1)/rerouted_nets.txt $(1)/logs/routed_*.log
+	for round in 1 2 3 4 5; do \
+	  BUILD_DIR=$(1) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) ROUTE_ROUND=$$$$round \
+	    $(TIMED) $(OPENROAD) eco/eco1_route.tcl > $(1)/logs/routed_$$$$round.log 2>&1 \
+	    || { tail -30 $(1)/logs/routed_$$$$round.log; exit 1; }; \
+	  grep '^round ' $(1)/logs/routed_$$$$round.log; \
+	  if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/routed_$$$$round.log; then \
+	    rm -f $$@; echo "routed: a constraint matches nothing"; exit 1; fi; \
+	  [ -e $$@ ] && break; \
+	done; \
+	[ -e $$@ ] || { echo "routed: rule violations against other nets after five rounds"; exit 1; }
 
 $(1)/eco.odb: $(1)/routed.odb eco/eco1_merge.py
 	openroad -exit -no_init -threads 1 -python eco/eco1_merge.py --patched $(1)/apply.odb --routed $$< \
-	  --touched $(1)/touched_nets.txt --output $$@ > $(1)/logs/merge.log 2>&1 || { tail -20 $(1)/logs/merge.log; rm -f $$@; exit 1; }
+	  --touched $(1)/rerouted_nets.txt --output $$@ > $(1)/logs/merge.log 2>&1 || { tail -20 $(1)/logs/merge.log; rm -f $$@; exit 1; }
 	@tail -1 $(1)/logs/merge.log
 $(call stage_rule,$(1),final,flow/final.tcl,$(1)/eco.odb $(1)/scan_chains.txt,BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
 $(call gds_rule,$(1))
@@ -106,7 +120,8 @@ b0-eco1: $(B0_ECO1)/final.gds
 ECO1_CHECKS_DIR    := build/checks_eco1
 B0_ECO1_CHECKS_DIR := build/checks_b0_eco1
 
-.PHONY: checks-eco1 checks-b0-eco1 check-floorplan-eco1 check-floorplan-b0-eco1 compare-pins-eco1 compare-pins-b0-eco1
+.PHONY: checks-eco1 checks-b0-eco1 check-floorplan-eco1 check-floorplan-b0-eco1 compare-pins-eco1 compare-pins-b0-eco1 \
+        test-eco1-stages
 
 $(eval $(call revision_checks,-eco1,$(ECO1)/final.odb,$(ECO1)/final.spef,$(ECO1)/final.v,$(ECO1)/scan_chains.txt,$(ECO1_CHECKS_DIR)))
 $(eval $(call revision_checks,-b0-eco1,$(B0_ECO1)/final.odb,$(B0_ECO1)/final.spef,$(B0_ECO1)/final.v,$(B0_ECO1)/scan_chains.txt,$(B0_ECO1_CHECKS_DIR)))
@@ -135,10 +150,32 @@ compare-pins-b0-eco1: $(B0)/final.odb $(B0_ECO1)/final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-eco1 signoff-b0-eco1 eco1-bench-release
+.PHONY: signoff-eco1 signoff-b0-eco1 eco1-on-release signoff-rtl-eco1
 
 signoff-eco1: $(ECO1)/final.gds $(ECO1)/final.odb $(ECO1_DIR)/synth.v $(ECO1_SRC)/applied
 	signoff run signoff/loach_ptm_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_eco1
 
 signoff-b0-eco1: $(B0_ECO1)/final.gds $(B0_ECO1)/final.odb $(ECO1_DIR)/synth.v $(ECO1_SRC)/applied
 	signoff run signoff/loach_ptm_b0_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_b0_eco1
+
+# The ECO's bench on release 1.0's RTL, synthesis and final netlists. Sign-off
+# fails there by design, and the script checks that core_reset_short is the
+# only run that fails.
+eco1-on-release: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_LOGS)
+	-signoff run signoff/loach_ptm_eco1.toml --only bench,gatesim -j $(SIGNOFF_CORES) \
+	  -D design_file=eco/eco1/design_release.json -D synth_file=$(BUILD)/synth.v -D revision_dir=$(BUILD) \
+	  --out build/signoff/eco1_on_release > $(ECO1_LOGS)/on_release.log 2>&1
+	python3 tests/eco1_on_release.py build/signoff/eco1_on_release/report.json
+
+# The patch step on an unchanged netlist and the merge step on mismatched
+# blocks must fail.
+test-eco1-stages: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO1)/routed.odb
+	bash tests/test_eco1_stages.sh $(BUILD) $(ECO1) build/checks/test_eco1_stages $(ECO_LIBERTY)
+
+test-layout-checks: test-eco1-stages
+
+# The patched bench on the patched RTL, in continuous integration
+signoff-rtl-eco1: $(ECO1_SRC)/applied
+	signoff run signoff/loach_ptm_eco1.toml --only lock,design,bench \
+	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/signoff_rtl_eco1

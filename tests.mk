@@ -54,4 +54,4 @@ signoff:
 # Everything CI runs
 # ----------------------------------------------------------------------------
 
-ci: test signoff-rtl flow-ci signoff-early
+ci: test signoff-rtl signoff-rtl-eco1 flow-ci signoff-early

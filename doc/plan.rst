@@ -415,8 +415,10 @@ the port reset and not by the core reset.
 ``clk_reg`` for at least four cycles while ``rst_reg_n`` is low. Every lane and
 back-end clock gate is open while the synchronized core reset is asserted, so
 every gated flop that has a reset sees it and the alignment history fills
-with zeros. The staging gates stay closed, because the staging registers are
-not reset.
+with zeros. The staging gates are not held open in reset, because the
+staging registers are not reset. A low half decoded at the edge at which the
+core reset first acts still loads its staging register there, and loads it
+again when it is performed after the reset.
 
 The request level that the bridge sends to the core is masked by the bridge's
 second synchronizer flop, which is asserted asynchronously, and by the clocked
@@ -454,7 +456,9 @@ cut short is then performed. In the first ``clk_reg`` cycle after ``rst_reg_n`` 
 released at the bridge, a request at the pins is accepted.
 
 An access is done at the edge that returns the core's access sequence to
-idle, unless the synchronized core reset is asserted at that edge. An access
+idle, unless the synchronized core reset is asserted at that edge. In the
+ECO 1 revisions an entry write is done at that edge whatever the core reset
+(section 24.1). An access
 done before the core registers reset stays acknowledged through the reset,
 with its word held in the read-data register, which is not reset. The bridge
 completes it as without the reset, and the core does not perform it again
@@ -2071,7 +2075,9 @@ reset mask:
 
 The acknowledge level is then set at the reset edge, is kept through the
 reset as for any access done before it (section 12.3) and stops the core from
-taking the held request again. The bridge completes the access as without
+taking the held request again. Where the port reset acts at the same edge,
+it clears the level, and no acknowledge follows, as for any access in flight
+at ``rst_reg_n``. The bridge completes the access as without
 the reset, and the staged flag, which the reset clears, is not consulted
 again. The entry lands in the bank that was the shadow at the edge of the
 write, because the bank register changes to A at that same edge and the SRAM
@@ -2081,3 +2087,149 @@ gives the outcome at the port (section 4).
 The change adds no register and no port. Only the next state of the
 acknowledge level (``core_regs.acknowledge``) changes, so every other
 register's next-state function is the same as in release 1.0.
+
+24.2 Sources and synthesis
+--------------------------
+
+The released RTL, bench and model stay as released, so that ``make gds`` and
+``make b0`` rebuild release 1.0's databases. ECO 1 is kept as patches in
+``eco/eco1/``: ``rtl.patch`` changes ``rtl/ptm_core_regs.sv`` and
+``bench.patch`` changes the bench and its model package. The model
+(``model/ptm_model.py``) places each register access at an edge that its
+caller gives, so it holds no rule of when an access is done and needs no
+patch. ``make eco1-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/eco1/src`` and applies the patches there, and ``make eco1-synth``
+synthesizes the patched RTL with release 1.0's settings
+(``flow/config.mk``, the source list alone changed) into
+``build/eco1/synth.v``. That netlist is the ``files.synth`` of both ECO
+revisions, and equivalence proves each final netlist against it.
+
+A one-line change in the RTL moves ABC's mapping of the whole flat design:
+the patched netlist has 59,241 cells against release 1.0's 56,145, with
+other gate names. It is therefore used to find and to rebuild the changed
+logic, and never laid out itself.
+
+24.3 ECO stages
+---------------
+
+Each ECO revision starts from the final database of its start revision and
+runs the stages below. No start cell moves, and the routing of every net
+that the change does not touch is kept as it was.
+
+.. table:: ECO 1 stages
+
+   ========  ==========================  ======================================================
+   Stage     Script                      Work
+   ========  ==========================  ======================================================
+   patch     ``eco/eco1_patch.py``       finds the changed registers and the cells of the patch
+   apply     ``eco/eco1_apply.tcl``      applies the patch, places the new cells on fill,
+                                         removes the wires of the touched nets
+   routed    ``eco/eco1_route.tcl``      routes the touched nets with every other net held
+   merge     ``eco/eco1_merge.py``       restores what DEF drops and compares the routed block
+                                         with the patched one
+   final     ``flow/final.tcl``          fill, chain trace against the start's record, views
+   ========  ==========================  ======================================================
+
+The patch stage matches every register by name between the start database
+and the patched netlist. It gives each register output, input port and SRAM
+output 4,096 random bits, simulates both netlists with the cell functions of
+the kit's Liberty, and compares each register's next-state signature. A
+register whose signature differs has changed. The stage fails unless
+exactly one register changes, since the change of section 24.1 touches
+``core_regs.acknowledge`` alone. The new fan-in cone of that register is
+rebuilt from the cells of the patched netlist, except that every node whose
+signature a database net already carries is taken from that net. Cells of
+the old cone that are then left without a load are removed. Signatures can
+show a difference but prove no equality; equivalence in sign-off proves the
+result.
+
+Each new cell is placed on a run of fill cells in a row within 12 rows of
+the mean position of its input drivers and the changed register, and the
+fill under it is removed. The final stage fills what is left of the gap.
+
+The detailed router works over the whole block even when a few nets need
+routing. On the routed base (trial of section 24.5) it reached 118
+violations in its first pass over nets that the ECO had not touched, and
+stopped after 16 minutes with DRT-1231, a pin without an access point. The
+route stage therefore holds every other routed net as a special net, with
+its wires copied into special wires that the router takes as fixed shapes,
+routes the touched nets, and then gives the held nets their own wires back.
+In a session that read the routed database, the router crashed while writing
+its pin access points back to the block (signal 11). The route stage
+therefore reads the patched block from DEF. DEF leaves out the L-shaped core
+outline, the locked status of the taps, the global supply connections and
+the layer resistances that the flow keeps in the database. The route stage
+sets the resistances again from the platform's file, and the merge stage
+takes the rest from the patched database, then fails on any difference
+between the two blocks other than the wires of the rerouted nets.
+
+The router keeps every spacing rule against the held nets' special wires
+but one: the convex corner spacing of M2 and M3 (20 nm in the technology
+LEF). In the first trial sign-off found 7 such corners between new and held
+wires on the base and 5 on B0. Once the held nets have their wires back,
+the route stage therefore runs the router's own rule check
+(``drt::check_drc``, ``eco/eco1_check.tcl``) over the cells of the rerouted
+nets, 2 um wider on every side, in a session of its own, because the router
+in the route session keeps the held nets as it read them. Every other net
+that shares a violation with a rerouted net is routed again with them in the
+next round, with the rest still held. Each round is a session of its own
+that reads the block from the DEF of the round before, because a second
+global route in one session gave the detailed router guides that missed the
+pins of the added nets (DRT-0218). The stage fails if a violation is left
+after five rounds. The nets routed again are the touched nets and these
+neighbours, and sign-off counts them as ``nets_rerouted``.
+
+Routing only the touched nets again, with a routing blockage on each
+violation's box, was tried first. The blockages sit against the held wires
+and the pins of the touched nets, and the router left one and six
+violations after six passes, so that attempt was stopped. The neighbours
+that are routed again are therefore a departure from keeping every other
+net's wires, limited to the nets that the router's check finds against the
+new wires.
+
+24.4 Timing of the change
+-------------------------
+
+The stages repair no timing on their own. The patch adds four cells on the
+acknowledge level's next state, which had 342.7 ps of setup and 46.2 ps of
+hold slack in the base (275.6 and 38.3 ps in B0, the flow's figures over the
+start's SPEF), and the rerouted neighbours keep their drivers and loads. The
+route stage reports the level's slack after the patch, and the final stage
+and sign-off time the whole block. A miss would fail sign-off, and the
+repair would then be sized and buffered on the rerouted nets alone. No clock
+net is touched, so no path gains skew from the change.
+
+24.5 Sign-off
+-------------
+
+Each ECO revision has its own configuration, with the limits and modes of
+its start and B0's outline goal where it applies. Its design file
+(``eco/eco1/design.json``) names the patched sources, so that bench, gate
+simulation, coverage and mutants run on the patched design, and its
+``files.synth`` is the patched netlist. The ``[frozen]`` table starts from
+the start's final database and keeps the items below.
+
+.. table:: Frozen items of the ECO 1 revisions
+
+   ==========  ====  =============================================================
+   Item        Kept  Reason
+   ==========  ====  =============================================================
+   ports       yes   the change adds no port
+   pins        yes   every pin shape stays as in the start
+   pin_order   yes   every pin keeps its edge and its place in the order
+   outline     yes   die and core stay as in the start
+   placement   yes   no start cell moves; the two gates of the old next state
+                     (``_103467_``, ``_103468_``) are removed, listed under
+                     ``except``
+   ==========  ====  =============================================================
+
+The goals bound ``cells_moved`` at 0 and record ``cells_added`` and
+``nets_rerouted``. Since ``loach_ptm_b0_eco1`` starts from B0's own database,
+its ``pin_order`` item compares B0 with B0 and needs no ``tool:`` row. The
+pin comparison in its same-outline mode (``make compare-pins-eco1``,
+``make compare-pins-b0-eco1``) holds every pin of each ECO revision to its
+start.
+
+``make eco1-on-release`` runs the patched bench on release 1.0's RTL, its
+synthesized netlist and its final netlist, and expects the run
+``core_reset_short`` to fail on all three and every other run to pass.

@@ -3,11 +3,12 @@
 # ============================================================================
 
 # Run under openroad -python. The route session reads the patched block from
-# DEF, which carries neither the L-shaped core outline nor the locked status
-# of the taps. The routed block gets both back from the patched database, and
-# is then compared with it: the same cells in the same places, the same pins,
-# rows, blockages, rules and connections, and the same wires on every net
-# that the ECO did not touch. Any other difference fails the stage.
+# DEF, which carries neither the L-shaped core outline, the locked status of
+# the taps nor the global supply connections. The routed block gets them
+# back from the patched database, and is then compared with it: the same
+# cells in the same places, the same pins, rows, blockages, rules, layer
+# resistances and connections, and the same wires on every net that the ECO
+# did not touch. Any other difference fails the stage.
 
 import argparse
 import sys
@@ -69,6 +70,19 @@ def special_boxes(block):
             for net in block.getNets() if net.isSpecial()}
 
 
+def layer_values(database):
+    tech = database.getTech()
+    layers = {layer.getName(): (layer.getResistance(), layer.getCapacitance(), layer.getEdgeCapacitance())
+              for layer in tech.getLayers()}
+    vias = {via.getName(): via.getResistance() for via in tech.getVias()}
+    return layers, vias
+
+
+def global_connects(block):
+    return sorted((rule.getNet().getName(), rule.getInstPattern(), rule.getPinPattern())
+                  for rule in block.getGlobalConnects())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True)
@@ -78,11 +92,15 @@ def main():
     arguments = parser.parse_args()
 
     touched = set(Path(arguments.touched).read_text().split())
-    _, patched = load(arguments.patched)
+    patched_database, patched = load(arguments.patched)
     routed_database, routed = load(arguments.routed)
 
     # Restore
     routed.setCoreArea(patched.getCoreAreaPolygon())
+    if not routed.getGlobalConnects():
+        for rule in patched.getGlobalConnects():
+            odb.dbGlobalConnect_create(routed.findNet(rule.getNet().getName()), None,
+                                       rule.getInstPattern(), rule.getPinPattern())
     patched_instances = instances(patched)
     for inst in routed.getInsts():
         status = patched_instances.get(inst.getName(), (None, None, None, None))[3]
@@ -101,6 +119,8 @@ def main():
             ("non-default rules", sorted(rule.getName() for rule in patched.getNonDefaultRules()),
              sorted(rule.getName() for rule in routed.getNonDefaultRules())),
             ("pins", pins(patched), pins(routed)),
+            ("layer resistance and capacitance", layer_values(patched_database), layer_values(routed_database)),
+            ("global connections", global_connects(patched), global_connects(routed)),
             ("special wires", special_boxes(patched), special_boxes(routed))):
         if before != after:
             differences.append(f"{what} differ")

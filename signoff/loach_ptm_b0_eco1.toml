@@ -22,7 +22,8 @@ gds   = "$revision_dir/final.gds"
 [frozen]
 start  = "build/loach_ptm_b0/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 is a functional change made on B0's final database, with new cells in free sites and no start cell moved"
+except = ["_103467_", "_103468_"]
+reason = "ECO 1 is a functional change made on B0's final database, with new cells in free sites and no start cell moved; the two excepted gates formed the acknowledge level's old next state and are removed, left without a load by the patch"
 
 # ---------------------------------------------------------------- goals
 

@@ -37,15 +37,21 @@ eco1-source: $(ECO1_SRC)/applied
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
-# Release 1.0's settings, with only the source files changed
-$(eval $(call content_stamp_in,$(ECO1_DIR),synth,$(ECO1_DIR)/source.hash flow/config.mk))
+# Release 1.0's settings, with only the source files changed. The stamp
+# reads the patched RTL itself, so that a change of the bench alone leaves
+# the netlist and the layout as they are.
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
+
+$(ECO1_RTL): $(ECO1_SRC)/applied
+
+$(eval $(call content_stamp_in,$(ECO1_DIR),synth,$(ECO1_RTL) flow/config.mk))
 
 $(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.hash | $(ECO1_SRC)/applied
 	@mkdir -p $(ECO1_LOGS)
 	rm -rf $(ECO1_DIR)/orfs
 	$(TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(CURDIR)/$(ECO1_DIR)/orfs NUM_CORES=$(THREADS) \
-	  VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO1_SRC)/,$(RTL))" \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_RTL))" \
 	  $(CURDIR)/$(ECO1_DIR)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v > $(ECO1_LOGS)/synth.log 2>&1
 	cp $(ECO1_DIR)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v $@
 
@@ -179,3 +185,15 @@ test-layout-checks: test-eco1-stages
 signoff-rtl-eco1: $(ECO1_SRC)/applied
 	signoff run signoff/loach_ptm_eco1.toml --only lock,design,bench \
 	  -j $(SIGNOFF_CORES) --out $(CI_DIR)/signoff_rtl_eco1
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: image-eco1 image-b0_eco1
+
+image-eco1 image-b0_eco1: image-%: build/loach_ptm_%/final.odb
+	@mkdir -p runs/img
+	klayout -zz -r scripts/eco_image.py -rd def=build/loach_ptm_$*/final.def -rd lefs=$(PLACEMENT_LEFS) \
+	  -rd nets=build/loach_ptm_$*/rerouted_nets.txt -rd prefix=eco1_cell_ -rd out=runs/img/loach_ptm_$*.png \
+	  | grep '^eco_image'

@@ -203,9 +203,11 @@ given below.
    access in flight at ``rst_reg_n``           performed in the core if its request had
                                                reached the core, else lost; no acknowledge
    request still held when ``rst_reg_n`` ends  taken as a new access and performed again
-   access in flight at ``rst_core_n`` and      in the core as for ``rst_core_n`` alone, so an
-   ``rst_reg_n`` falling together              access that the core reset cuts short is
-                                               lost; no acknowledge
+   access in flight at ``rst_core_n`` and      what the core finished before its registers
+   ``rst_reg_n`` falling together              reset stands, and an access that the core
+                                               reset cuts short is lost. A high half whose
+                                               SRAM write falls on the reset edge writes
+                                               its entry. No acknowledge
    access in the first cycle after either      accepted as in normal operation
    reset
    ==========================================  ===============================================

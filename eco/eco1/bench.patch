@@ -1,6 +1,21 @@
 --- a/tb/loach_ptm_tb.sv
 +++ b/tb/loach_ptm_tb.sv
-@@ -441,9 +441,13 @@
+@@ -435,15 +435,28 @@
+   // Edge events, because Verilator runs a level-sensitive block on any change
+   always @(negedge rst_reg_n) bridge_reset_seen = 1'b1;
+ 
++  // reg_ack rises
++  int  ack_rise_count;
++  real ack_rise_time;
++
++  always @(posedge reg_ack) begin
++    ack_rise_count++;
++    ack_rise_time = $realtime;
++  end
++
+   always @(posedge rst_core_n or negedge rst_core_n) begin
+     core_reset_change = $realtime;
+     core_reset_level  = !rst_core_n;
    end
  
    // Core reset edges seen from the pins. The core finishes no access after
@@ -17,7 +32,7 @@
    always @(negedge rst_core_n) begin
      core_fall_time        = $realtime;
      core_edges_after_fall = 0;
-@@ -1546,64 +1550,237 @@
+@@ -1546,64 +1559,237 @@
        $display("short reset after edge %0d: %0d low edges, read %08h, reg_ack %0d edges", fall_edge, low_edges, value, reg_edges);
    endtask
  
@@ -292,6 +307,172 @@
      wait_core(20);
    endtask
  
+@@ -1614,6 +1800,7 @@
+   task automatic run_reg_reset();
+     int          selects [$];
+     int          chosen [$];
++    int          entries [$];
+     logic [31:0] value;
+     access_t     request;
+ 
+@@ -1709,6 +1896,157 @@
+     wait_core(80);
+     idle_traffic();
+     wait_core(40);
++
++    // Both resets together, swept across the edges of each access
++    set_enable(0, 1'b0);
++    wait_stopped(0);
++    write_register(chain_address(0, COMMIT), 32'h1);
++    for (int start_bank = 0; start_bank < 2; start_bank++)
++      for (int fall_edge = 0; fall_edge <= 4; fall_edge++) entries.push_back(40 + 8 * start_bank + fall_edge);
++    fill_both_banks(0, '{0}, entries, STYLE_MARKED);
++    for (int fall_edge = 0; fall_edge <= 4; fall_edge++) begin
++      both_resets_register(fall_edge);
++      both_resets_commit(fall_edge);
++      for (int start_bank = 0; start_bank < 2; start_bank++) both_resets_high_half(start_bank, fall_edge);
++    end
++    wait_core(20);
++  endtask
++
++  // rst_core_n and rst_reg_n fall together just after clk_core edge N,
++  // counted from the clk_reg edge that takes the request, with edge 0 as in
++  // short_reset_access. The master sees the bridge reset at the next clk_reg
++  // edge and drops its request, so the access is never taken again. Both pins
++  // rise 1 ns after the fifth clk_reg edge. The bridge leaves reset at the
++  // fourth clk_reg edge after the rise, so a request raised just after it is
++  // taken at the fifth and acknowledged at the eighth.
++  task automatic both_resets_access(bit write, logic [11:0] address, logic [31:0] data, int fall_edge,
++                                    bit next_write, logic [11:0] next_address, logic [31:0] next_data,
++                                    string label, output logic [31:0] next_rdata);
++    logic [31:0] unused;
++    bit          done;
++    int unsigned taken_edge;
++    real         release_at;
++    int          rises;
++    int          reg_edges;
++
++    repeat (3) @(posedge clk_reg);
++    while (core_edge_distance($realtime + 20.0) < 0.1) @(posedge clk_reg);
++    rises = ack_rise_count;
++    fork
++      reg_access(write, address, data, unused, done);
++      begin
++        wait (reg_req === 1'b1);
++        @(posedge clk_reg);
++        taken_edge = edge_count;
++        if (fall_edge == 0) #((edge_time + core_period_ns - $realtime) / 2.0);
++        else begin
++          repeat (fall_edge) @(posedge clk_core);
++          #0.3;
++        end
++        if (edge_count - taken_edge != fall_edge)
++          bench_error($sformatf("reset pins fell after clk_core edge %0d, expected edge %0d",
++                                edge_count - taken_edge, fall_edge));
++        rst_core_n = 1'b0;
++        rst_reg_n  = 1'b0;
++        repeat (5) @(posedge clk_reg);
++        release_at = $realtime;
++        #1.0;
++        rst_core_n = 1'b1;
++        rst_reg_n  = 1'b1;
++      end
++    join
++
++    // No acknowledge through the bridge reset
++    repeat (3) @(posedge clk_reg);
++    if (done || ack_rise_count != rises)
++      bench_error($sformatf("reg_ack rose %0d times, expected never (%s)", ack_rise_count - rises, label));
++
++    // First cycle out of reset
++    rises = ack_rise_count;
++    reg_access(next_write, next_address, next_data, next_rdata, done);
++    reg_edges = int'($floor((ack_rise_time - release_at) / 10.0 + 0.5));
++    if (!done || ack_rise_count != rises + 1)
++      bench_error($sformatf("reg_ack rose %0d times for the first access after the resets, expected once (%s)",
++                            ack_rise_count - rises, label));
++    else if (reg_edges != 8)
++      bench_error($sformatf("reg_ack for the first access rose at clk_reg edge %0d after the resets rose, expected 8 (%s)",
++                            reg_edges, label));
++    if (trace) $display("%s: reg_ack for the first access at clk_reg edge %0d", label, reg_edges);
++  endtask
++
++  // A register write is done at edge 4, so from N = 2 on it is done before
++  // the core reset, which clears it. Up to N = 1 it is lost.
++  task automatic both_resets_register(int fall_edge);
++    logic [31:0] value;
++    string       label;
++
++    label = $sformatf("SELECT write, both resets after edge %0d", fall_edge);
++    both_resets_access(1'b1, chain_address(0, SELECT), 32'(1 + fall_edge % 3), fall_edge,
++                       1'b1, chain_address(0, DELAY), 32'(60 + fall_edge), label, value);
++    read_register(chain_address(0, SELECT), value);
++    if (value !== 32'h0) bench_error($sformatf("SELECT %08h, expected zero (%s)", value, label));
++    read_register(chain_address(0, DELAY), value);
++    if (value !== 32'(60 + fall_edge))
++      bench_error($sformatf("DELAY %0d, expected %0d (%s)", value, 60 + fall_edge, label));
++    read_status(0, value);
++    if (value !== 32'h0) bench_error($sformatf("STATUS %08h, expected zero (%s)", value, label));
++  endtask
++
++  // A COMMIT to bank B is done at edge 4, applied there on a stopped chain
++  // and left pending on a running one. The core reset brings back bank A,
++  // stops the chain and clears the commit in every case.
++  task automatic both_resets_commit(int fall_edge);
++    logic [31:0] value;
++    bit          running;
++    string       label;
++
++    running = fall_edge % 2;
++    label   = $sformatf("COMMIT write, chain %s, both resets after edge %0d", running ? "running" : "stopped", fall_edge);
++    if (scoreboard.state().bank[0] != 1'b0) write_register(chain_address(0, COMMIT), commit_word(0, 1'b1));
++    if (running) set_enable(0, 1'b1);
++    both_resets_access(1'b1, chain_address(0, COMMIT), commit_word(0, 1'b1), fall_edge,
++                       1'b0, chain_address(0, STATUS), 32'h0, label, value);
++    if (value !== 32'h0) bench_error($sformatf("STATUS %08h, expected zero (%s)", value, label));
++    read_register(chain_address(0, COMMIT), value);
++    if (value !== 32'h0) bench_error($sformatf("COMMIT %08h, expected zero (%s)", value, label));
++  endtask
++
++  // A high half writes the SRAM at edge 5, which is the reset edge at N = 2,
++  // and both revisions keep that write. Up to N = 1 it is lost with no SRAM
++  // write. The entry lands in the bank that was the shadow, which is bank A
++  // when bank B was active, and the sticky error stays clear because the
++  // request is not taken again.
++  task automatic both_resets_high_half(bit start_bank, int fall_edge);
++    logic [31:0] value;
++    logic [63:0] expected [2];
++    logic [63:0] fresh;
++    int          entry;
++    string       label;
++
++    entry = 40 + 8 * start_bank + fall_edge;
++    fresh = {high_half(STYLE_MARKED, 0, 2, 0, entry), low_half(STYLE_MARKED, 0, 2, 0, entry)};
++    label = $sformatf("high half, bank %s active, both resets after edge %0d", start_bank ? "B" : "A", fall_edge);
++    for (int b = 0; b < 2; b++)
++      expected[b] = {high_half(STYLE_MARKED, 0, b, 0, entry), low_half(STYLE_MARKED, 0, b, 0, entry)};
++    if (fall_edge >= 2) expected[!start_bank] = fresh;
++
++    if (scoreboard.state().bank[0] != start_bank) write_register(chain_address(0, COMMIT), commit_word(0, 1'b1));
++    write_register(table_address(0, $urandom_range(1), entry, 0), fresh[31:0]);
++
++    both_resets_access(1'b1, table_address(0, $urandom_range(1), entry, 1), fresh[63:32], fall_edge,
++                       1'b0, chain_address(0, STATUS), 32'h0, label, value);
++
++    // The model leaves the entry unknown after a reset near its write
++    for (int b = 0; b < 2; b++) begin
++      table_word[0][b][entry]  = expected[b];
++      table_known[0][b][entry] = 1'b1;
++    end
++    if (value !== 32'h0) bench_error($sformatf("STATUS %08h, expected zero (%s)", value, label));
++
++    // Bank B is the shadow after the resets, bank A after a commit
++    check_shadow_entry(entry, expected[1], label);
++    write_register(chain_address(0, COMMIT), commit_word(0, 1'b1));
++    check_shadow_entry(entry, expected[0], label);
+   endtask
+ 
+   // The clocked bridge reset acts from the third clk_reg edge after rst_reg_n
 --- a/tb/ptm_model_pkg.sv
 +++ b/tb/ptm_model_pkg.sv
 @@ -838,12 +838,13 @@

@@ -270,14 +270,27 @@ a row names another run.
          seeds 1 to 30 with random start values and 1 to 3 with all ones;
          four-state reset simulation 9 of 9. Gate simulation is part of
          the sign-off run of run 12
+   R17   Fixed in the ECO 1 revisions: ``core_reset_short`` of the ECO
+         bench passes on the patched RTL and, in sign-off, on the
+         patched synthesized netlist and both ECO final netlists (runs
+         32 and 33). ``make eco1-on-release`` finds it failing on
+         release 1.0's RTL, synthesized netlist and final netlist, and
+         no other run failing. Release 1.0's databases keep it
+   R18   Closed by the ECO bench patch; see R17
+   R19   Closed by the RTL patch
+   R20   ``reg_reset`` of the ECO bench passes on the patched and on the
+         released RTL; the interface states the outcome
    ====  ==============================================================
 
-One weakness is left by design. A high-half write whose SRAM write falls on
-the edge at which the core registers reset has written its entry, but it is
-not done, so the core performs it again after the reset, and the repeat is
-refused with the sticky error because the reset cleared the staged flag. If
-bank B was active, the entry went to bank A, which the reset makes active.
-The interface lists the case, and ``core_reset_short`` checks it.
+Release 1.0's databases keep R17, and the ECO 1 revisions remove it. In
+release 1.0 a high-half write whose SRAM write falls on the edge at which
+the core registers reset has written its entry, but it is not done, so the
+core performs it again after the reset, and the repeat is refused with the
+sticky error because the reset cleared the staged flag. If bank B was
+active, the entry went to bank A, which the reset makes active. The
+interface lists the case for each revision, and ``core_reset_short``
+checks it: the released bench the release 1.0 outcome, the ECO bench the
+new one.
 
 The new directed reads were not run against the RTL before the fix. That it
 returned the word from after the reset there is reasoned from its

@@ -28,9 +28,13 @@ sizing, buffering and Vt.
 2 Revisions
 ===========
 
-Both revisions ship, because the B0 stepping awaits the customer's approval.
-The chip takes the base revision until then, and the B0 revision once the
-customer approves the stepping. The two revisions are listed below.
+Both outlines ship, because the B0 stepping awaits the customer's approval.
+The chip takes the base outline until then, and the B0 outline once the
+customer approves the stepping. Each outline comes in release 1.0 and in
+release 1.1, whose ECO 1 changes the outcome of a high-half table write at a
+core reset and nothing else at the ports ("Loach-PTM Interface", section
+4). An ECO 1 revision has the same die, pins, views and limits as its start.
+The four revisions are listed below.
 
 .. table:: Revisions
 
@@ -47,10 +51,19 @@ customer approves the stepping. The two revisions are listed below.
                                                                    check, and the own pin
                                                                    comparison passes; every
                                                                    other check passes
+   Base      200.232 x 131.220           ``build/loach_ptm_eco1``  SIGNOFF PASS in run 33;
+   ECO 1                                                           ``--release``: SIGNOFF PASS
+                                                                   in run 32; release run not
+                                                                   yet made
+   B0 ECO 1  200.232 x 125.820           ``build/loach_ptm_b0_``   SIGNOFF PASS in run 33;
+                                         ``eco1``                  ``--release``: SIGNOFF PASS
+                                                                   in run 32; release run not
+                                                                   yet made
    ========  ==========================  ========================  ===============================
 
-Each revision has its own sign-off configuration, and both include the same
-locked limits. The B0 refit and its checks are described in the plan
+Each revision has its own sign-off configuration, and all four include the
+same locked limits. The ECO revisions are described in the plan
+("Loach-PTM Polar Transmit Modulator", section 24). The B0 refit and its checks are described in the plan
 ("Loach-PTM Polar Transmit Modulator", section 23).
 
 3 Outline

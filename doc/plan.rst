@@ -2233,3 +2233,15 @@ start.
 ``make eco1-on-release`` runs the patched bench on release 1.0's RTL, its
 synthesized netlist and its final netlist, and expects the run
 ``core_reset_short`` to fail on all three and every other run to pass.
+
+24.6 Runs
+---------
+
+Runs 31 to 33 of the run table made ECO 1 on a copy of run 30's build folder
+(run record "ECO 1 on the routed base and B0: runs 31 to 33"). In runs 32
+and 33 both ECO revisions give SIGNOFF PASS, and in run 32 ``signoff run
+--release`` SIGNOFF PASS, with 4 cells added, 2 removed and none moved or
+resized, and 23 nets rerouted on the base and 20 on B0. Setup, hold, the
+port registers, the drop and the power stay those of the start. Release 1.1
+is built by one ``make signoff`` from an empty build folder, which has not
+yet been run.

@@ -77,6 +77,18 @@ a figure that the stage does not produce.
                          clocks)
    30  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    input hold; release 1.0
    30  cbff81a     12    sign-off, B0    +37.0      0         +4.4      0         0    7,201.57    input hold; release 1.0
+   31  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         7    7,222.26    ECO 1; routing failed
+       + ECO 1           base                                                                       (corner spacing)
+   31  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         5    7,201.69    ECO 1; routing failed
+       + ECO 1           B0                                                                         (corner spacing)
+   32  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.26    ECO 1
+       + ECO 1           base
+   32  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    ECO 1
+       + ECO 1           B0
+   33  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.26    ECO 1
+       + ECO 1           base
+   33  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    ECO 1
+       + ECO 1           B0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -150,6 +162,15 @@ clocks checks alone judged it. Run 30 is one ``make signoff`` from an empty
 build folder on commit da0f03e at eight threads, the run of release 1.0: its
 base final database is byte for byte that of run 28, its B0 ECO database
 that of run 29, and its rows give the sign-off command's figures.
+Runs 31 to 33 make ECO 1 on a copy of run 30's build folder, whose base and
+B0 stages make found up to date, and give the sign-off command's figures
+for the ECO revisions; their DRC column is the routing check's count. Run
+31 used the route stage of commit 566dd40, which routed the touched nets
+once with the rest held, and the first ``[frozen]`` table. Run 32 used
+commit 61f1ae6, whose route stage adds the router's check and the rounds.
+Run 33 built both ECO revisions again on commit 70edd11, whose ECO bench
+adds the sweep of both resets and whose synthesis stamp reads the patched
+RTL, and gave the same sign-off figures as run 32.
 
 2 Records
 =========
@@ -197,4 +218,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-21_input_hold.rst``         ECO, final and view stages read the SDC over
                                          the SPEF; B0 input hold repaired; release 1.0
                                          run 30
+   ``2026-12-22_eco1.rst``               ECO 1 on both routed databases: patch by
+                                         signatures, touched nets routed with the rest
+                                         held, neighbours in a violation routed again
    ====================================  ==============================================

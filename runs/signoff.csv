@@ -47,3 +47,51 @@ loach_ptm_b0,setup_slack_ns,0.036953
 loach_ptm_b0,synth_cells,56137
 loach_ptm_b0,timed_endpoints,19894
 loach_ptm_b0,wire_length_um,251075
+loach_ptm_b0_eco1,bench_ch0_amp_latency,19
+loach_ptm_b0_eco1,bench_ch0_msps,2125.4
+loach_ptm_b0_eco1,bench_ch0_phase_latency,19
+loach_ptm_b0_eco1,bench_ch1_amp_latency,19
+loach_ptm_b0_eco1,bench_ch1_msps,2125.4
+loach_ptm_b0_eco1,bench_ch1_phase_latency,19
+loach_ptm_b0_eco1,bench_cycles,18048
+loach_ptm_b0_eco1,bench_workload_end_ns,16982.9
+loach_ptm_b0_eco1,bench_workload_start_ns,14122.3
+loach_ptm_b0_eco1,cell_area_um2,7201.69
+loach_ptm_b0_eco1,ch0_latency_difference,0
+loach_ptm_b0_eco1,ch1_latency_difference,0
+loach_ptm_b0_eco1,core_area_um2,24493.6
+loach_ptm_b0_eco1,die_area_um2,25193.2
+loach_ptm_b0_eco1,excepted_endpoints,344
+loach_ptm_b0_eco1,exceptions,10
+loach_ptm_b0_eco1,hold_slack_ns,0.00444
+loach_ptm_b0_eco1,max_delays_ns,0.941
+loach_ptm_b0_eco1,period_ns,0.941
+loach_ptm_b0_eco1,power_mw,75.8853
+loach_ptm_b0_eco1,setup_slack_ns,0.036953
+loach_ptm_b0_eco1,synth_cells,59233
+loach_ptm_b0_eco1,timed_endpoints,19894
+loach_ptm_b0_eco1,wire_length_um,251124
+loach_ptm_eco1,bench_ch0_amp_latency,19
+loach_ptm_eco1,bench_ch0_msps,2125.4
+loach_ptm_eco1,bench_ch0_phase_latency,19
+loach_ptm_eco1,bench_ch1_amp_latency,19
+loach_ptm_eco1,bench_ch1_msps,2125.4
+loach_ptm_eco1,bench_ch1_phase_latency,19
+loach_ptm_eco1,bench_cycles,18048
+loach_ptm_eco1,bench_workload_end_ns,16982.9
+loach_ptm_eco1,bench_workload_start_ns,14122.3
+loach_ptm_eco1,cell_area_um2,7222.26
+loach_ptm_eco1,ch0_latency_difference,0
+loach_ptm_eco1,ch1_latency_difference,0
+loach_ptm_eco1,core_area_um2,25563.2
+loach_ptm_eco1,die_area_um2,26274.4
+loach_ptm_eco1,excepted_endpoints,344
+loach_ptm_eco1,exceptions,10
+loach_ptm_eco1,hold_slack_ns,0.005593
+loach_ptm_eco1,max_delays_ns,0.941
+loach_ptm_eco1,period_ns,0.941
+loach_ptm_eco1,power_mw,75.7569
+loach_ptm_eco1,setup_slack_ns,0.047745
+loach_ptm_eco1,synth_cells,59233
+loach_ptm_eco1,timed_endpoints,19894
+loach_ptm_eco1,wire_length_um,236532

@@ -12,6 +12,45 @@ with an outline notched at its northeast quarter.
 
 ![Placement by chain and unit](runs/img/loach_ptm_placement.png)
 
+## Release 1.1, in progress
+
+Release 1.1 is ECO 1: a functional change made on the routed databases of
+both release 1.0 revisions, so that a high-half table write whose SRAM write
+falls on the edge at which the core registers reset is performed once
+("Loach-PTM Interface", section 4; "Loach-PTM Polar Transmit Modulator",
+section 24). The revisions `loach_ptm_eco1` (on the base) and
+`loach_ptm_b0_eco1` (on B0) carry the change. The base and B0 keep release
+1.0's function, RTL, bench and flow, and `make gds` and `make b0` rebuild
+them unchanged; the change lives in patches under `eco/eco1/` that make
+applies to a copy under `build/eco1/src`.
+
+Release 1.0's flow is unchanged. Since commit da0f03e no file under `rtl/`,
+`flow/` or `constraints/`, no B0 stage script, `b0.mk` or `design.json` has
+changed, and the Makefile only includes `eco1.mk` in addition. On a copy of
+run 30's build folder, make found every base and B0 stage up to date by the
+content of its inputs and ran only the ECO stages. The release run will
+rebuild both from an empty folder, to be compared with run 30 byte for byte.
+
+Release 1.1 is not yet built by a release run. Runs 32 and 33 built both ECO
+revisions on that copy (run record "ECO 1 on the routed base and B0: runs 31
+to 33"). Run 33, on commit 70edd11:
+
+- `loach_ptm_eco1`: SIGNOFF PASS (29 checks passed, 5 not applicable);
+  run 32 on commit 61f1ae6, with the same layout, also gave `signoff run
+  --release` SIGNOFF PASS (30 passed). Every own check passes.
+- `loach_ptm_b0_eco1`: SIGNOFF PASS and, in run 32, `--release` SIGNOFF
+  PASS. Its `pin_order` item compares B0 with B0 and passes, so it has no
+  `tool:` row. Every own check passes.
+- The ECO added 4 cells and removed 2, moved and resized none, and routed
+  23 nets again on the base and 20 on B0: the touched nets and the
+  neighbours that the router's own check found against their new wires.
+  Setup, hold, port-register skew, drop and power are those of the start
+  to 0.1 ps and at the reported digits.
+
+Open for release 1.1: one `make signoff` from an empty build folder on the
+release commit, which builds the base, B0 and both ECO revisions (about
+four hours), then `--release` and `make views` on it.
+
 ## Release 1.0
 
 Release 1.0 is built by run 30 of the run table (`runs/README.rst`): one
@@ -86,10 +125,23 @@ section 21.3).
   the slack, not for this skew, which it does not lower on this outline
   ("Loach-PTM Polar Transmit Modulator", section 19.5). A tree that joins the leaves of neighbouring
   predistorter ranks below the lane's root was not built.
-- A design weakness is left by design: a high-half table write whose SRAM
-  write falls on the edge at which the core registers reset is performed
-  again after the reset and refused with the sticky error ("Loach-PTM
-  Design Review", section 3; "Loach-PTM Interface", section 4).
+- In release 1.0's databases a high-half table write whose SRAM write
+  falls on the edge at which the core registers reset is performed again
+  after the reset and refused with the sticky error ("Loach-PTM Design
+  Review", R17; "Loach-PTM Interface", section 4). ECO 1 removes it in the
+  ECO revisions.
+- `rst_core_n` and `rst_reg_n` falling together lose an access that had
+  reached the core, with no acknowledge, in all four revisions; the
+  interface states it, and no RTL change was made ("Loach-PTM Design
+  Review", R20).
+- The ECO route stage routes again, besides the touched nets, every net
+  that the router's own check finds in a violation with their new wires,
+  because the router does not keep convex corner spacing against held
+  wires: 11 neighbours on the base and 6 on B0 in run 33, found in five and
+  three rounds, of the five that the stage allows. Their wires are not the
+  start's.
+- The ECO stages repair no timing; the change left 310 ps of setup and
+  45 ps of hold on the changed register, and sign-off would fail a miss.
 - `flow/clock_leaves.tcl` and `flow/cts.tcl` keep one 7-line stretch of the
   same shape, the move of a tap buffer for the port-register leaves and for
   the SRAM clocks.
@@ -113,21 +165,24 @@ takes effect.
 
 ### Targets
 
-| Target | Specification | Base | B0 | Source |
-|---|---|---|---|---|
-| Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |
-| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.1 ps (shift) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.7, +9.7, +5.6 ps | +4.4, +6.6, +4.7 ps | sign-off `slack` |
-| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS (sign-off limit 47.05 ps, own 30 ps) | met; port registers within 24.1 ps of the mean at SS | sign-off `clocks`; `make checks`, `make checks-b0` |
-| Clock pin slew at TT | at most 60 ps | 26.2 ps | 26.9 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 6.22% | 5.99% | `make check-slvt`, `make check-slvt-b0` |
-| Starting utilization of the free area | 51.5% (base), 56% (B0) | 51.49% | 55.97% | floorplan checks |
-| Static IR drop | within 2% per rail | 1.94% VDD, 1.65% VSS at 75.8 mW (estimate) | 1.92% VDD, 1.48% VSS at 75.9 mW (estimate) | sign-off `ir` |
-| Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | sign-off `size`, `placement` |
-| Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | sign-off `goals`, floorplan checks |
-| Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | `make compare-pins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); every own check passes | `make signoff` |
+The base and B0 columns are run 30's, the ECO 1 columns run 33's on commit
+70edd11 (`--release`: run 32, same layout).
+
+| Target | Specification | Base | B0 | Base ECO 1 | B0 ECO 1 | Source |
+|---|---|---|---|---|---|---|
+| Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | 2,125.4 MS/s, both chains, on the patched RTL and both netlists | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |
+| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.1 ps (shift) | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.0 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.7, +9.7, +5.6 ps | +4.4, +6.6, +4.7 ps | +10.6, +9.7, +5.6 ps | +4.4, +6.6, +4.8 ps | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS (sign-off limit 47.05 ps, own 30 ps) | met; port registers within 24.1 ps of the mean at SS | met; within 22.5 ps of the mean at SS | met; within 24.1 ps of the mean at SS | sign-off `clocks`; `make checks`, `make checks-b0` |
+| Clock pin slew at TT | at most 60 ps | 26.2 ps | 26.9 ps | 26.3 ps | 26.9 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.22% | 5.99% | 6.22% | 5.99% | `make check-slvt`, `make check-slvt-b0` |
+| Starting utilization of the free area | 51.5% (base), 56% (B0) | 51.49% | 55.97% | as the base | as B0 | floorplan checks |
+| Static IR drop | within 2% per rail | 1.94% VDD, 1.65% VSS at 75.8 mW (estimate) | 1.92% VDD, 1.48% VSS at 75.9 mW (estimate) | 1.94% VDD, 1.65% VSS (estimate) | 1.92% VDD, 1.48% VSS (estimate) | sign-off `ir` |
+| Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | 59,233 synthesized (patched RTL), 58,737 placed | 59,233 synthesized, 58,408 placed | sign-off `size`, `placement` |
+| Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | sign-off `goals`, floorplan checks |
+| Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | 442 pins where the base has them | 442 pins where B0 has them | `make compare-pins` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); every own check passes | SIGNOFF PASS; `--release` PASS (run 32) | SIGNOFF PASS; `--release` PASS (run 32) | `make signoff` |
 
 Power of the base is 75.8 mW on the workload at TT. Of it, 11.8 mW is the
 standard cells' (clock tree 2.7, sequential 3.8, combinational 5.4), and
@@ -138,7 +193,8 @@ specification sets for IR and the locked limits add to every instance
 
 ## Status
 
-What is closed and open is listed below, from run 30 on commit da0f03e. The
+What is closed and open is listed below, from run 30 on commit da0f03e for
+release 1.0 and from runs 32 and 33 (commits 61f1ae6 and 70edd11) for ECO 1. The
 RTL was frozen at commit 3a18787 and changed once after the freeze, at
 commit cbff81a, for design review R16. The outline was derived again on the
 netlist of that RTL: 200.232 x 131.220 um with its 100.116 x 65.610 um
@@ -146,13 +202,13 @@ notch, and B0 gives up the 20-row (5.40 um) band.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review (R1 to R16) | written; R1 and R16 closed |
+| Specification, interface, design review (R1 to R20) | written; R1 and R16 to R20 closed (R17 in the ECO 1 revisions) |
 | Reference model and RTL cross-check | 0 mismatches |
 | RTL | frozen at 3a18787, changed after the freeze at cbff81a for R16 ("Loach-PTM Polar Transmit Modulator", section 22) |
 | Testbench, eleven runs | all pass, on Verilator seeds 1 to 30 too |
 | Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed above |
 | Gate simulation | 22 of 22 on the synthesized and the final netlist of each revision |
-| Outline | derived again at 51.49% and 55.97% ("Loach-PTM Polar Transmit Modulator", section 14.1); both floorplan checks pass |
+| Outline | derived again at 51.49% and 55.97% ("Loach-PTM Polar Transmit Modulator", section 14.1); both floorplan checks pass  | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 |
 | Base layout and sign-off | run 30 from an empty build folder: SIGNOFF PASS; `--release`: SIGNOFF PASS |
 | Base own checks | floorplan, SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; views read back clean |
 | B0 refit | built by `make b0` from the base's final database ("Loach-PTM Polar Transmit Modulator", section 23); its spreading holds the clock tree since commit 8ee7693, which cured the port-register skew of run 26 |
@@ -162,6 +218,11 @@ notch, and B0 gives up the 20-row (5.40 um) band.
 | Hand-off views | `make views` built both revisions' sets from run 30 and read them back: both pass (largest output pin capacitance 0.29 fF base, 0.30 fF B0) |
 | Skew on the worst setup paths | recorded before and after the tap feed ("Loach-PTM Polar Transmit Modulator", section 19.5); not lowered after routing |
 | Release 1.0 | built by run 30 on commit da0f03e: base signed off (SIGNOFF PASS, `--release` PASS); B0 SIGNOFF OPEN on the `tool:` row alone, with `make compare-pins` standing in |
+| ECO 1 specification and review | interface and plan give the new outcome for the ECO revisions and keep release 1.0's; the fix was reviewed before its RTL patch (R17 to R20), and R20's wording is in the interface |
+| ECO 1 bench | patched bench: `core_reset_short` sweeps the core reset across a high half with either bank active, `reg_reset` sweeps both resets; passes on the patched RTL, and `make eco1-on-release` finds `core_reset_short` alone failing on release 1.0's RTL, synthesized and final netlists |
+| ECO 1 layout | `make eco1` and `make b0-eco1` on run 30's databases (runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
+| ECO 1 sign-off | both revisions SIGNOFF PASS (run 33) and `--release` SIGNOFF PASS (run 32); every own check passes; views of both built and read back (run 33) |
+| Release 1.1 | open: one `make signoff` from an empty build folder on the release commit, with `--release` and `make views` on it |
 
 ## Use
 
@@ -172,7 +233,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, the cross-check of the RTL against the model, the
 four-state reset simulation and the test of the view check, the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the
-RTL, the flow through global placement with the floorplan check, and
+RTL, its `lock`, `design` and `bench` checks on the ECO 1 sources, the flow through global placement with the floorplan check, and
 `signoff run --early` on the placed database. The main targets are listed
 below.
 
@@ -182,9 +243,11 @@ below.
 | `make place` | placed database, `build/loach_ptm/detail_place.odb` |
 | `make gds` | every stage to `final.odb`, `final.gds`, `final.v`, `final.spef`, `final.sdc` and the abstract LEF |
 | `make b0` | the B0 refit from the base's final database to `build/loach_ptm_b0/final.gds` |
-| `make views` | each revision's hand-off set in `build/loach_ptm/views` and `build/loach_ptm_b0/views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
-| `make signoff` | every sign-off check on both revisions, the own checks on both and the pin comparison |
-| `make checks`, `make checks-b0` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on each revision's final views; the floorplan check of each revision (the base's on its global placement) |
+| `make eco1`, `make b0-eco1` | ECO 1 on the base's and B0's final databases, to `build/loach_ptm_eco1/final.gds` and `build/loach_ptm_b0_eco1/final.gds` |
+| `make eco1-on-release` | the ECO bench on release 1.0's RTL and netlists, expected to fail in `core_reset_short` alone |
+| `make views` | each revision's hand-off set in `build/REVISION/views` (`loach_ptm`, `loach_ptm_b0`, `loach_ptm_eco1`, `loach_ptm_b0_eco1`): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
+| `make signoff` | every sign-off check on the four revisions, the own checks on each and the pin comparisons |
+| `make checks`, `make checks-b0`, `make checks-eco1`, `make checks-b0-eco1` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on each revision's final views; the floorplan check of each revision (the base's on its global placement); for the ECO revisions, the pin comparison against the start |
 | `make compare-pins` | the base-to-B0 pin comparison, report in `build/loach_ptm_b0/reports/pins.rpt` |
 | `make test-layout-checks` | the tests of the own checks that need routed blocks, each on bad inputs |
 | `make flow-ci` | flow through global placement and the floorplan check |
@@ -220,7 +283,7 @@ The project needs these tools on the machine:
 | `tests/` | model tests, cross-check harness, own checks and their cases |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `eco/` | B0 refit stages on the base's final database |
+| `eco/` | B0 refit stages on the base's final database; ECO 1 stages and, in `eco/eco1/`, its RTL and bench patches and design files |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records and layout pictures |

@@ -19,9 +19,8 @@ both release 1.0 revisions, so that a high-half table write whose SRAM write
 falls on the edge at which the core registers reset is performed once
 ("Loach-PTM Interface", section 4; "Loach-PTM Polar Transmit Modulator",
 section 24). The revisions `loach_ptm_eco1` (on the base) and
-`loach_ptm_b0_eco1` (on B0) carry the change. The base and B0 keep release
-1.0's function, RTL, bench and flow, and `make gds` and `make b0` rebuild
-them unchanged; the change lives in patches under `eco/eco1/` that make
+`loach_ptm_b0_eco1` (on B0) carry the change; the base and B0 keep release
+1.0's function. The change lives in patches under `eco/eco1/` that make
 applies to a copy under `build/eco1/src`.
 
 Release 1.0's flow is unchanged. Since commit da0f03e no file under `rtl/`,
@@ -59,8 +58,8 @@ build folder on commit da0f03e. It builds the base from synthesis to
 sign-off, builds B0 as a refit of the base's final database, signs both off
 and runs the own checks and the pin comparison. `signoff run --release`,
 `make check-floorplan` and `make views` then ran on the same build folder.
-The commits after da0f03e change records, documents and a diagnostic
-script, not the flow: the figures below are run 30's. Timing, power and
+The commits after da0f03e add ECO 1 and leave the flow of the base and B0
+as it was (above): the figures below are run 30's. Timing, power and
 drop are the sign-off command's own figures. Paths and power that touch the
 SRAMs rest on their typical-only model and are estimates. The run record
 "B0 input hold: constraints read over the parasitics, release run 30"

@@ -2179,10 +2179,12 @@ pins of the added nets (DRT-0218). The stage fails if a violation is left
 after five rounds. The nets routed again are the touched nets and these
 neighbours, and sign-off counts them as ``nets_rerouted``.
 
-Routing only the touched nets again, with a routing blockage on each
-violation's box, was tried first. The blockages sit against the held wires
-and the pins of the touched nets, and the router left one and six
-violations after six passes, so that attempt was stopped. The neighbours
+Two ways of routing only the touched nets were tried first. With the
+other nets left plain, holding their wires but no route guides, the router
+again worked over the whole block. With a routing blockage on each
+violation's box, which sits against the held wires and the pins of the
+touched nets, the router left one and six violations after six passes.
+Both attempts were stopped. The neighbours
 that are routed again are therefore a departure from keeping every other
 net's wires, limited to the nets that the router's check finds against the
 new wires.

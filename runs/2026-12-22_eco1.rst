@@ -74,6 +74,9 @@ What failed on the way
   named exactly these nets.
 - Routing the touched nets again with a blockage on each violation's box
   did not converge: one and six violations were left after six passes.
+- Keeping every other net as a plain net with its wires, but without route
+  guides, made the router work over the whole block again (88 violations
+  at 60% of its first pass on the base), and was stopped there.
 
 Fix
 ---

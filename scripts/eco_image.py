@@ -5,9 +5,13 @@
 # klayout -zz -r scripts/eco_image.py -rd def=FINAL.DEF -rd lefs=A,B,C
 #   -rd nets=REROUTED_NETS.TXT -rd prefix=eco1_cell_ -rd out=PNG
 
+import os
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_support import Picture, read_def  # noqa: E402
 
 
 def fail(message):
@@ -24,15 +28,7 @@ if not def_file or not globals().get("lefs") or not globals().get("nets") or not
     fail("def, lefs, nets, prefix and out are required")
 rerouted = set(open(nets).read().split())
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split(",")
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.instance_property_name = 1
-options.lefdef_config.net_property_name = 1
-source = pya.Layout()
-source.read(def_file, options)
+source = read_def(def_file, lefs)
 top = source.top_cell()
 
 # New cells and the window around them
@@ -51,17 +47,11 @@ for box in new_cells:
 margin = round(MARGIN_UM / source.dbu)
 window = window.enlarged(margin, margin)
 
-picture = pya.Layout()
-picture.dbu = source.dbu
-cell = picture.create_cell("eco")
-layers = {}
-
-
-def layer(key):
-    if key not in layers:
-        layers[key] = picture.layer(len(layers) + 1, 0, key)
-    return layers[key]
-
+drawing = Picture(source.dbu, "eco")
+picture = drawing.layout
+cell = drawing.cell
+layers = drawing.layers
+layer = drawing.layer
 
 for box in others:
     if box.overlaps(window):

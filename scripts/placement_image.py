@@ -8,10 +8,14 @@
 # band is the height of the B0 band in um. The base's band is drawn inside
 # its south edge, and B0's, which its outline has given up, below it.
 
+import os
 import re
 import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_support import Picture, read_def  # noqa: E402
 
 UNITS = [
     # key, label, chain 0 colour, chain 1 colour
@@ -107,27 +111,14 @@ band_um = float(band)
 text = open(def_file).read()
 points, def_units = die_polygon(text)
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split(",")
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.instance_property_name = 1
-source = pya.Layout()
-source.read(def_file, options)
+source = read_def(def_file, lefs)
 top = source.top_cell()
 
-picture = pya.Layout()
-picture.dbu = 1.0 / def_units
-cell = picture.create_cell("placement")
-layers = {}
-
-
-def layer(key):
-    if key not in layers:
-        layers[key] = picture.layer(len(layers) + 1, 0, key)
-    return layers[key]
-
+drawing = Picture(1.0 / def_units, "placement")
+picture = drawing.layout
+cell = drawing.cell
+layers = drawing.layers
+layer = drawing.layer
 
 placed = []
 for inst in top.each_inst():

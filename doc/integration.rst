@@ -41,24 +41,23 @@ The four revisions are listed below.
    ========  ==========================  ========================  ===============================
    Revision  Die bounding box (um)       Build folder              Sign-off
    ========  ==========================  ========================  ===============================
-   Base      200.232 x 131.220           ``build/loach_ptm``       SIGNOFF PASS in run 30 (and
-                                                                   runs 26 and 28);
+   Base      200.232 x 131.220           ``build/loach_ptm``       SIGNOFF PASS in runs 30 and
+                                                                   34 (and runs 26 and 28);
                                                                    ``--release``: SIGNOFF PASS
-   B0        200.232 x 125.820           ``build/loach_ptm_b0``    SIGNOFF OPEN in run 30, not
+   B0        200.232 x 125.820           ``build/loach_ptm_b0``    SIGNOFF OPEN in runs 30 and
+                                                                   34, not
                                                                    signed off: the pin order
                                                                    item of the frozen check is
                                                                    open as a fault of that
                                                                    check, and the own pin
                                                                    comparison passes; every
                                                                    other check passes
-   Base      200.232 x 131.220           ``build/loach_ptm_eco1``  SIGNOFF PASS in run 33;
-   ECO 1                                                           ``--release``: SIGNOFF PASS
-                                                                   in run 32; release run not
-                                                                   yet made
-   B0 ECO 1  200.232 x 125.820           ``build/loach_ptm_b0_``   SIGNOFF PASS in run 33;
-                                         ``eco1``                  ``--release``: SIGNOFF PASS
-                                                                   in run 32; release run not
-                                                                   yet made
+   Base      200.232 x 131.220           ``build/loach_ptm_eco1``  SIGNOFF PASS in run 34, the
+   ECO 1                                                           release run of release 1.1;
+                                                                   ``--release``: SIGNOFF PASS
+   B0 ECO 1  200.232 x 125.820           ``build/loach_ptm_b0_``   SIGNOFF PASS in run 34, the
+                                         ``eco1``                  release run of release 1.1;
+                                                                   ``--release``: SIGNOFF PASS
    ========  ==========================  ========================  ===============================
 
 Each revision has its own sign-off configuration, and all four include the

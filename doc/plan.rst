@@ -2197,8 +2197,9 @@ acknowledge level's next state, which had 342.7 ps of setup and 46.2 ps of
 hold slack in the base (275.6 and 38.3 ps in B0, the flow's figures over the
 start's SPEF), and the rerouted neighbours keep their drivers and loads. The
 route stage reports the level's slack after the patch, and the final stage
-and sign-off time the whole block. A miss would fail sign-off, and the
-repair would then be sized and buffered on the rerouted nets alone. No clock
+and sign-off time the whole block. The stages have no repair step: a miss
+would fail sign-off, and a repair, sized and buffered on the rerouted nets
+alone, would have to be added to the route stage's rounds first. No clock
 net is touched, so no path gains skew from the change.
 
 24.5 Sign-off
@@ -2245,5 +2246,8 @@ and 33 both ECO revisions give SIGNOFF PASS, and in run 32 ``signoff run
 --release`` SIGNOFF PASS, with 4 cells added, 2 removed and none moved or
 resized, and 23 nets rerouted on the base and 20 on B0. Setup, hold, the
 port registers, the drop and the power stay those of the start. Release 1.1
-is built by one ``make signoff`` from an empty build folder, which has not
-yet been run.
+is built by run 34, one ``make signoff`` from an empty build folder on
+commit 57a26ee (run record "Release 1.1: run 34"). It rebuilt release 1.0's
+base and B0 byte for byte and both ECO revisions as in run 33: both give
+SIGNOFF PASS and ``signoff run --release`` SIGNOFF PASS, with every own check
+passed and their views read back.

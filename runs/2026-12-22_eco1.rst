@@ -175,4 +175,4 @@ keeping every other net's wires, and a cascade longer than five rounds
 would stop the stage; the base took all five. ``signoff run --release`` was
 not repeated in run 33. The run of ``make signoff`` from an empty build
 folder on the release commit, which builds release 1.0 again with both ECO
-revisions, has not been made.
+revisions, is run 34 (run record "Release 1.1: run 34").

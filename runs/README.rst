@@ -89,6 +89,12 @@ a figure that the stage does not produce.
        + ECO 1           base
    33  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    ECO 1
        + ECO 1           B0
+   34  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    release 1.1
+   34  cbff81a     12    sign-off, B0    +37.0      0         +4.4      0         0    7,201.57    release 1.1
+   34  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.26    release 1.1
+       + ECO 1           base
+   34  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    release 1.1
+       + ECO 1           B0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -171,6 +177,10 @@ commit 61f1ae6, whose route stage adds the router's check and the rounds.
 Run 33 built both ECO revisions again on commit 70edd11, whose ECO bench
 adds the sweep of both resets and whose synthesis stamp reads the patched
 RTL, and gave the same sign-off figures as run 32.
+Run 34 is one ``make signoff`` from an empty build folder on commit
+57a26ee at eight threads, the run of release 1.1. It rebuilt the base and B0
+of run 30 byte for byte and both ECO revisions of run 33 byte for byte, and
+its rows give the sign-off command's figures.
 
 2 Records
 =========
@@ -221,4 +231,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-22_eco1.rst``               ECO 1 on both routed databases: patch by
                                          signatures, touched nets routed with the rest
                                          held, neighbours in a violation routed again
+   ``2026-12-22_release11.rst``          release 1.1 run 34 from an empty build
+                                         folder: release 1.0 rebuilt byte for byte,
+                                         both ECO revisions signed off
    ====================================  ==============================================

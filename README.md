@@ -12,43 +12,55 @@ with an outline notched at its northeast quarter.
 
 ![Placement by chain and unit](runs/img/loach_ptm_placement.png)
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 is ECO 1: a functional change made on the routed databases of
 both release 1.0 revisions, so that a high-half table write whose SRAM write
 falls on the edge at which the core registers reset is performed once
 ("Loach-PTM Interface", section 4; "Loach-PTM Polar Transmit Modulator",
 section 24). The revisions `loach_ptm_eco1` (on the base) and
-`loach_ptm_b0_eco1` (on B0) carry the change; the base and B0 keep release
-1.0's function. The change lives in patches under `eco/eco1/` that make
-applies to a copy under `build/eco1/src`.
+`loach_ptm_b0_eco1` (on B0) carry the change; the base and B0 are release
+1.0's databases and keep its function. The change lives in patches under
+`eco/eco1/` that make applies to a copy under `build/eco1/src`.
 
-Release 1.0's flow is unchanged. Since commit da0f03e no file under `rtl/`,
-`flow/` or `constraints/`, no B0 stage script, `b0.mk` or `design.json` has
-changed, and the Makefile only includes `eco1.mk` in addition. On a copy of
-run 30's build folder, make found every base and B0 stage up to date by the
-content of its inputs and ran only the ECO stages. The release run will
-rebuild both from an empty folder, to be compared with run 30 byte for byte.
+Release 1.1 is built by run 34 of the run table (`runs/README.rst`, run
+record "Release 1.1: run 34"): one `make signoff THREADS=8 SIGNOFF_CORES=6
+SIGNOFF_ARGS=--record` from an empty build folder on commit 57a26ee, which
+built the base, B0 and both ECO revisions in 154.5 minutes. `signoff run
+--release` on all four configurations, `make views` and `make
+check-floorplan` then ran on the same build folder, and `make
+eco1-on-release` found the ECO bench failing in `core_reset_short` alone on
+release 1.0's RTL and run 34's base netlists. Timing, power and drop are the
+sign-off command's own figures. The commits after 57a26ee change documents
+and `signoff/pending`'s wording only.
 
-Release 1.1 is not yet built by a release run. Runs 32 and 33 built both ECO
-revisions on that copy (run record "ECO 1 on the routed base and B0: runs 31
-to 33"). Run 33, on commit 70edd11:
+Release 1.0 is rebuilt unchanged: run 34's base and B0 `final.odb` and
+`final.v` are byte for byte run 30's, their GDS record by record once the
+header dates are blanked, and their SPEF but for the date line. Since
+commit da0f03e no file under `rtl/`, `flow/` or `constraints/`, no B0 stage
+script, `b0.mk` or `design.json` has changed, and the Makefile only
+includes `eco1.mk` in addition.
 
-- `loach_ptm_eco1`: SIGNOFF PASS (29 checks passed, 5 not applicable);
-  run 32 on commit 61f1ae6, with the same layout, also gave `signoff run
-  --release` SIGNOFF PASS (30 passed). Every own check passes.
-- `loach_ptm_b0_eco1`: SIGNOFF PASS and, in run 32, `--release` SIGNOFF
-  PASS. Its `pin_order` item compares B0 with B0 and passes, so it has no
-  `tool:` row. Every own check passes.
-- The ECO added 4 cells and removed 2, moved and resized none, and routed
-  23 nets again on the base and 20 on B0: the touched nets and the
-  neighbours that the router's own check found against their new wires.
-  Setup, hold, port-register skew, drop and power are those of the start
-  to 0.1 ps and at the reported digits.
+What is signed off:
 
-Open for release 1.1: one `make signoff` from an empty build folder on the
-release commit, which builds the base, B0 and both ECO revisions (about
-four hours), then `--release` and `make views` on it.
+- `loach_ptm_eco1`: SIGNOFF PASS (29 checks passed, 5 not applicable), and
+  `signoff run --release`: SIGNOFF PASS (30 passed). Every own check passes,
+  and its views read back clean.
+- `loach_ptm_b0_eco1`: SIGNOFF PASS (29 passed), and `--release`:
+  SIGNOFF PASS (30 passed). Its `pin_order` item compares B0 with B0 and
+  passes, so it has no `tool:` row. Every own check passes, and its views read back clean.
+- The base of release 1.0 again: SIGNOFF PASS, `--release` SIGNOFF PASS.
+
+What is not signed off: B0, SIGNOFF OPEN on its `pin_order` tool row alone
+(below, under release 1.0), with `make compare-pins` standing in; run 34
+gave the same seven changes.
+
+The ECO added 4 cells and removed 2 on each start, moved and resized none,
+and routed 23 nets again on the base and 20 on B0: the touched nets and the
+neighbours that the router's own check found against their new wires.
+Setup, hold, port-register skew, drop and power are those of the start to
+0.1 ps and at the reported digits. The ECO stages contain no timing repair
+step, since none was needed (Weaknesses).
 
 ## Release 1.0
 
@@ -59,7 +71,8 @@ sign-off, builds B0 as a refit of the base's final database, signs both off
 and runs the own checks and the pin comparison. `signoff run --release`,
 `make check-floorplan` and `make views` then ran on the same build folder.
 The commits after da0f03e add ECO 1 and leave the flow of the base and B0
-as it was (above): the figures below are run 30's. Timing, power and
+as it was (above): the figures below are run 30's, which run 34 gave
+again on the same databases. Timing, power and
 drop are the sign-off command's own figures. Paths and power that touch the
 SRAMs rest on their typical-only model and are estimates. The run record
 "B0 input hold: constraints read over the parasitics, release run 30"
@@ -136,11 +149,14 @@ section 21.3).
 - The ECO route stage routes again, besides the touched nets, every net
   that the router's own check finds in a violation with their new wires,
   because the router does not keep convex corner spacing against held
-  wires: 11 neighbours on the base and 6 on B0 in run 33, found in five and
-  three rounds, of the five that the stage allows. Their wires are not the
-  start's.
-- The ECO stages repair no timing; the change left 310 ps of setup and
-  45 ps of hold on the changed register, and sign-off would fail a miss.
+  wires: 11 neighbours on the base and 6 on B0 in runs 33 and 34, found in
+  five and three rounds, of the five that the stage allows. Their wires are
+  not the start's.
+- The ECO stages have no timing repair step, where the specification of
+  the change asks for sizing and buffering on the touched nets: none was
+  needed, since the change left 310 ps of setup and 45 ps of hold on the
+  changed register and every target holds, but a miss would stop at
+  sign-off instead of being repaired.
 - `flow/clock_leaves.tcl` and `flow/cts.tcl` keep one 7-line stretch of the
   same shape, the move of a tap buffer for the port-register leaves and for
   the SRAM clocks.
@@ -164,8 +180,9 @@ takes effect.
 
 ### Targets
 
-The base and B0 columns are run 30's, the ECO 1 columns run 33's on commit
-70edd11 (`--release`: run 32, same layout).
+Every column is run 34's on commit 57a26ee, the release run of release 1.1.
+The base and B0 columns equal run 30's (release 1.0), whose databases run
+34 rebuilt byte for byte.
 
 | Target | Specification | Base | B0 | Base ECO 1 | B0 ECO 1 | Source |
 |---|---|---|---|---|---|---|
@@ -181,7 +198,7 @@ The base and B0 columns are run 30's, the ECO 1 columns run 33's on commit
 | Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | 59,233 synthesized (patched RTL), 58,737 placed | 59,233 synthesized, 58,408 placed | sign-off `size`, `placement` |
 | Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | sign-off `goals`, floorplan checks |
 | Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | 442 pins where the base has them | 442 pins where B0 has them | `make compare-pins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); every own check passes | SIGNOFF PASS; `--release` PASS (run 32) | SIGNOFF PASS; `--release` PASS (run 32) | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); `--release` SIGNOFF FAIL on it alone; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | `make signoff`, `signoff run --release` |
 
 Power of the base is 75.8 mW on the workload at TT. Of it, 11.8 mW is the
 standard cells' (clock tree 2.7, sequential 3.8, combinational 5.4), and
@@ -192,12 +209,13 @@ specification sets for IR and the locked limits add to every instance
 
 ## Status
 
-What is closed and open is listed below, from run 30 on commit da0f03e for
-release 1.0 and from runs 32 and 33 (commits 61f1ae6 and 70edd11) for ECO 1. The
-RTL was frozen at commit 3a18787 and changed once after the freeze, at
-commit cbff81a, for design review R16. The outline was derived again on the
-netlist of that RTL: 200.232 x 131.220 um with its 100.116 x 65.610 um
-notch, and B0 gives up the 20-row (5.40 um) band.
+What is closed and open is listed below, from run 34 on commit 57a26ee,
+the release run of release 1.1, which rebuilt run 30's release 1.0
+databases (commit da0f03e) byte for byte. The RTL was frozen at commit
+3a18787 and changed once after the freeze, at commit cbff81a, for design
+review R16; ECO 1 changes it only through `eco/eco1/rtl.patch`. The outline
+was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
+100.116 x 65.610 um notch, and B0 gives up the 20-row (5.40 um) band.
 
 | Item | State |
 |---|---|
@@ -207,21 +225,21 @@ notch, and B0 gives up the 20-row (5.40 um) band.
 | Testbench, eleven runs | all pass, on Verilator seeds 1 to 30 too |
 | Coverage, mutants | 373 of 373 lines, 155 of 155 branches; mutants 28 of 30 and 19 of 20, survivors listed above |
 | Gate simulation | 22 of 22 on the synthesized and the final netlist of each revision |
-| Outline | derived again at 51.49% and 55.97% ("Loach-PTM Polar Transmit Modulator", section 14.1); both floorplan checks pass  | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 |
-| Base layout and sign-off | run 30 from an empty build folder: SIGNOFF PASS; `--release`: SIGNOFF PASS |
+| Outline | derived again at 51.49% and 55.97% ("Loach-PTM Polar Transmit Modulator", section 14.1); both floorplan checks pass |
+| Base layout and sign-off | run 34 (and run 30) from an empty build folder: SIGNOFF PASS; `--release`: SIGNOFF PASS |
 | Base own checks | floorplan, SLVT share, port-register clocks and SRAM clock slew, scan shift and four-state reset pass; views read back clean |
 | B0 refit | built by `make b0` from the base's final database ("Loach-PTM Polar Transmit Modulator", section 23); its spreading holds the clock tree since commit 8ee7693, which cured the port-register skew of run 26 |
-| B0 sign-off | SIGNOFF OPEN in run 30: 28 checks passed, `frozen` open on `pin_order` (a `tool:` row), 5 not applicable; hold at the inputs, missed in run 28, met since the ECO stage reads the constraints over the SPEF (commit da0f03e) |
+| B0 sign-off | SIGNOFF OPEN in run 34 (and run 30): 28 checks passed, `frozen` open on `pin_order` (a `tool:` row), 5 not applicable; hold at the inputs, missed in run 28, met since the ECO stage reads the constraints over the SPEF (commit da0f03e) |
 | B0 own checks | floorplan check (55.97%), SLVT share 5.99%, port clocks (24.1 ps at SS), scan shift through 17 chains and the pin comparison pass; views read back clean |
-| B0 pin order | open with a `tool:` reason, run again in run 30 (seven changes, named in `signoff/pending`); `make compare-pins` passes |
-| Hand-off views | `make views` built both revisions' sets from run 30 and read them back: both pass (largest output pin capacitance 0.29 fF base, 0.30 fF B0) |
+| B0 pin order | open with a `tool:` reason, run again in run 34 (seven changes, named in `signoff/pending`); `make compare-pins` passes |
+| Hand-off views | `make views` built the sets of all four revisions in run 34 and read them back: all pass (largest output pin capacitance 0.29 fF on the base and its ECO, 0.30 fF on B0 and its ECO) |
 | Skew on the worst setup paths | recorded before and after the tap feed ("Loach-PTM Polar Transmit Modulator", section 19.5); not lowered after routing |
-| Release 1.0 | built by run 30 on commit da0f03e: base signed off (SIGNOFF PASS, `--release` PASS); B0 SIGNOFF OPEN on the `tool:` row alone, with `make compare-pins` standing in |
+| Release 1.0 | built by run 30 on commit da0f03e, rebuilt byte for byte by run 34: base signed off (SIGNOFF PASS, `--release` PASS); B0 SIGNOFF OPEN on the `tool:` row alone, with `make compare-pins` standing in |
 | ECO 1 specification and review | interface and plan give the new outcome for the ECO revisions and keep release 1.0's; the fix was reviewed before its RTL patch (R17 to R20), and R20's wording is in the interface |
 | ECO 1 bench | patched bench: `core_reset_short` sweeps the core reset across a high half with either bank active, `reg_reset` sweeps both resets; passes on the patched RTL, and `make eco1-on-release` finds `core_reset_short` alone failing on release 1.0's RTL, synthesized and final netlists |
-| ECO 1 layout | `make eco1` and `make b0-eco1` on run 30's databases (runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
-| ECO 1 sign-off | both revisions SIGNOFF PASS (run 33) and `--release` SIGNOFF PASS (run 32); every own check passes; views of both built and read back (run 33) |
-| Release 1.1 | open: one `make signoff` from an empty build folder on the release commit, with `--release` and `make views` on it |
+| ECO 1 layout | `make eco1` and `make b0-eco1` on the final databases of the base and B0 (run 34, as runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
+| ECO 1 sign-off | both revisions SIGNOFF PASS and `--release` SIGNOFF PASS in run 34; every own check passes; views of both built and read back |
+| Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
 
 ## Use
 

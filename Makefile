@@ -39,38 +39,48 @@ $(1)/$(2).hash: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-content_stamp = $(call content_stamp_in,$(BUILD),$(1),$(2))
+# Stamps of the place and route stages of one revision. Arguments: build
+# folder, constraint files.
+define flow_stamps
+$(eval $(call content_stamp_in,$(1),floorplan,$(1)/synth.hash flow/floorplan.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),pdn,$(1)/floorplan.hash flow/pdn.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),scan,$(1)/pdn.hash flow/scan.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),global_place,$(1)/scan.hash flow/global_place.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),repair_place,$(1)/global_place.hash flow/repair_place.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),detail_place,$(1)/repair_place.hash flow/detail_place.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),scan_stitch,$(1)/detail_place.hash flow/scan_stitch.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),cts,$(1)/scan_stitch.hash flow/cts.tcl flow/clock_leaves.tcl scripts/path_skew.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),vt_swap,$(1)/cts.hash flow/vt_swap.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),global_route,$(1)/vt_swap.hash flow/global_route.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),detail_route,$(1)/global_route.hash flow/detail_route.tcl flow/annotated.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),eco,$(1)/detail_route.hash flow/eco.tcl flow/annotated.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),final,$(1)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(2)))
+$(eval $(call content_stamp_in,$(1),gds,$(1)/final.hash flow/gds_wires.py flow/gds_patch.py))
+endef
 
-$(eval $(call content_stamp,synth,$(RTL) flow/config.mk))
-$(eval $(call content_stamp,floorplan,$(BUILD)/synth.hash flow/floorplan.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,pdn,$(BUILD)/floorplan.hash flow/pdn.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,scan,$(BUILD)/pdn.hash flow/scan.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,global_place,$(BUILD)/scan.hash flow/global_place.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,repair_place,$(BUILD)/global_place.hash flow/repair_place.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,detail_place,$(BUILD)/repair_place.hash flow/detail_place.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,scan_stitch,$(BUILD)/detail_place.hash flow/scan_stitch.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,cts,$(BUILD)/scan_stitch.hash flow/cts.tcl flow/clock_leaves.tcl scripts/path_skew.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,vt_swap,$(BUILD)/cts.hash flow/vt_swap.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,global_route,$(BUILD)/vt_swap.hash flow/global_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,detail_route,$(BUILD)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,eco,$(BUILD)/detail_route.hash flow/eco.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,final,$(BUILD)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp,gds,$(BUILD)/final.hash flow/gds_wires.py flow/gds_patch.py))
+$(eval $(call content_stamp_in,$(BUILD),synth,$(RTL) flow/config.mk))
+$(eval $(call flow_stamps,$(BUILD),$(SDC_FILES)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synth: $(BUILD)/synth.v
+# Arguments: build folder, configuration, source files in place of the
+# configuration's own.
+define synth_rule
+$(1)/synth.v: $(1)/synth.hash
+	@mkdir -p $(1)/logs $(1)/reports
+	rm -rf $(1)/orfs
+	$(TIMED) $$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(2) \
+	  WORK_HOME=$(CURDIR)/$(1)/orfs NUM_CORES=$(THREADS) $(if $(3),VERILOG_FILES="$(addprefix $(CURDIR)/,$(3))") \
+	  $(CURDIR)/$(1)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v > $(1)/logs/synth.log 2>&1
+	cp $(1)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v $$@
+	cp $(1)/orfs/reports/asap7/loach_ptm/base/synth_stat.txt $(1)/reports/synth_stat.txt
+endef
 
-$(BUILD)/synth.v: $(BUILD)/synth.hash
-	@mkdir -p $(LOGS) $(BUILD)/reports
-	rm -rf $(BUILD)/orfs
-	$(TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS) \
-	  $(CURDIR)/$(BUILD)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v > $(LOGS)/synth.log 2>&1
-	cp $(BUILD)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v $@
-	cp $(BUILD)/orfs/reports/asap7/loach_ptm/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+$(eval $(call synth_rule,$(BUILD),flow/config.mk))
+
+synth: $(BUILD)/synth.v
 
 # ----------------------------------------------------------------------------
 # OpenROAD stages
@@ -89,28 +99,31 @@ $(1)/$(2).odb: $(1)/$(2).hash | $(4)
 	@tail -1 $(1)/logs/$(2).log
 endef
 
-openroad_stage = $(call stage_rule,$(BUILD),$(1),flow/$(1).tcl,$(2),$(STAGE_ENV))
-
-$(eval $(call openroad_stage,floorplan,$(BUILD)/synth.v))
-$(eval $(call openroad_stage,pdn,$(BUILD)/floorplan.odb))
-$(eval $(call openroad_stage,scan,$(BUILD)/pdn.odb))
-$(eval $(call openroad_stage,global_place,$(BUILD)/scan.odb))
-$(eval $(call openroad_stage,repair_place,$(BUILD)/global_place.odb))
-$(eval $(call openroad_stage,detail_place,$(BUILD)/repair_place.odb))
-
-$(eval $(call openroad_stage,scan_stitch,$(BUILD)/detail_place.odb))
-$(eval $(call openroad_stage,cts,$(BUILD)/scan_stitch.odb))
-$(eval $(call openroad_stage,vt_swap,$(BUILD)/cts.odb))
-$(eval $(call openroad_stage,global_route,$(BUILD)/vt_swap.odb))
-$(eval $(call openroad_stage,detail_route,$(BUILD)/global_route.odb))
-$(eval $(call openroad_stage,eco,$(BUILD)/detail_route.odb))
-$(eval $(call openroad_stage,final,$(BUILD)/eco.odb))
+# The place and route stages of one revision. Arguments: build folder,
+# environment.
+define flow_stages
+$(call stage_rule,$(1),floorplan,flow/floorplan.tcl,$(1)/synth.v,$(2))
+$(call stage_rule,$(1),pdn,flow/pdn.tcl,$(1)/floorplan.odb,$(2))
+$(call stage_rule,$(1),scan,flow/scan.tcl,$(1)/pdn.odb,$(2))
+$(call stage_rule,$(1),global_place,flow/global_place.tcl,$(1)/scan.odb,$(2))
+$(call stage_rule,$(1),repair_place,flow/repair_place.tcl,$(1)/global_place.odb,$(2))
+$(call stage_rule,$(1),detail_place,flow/detail_place.tcl,$(1)/repair_place.odb,$(2))
+$(call stage_rule,$(1),scan_stitch,flow/scan_stitch.tcl,$(1)/detail_place.odb,$(2))
+$(call stage_rule,$(1),cts,flow/cts.tcl,$(1)/scan_stitch.odb,$(2))
+$(call stage_rule,$(1),vt_swap,flow/vt_swap.tcl,$(1)/cts.odb,$(2))
+$(call stage_rule,$(1),global_route,flow/global_route.tcl,$(1)/vt_swap.odb,$(2))
+$(call stage_rule,$(1),detail_route,flow/detail_route.tcl,$(1)/global_route.odb,$(2))
+$(call stage_rule,$(1),eco,flow/eco.tcl,$(1)/detail_route.odb,$(2))
+$(call stage_rule,$(1),final,flow/final.tcl,$(1)/eco.odb,$(2))
 
 # The scan stitch stage writes the chain record, and the clock tree stage
 # writes it again when it stitches the chains in leaf order. A rule that
 # copies the record must wait for the second: with -j 2, run 18's B0 took
 # the first, and its final stage failed on the chain trace.
-$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb
+$(1)/scan_chains.txt: $(1)/cts.odb
+endef
+
+$(eval $(call flow_stages,$(BUILD),$(STAGE_ENV)))
 
 floorplan:   $(BUILD)/floorplan.odb
 pdn:         $(BUILD)/pdn.odb
@@ -244,3 +257,4 @@ include tests.mk
 include checks.mk
 include views.mk
 include eco1.mk
+include g1200.mk

@@ -7,44 +7,45 @@ B0_ENV := BASE_DIR=$(BUILD) BUILD_DIR=$(B0) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FIL
 .PHONY: b0 b0-floorplan b0-place b0-route b0-final b0-gds
 
 # ----------------------------------------------------------------------------
-# Content stamps
-# ----------------------------------------------------------------------------
-
-# The refit starts again whenever the base's final database would change.
-$(eval $(call content_stamp_in,$(B0),floorplan,$(BUILD)/final.hash eco/b0_outline.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),pdn,$(B0)/floorplan.hash flow/pdn.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),place,$(B0)/pdn.hash eco/b0_place.tcl flow/clock_leaves.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),global_route,$(B0)/place.hash flow/global_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),detail_route,$(B0)/global_route.hash flow/detail_route.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),eco,$(B0)/detail_route.hash flow/eco.tcl flow/annotated.tcl eco/b0_eco.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),final,$(B0)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)))
-$(eval $(call content_stamp_in,$(B0),gds,$(B0)/final.hash flow/gds_wires.py flow/gds_patch.py))
-
-# ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-# The outline stage reads the base's final database. The route and final
-# stages are the base's own scripts, run in the B0 folder, and the ECO stage
-# runs the base's before its own Vt swaps.
-$(eval $(call stage_rule,$(B0),floorplan,eco/b0_outline.tcl,$(BUILD)/final.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),pdn,flow/pdn.tcl,$(B0)/floorplan.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),place,eco/b0_place.tcl,$(B0)/pdn.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),global_route,flow/global_route.tcl,$(B0)/vt_swap.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),detail_route,flow/detail_route.tcl,$(B0)/global_route.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),eco,eco/b0_eco.tcl,$(B0)/detail_route.odb,$(B0_ENV)))
-$(eval $(call stage_rule,$(B0),final,flow/final.tcl,$(B0)/eco.odb $(B0)/scan_chains.txt,$(B0_ENV)))
-$(eval $(call gds_rule,$(B0)))
+# Arguments: build folder, base folder, environment, constraint files. The
+# refit starts again whenever the base's final database would change. The
+# outline stage reads the base's final database. The route and final stages
+# are the base's own scripts, run in the B0 folder, and the ECO stage runs
+# the base's before its own Vt swaps.
+define b0_revision
+$(eval $(call content_stamp_in,$(1),floorplan,$(2)/final.hash eco/b0_outline.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),pdn,$(1)/floorplan.hash flow/pdn.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),place,$(1)/pdn.hash eco/b0_place.tcl flow/clock_leaves.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),global_route,$(1)/place.hash flow/global_route.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),detail_route,$(1)/global_route.hash flow/detail_route.tcl flow/annotated.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),eco,$(1)/detail_route.hash flow/eco.tcl flow/annotated.tcl eco/b0_eco.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),final,$(1)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),gds,$(1)/final.hash flow/gds_wires.py flow/gds_patch.py))
+
+$(call stage_rule,$(1),floorplan,eco/b0_outline.tcl,$(2)/final.odb,$(3))
+$(call stage_rule,$(1),pdn,flow/pdn.tcl,$(1)/floorplan.odb,$(3))
+$(call stage_rule,$(1),place,eco/b0_place.tcl,$(1)/pdn.odb,$(3))
+$(call stage_rule,$(1),global_route,flow/global_route.tcl,$(1)/vt_swap.odb,$(3))
+$(call stage_rule,$(1),detail_route,flow/detail_route.tcl,$(1)/global_route.odb,$(3))
+$(call stage_rule,$(1),eco,eco/b0_eco.tcl,$(1)/detail_route.odb,$(3))
+$(call stage_rule,$(1),final,flow/final.tcl,$(1)/eco.odb $(1)/scan_chains.txt,$(3))
+$(call gds_rule,$(1))
 
 # The base's global route stage reads the database of its Vt stage, which
 # the refit does not have. Its placement stands under that name.
-$(B0)/vt_swap.odb: $(B0)/place.odb
-	ln -sf place.odb $@
+$(1)/vt_swap.odb: $(1)/place.odb
+	ln -sf place.odb $$@
 
 # The chains keep the base's order, and the final stage traces them against
 # this record.
-$(B0)/scan_chains.txt: $(BUILD)/scan_chains.txt $(B0)/final.hash
-	cp $< $@
+$(1)/scan_chains.txt: $(2)/scan_chains.txt $(1)/final.hash
+	cp $$< $$@
+endef
+
+$(eval $(call b0_revision,$(B0),$(BUILD),$(B0_ENV),$(SDC_FILES)))
 
 b0-floorplan: $(B0)/pdn.odb
 b0-place:     $(B0)/place.odb

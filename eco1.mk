@@ -46,14 +46,8 @@ $(ECO1_RTL): $(ECO1_SRC)/applied
 
 $(eval $(call content_stamp_in,$(ECO1_DIR),synth,$(ECO1_RTL) flow/config.mk))
 
-$(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.hash | $(ECO1_SRC)/applied
-	@mkdir -p $(ECO1_LOGS)
-	rm -rf $(ECO1_DIR)/orfs
-	$(TIMED) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(CURDIR)/$(ECO1_DIR)/orfs NUM_CORES=$(THREADS) \
-	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_RTL))" \
-	  $(CURDIR)/$(ECO1_DIR)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v > $(ECO1_LOGS)/synth.log 2>&1
-	cp $(ECO1_DIR)/orfs/results/asap7/loach_ptm/base/1_2_yosys.v $@
+$(eval $(call synth_rule,$(ECO1_DIR),flow/config.mk,$(ECO1_RTL)))
+$(ECO1_DIR)/synth.v: | $(ECO1_SRC)/applied
 
 eco1-synth: $(ECO1_DIR)/synth.v
 

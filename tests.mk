@@ -47,8 +47,8 @@ signoff-b0: $(B0)/final.gds $(B0)/final.odb $(BUILD)/synth.v
 	signoff run signoff/loach_ptm_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_b0
 
 signoff:
-	$(MAKE) -k -j 2 signoff-base signoff-b0 signoff-eco1 signoff-b0-eco1 \
-	  checks checks-b0 checks-eco1 checks-b0-eco1 compare-pins
+	$(MAKE) -k -j 2 signoff-base signoff-b0 signoff-eco1 signoff-b0-eco1 signoff-g1200 signoff-b0-g1200 \
+	  checks checks-b0 checks-eco1 checks-b0-eco1 checks-g1200 checks-b0-g1200 compare-pins
 
 # ----------------------------------------------------------------------------
 # Everything CI runs

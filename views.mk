@@ -12,7 +12,7 @@ VIEW_INPUTS  := flow/views.tcl flow/annotated.tcl scripts/write_pin_list.py scri
                 $(SESSION) $(SDC_FILES)
 VIEW_COPIES  := gds lef v spef
 
-.PHONY: views views-base views-b0 views-eco1 views-b0-eco1 test-check-views test-abstract-outline
+.PHONY: views views-base views-b0 views-eco1 views-b0-eco1 views-g1200 views-b0-g1200 test-check-views test-abstract-outline
 
 # ----------------------------------------------------------------------------
 # One session of views.tcl
@@ -34,23 +34,23 @@ endef
 # ----------------------------------------------------------------------------
 
 # Arguments: revision, build folder, view folder, view folder of the revision
-# whose pin names must match
+# whose pin names must match, constraint folder
 define view_set
-$$(eval $$(call content_stamp_in,$(2),views,$(2)/final.hash $(VIEW_INPUTS)))
+$$(eval $$(call content_stamp_in,$(2),views,$(2)/final.hash $(VIEW_INPUTS) $(wildcard $(5)/*.sdc)))
 
 $(2)/final.v $(2)/final.spef $(2)/final.sdc $(2)/loach_ptm.lef: $(2)/final.odb
 
 $(3)/loach_ptm_%.lib: $(2)/views.hash | $(2)/$(VIEW_STAGE).odb
-	$$(call view_session,$(2),views_$$*,SDC_FILE=$(SDC) VIEW_CORNER=$$*)
+	$$(call view_session,$(2),views_$$*,SDC_FILE=$(5)/loach_ptm_func.sdc VIEW_CORNER=$$*)
 
-$(3)/loach_ptm_%.sdc: $(2)/views.hash constraints/loach_ptm_%.sdc | $(2)/$(VIEW_STAGE).odb
-	$$(call view_session,$(2),views_$$*_sdc,SDC_FILE=constraints/loach_ptm_$$*.sdc VIEW_MODE=$$*)
+$(3)/loach_ptm_%.sdc: $(2)/views.hash $(5)/loach_ptm_%.sdc | $(2)/$(VIEW_STAGE).odb
+	$$(call view_session,$(2),views_$$*_sdc,SDC_FILE=$(5)/loach_ptm_$$*.sdc VIEW_MODE=$$*)
 
 # Clock insertion delay for the chip's tree, one session a corner
 $(3)/loach_ptm_latency_%.rpt: $(2)/views.hash | $(2)/final.odb
 	@mkdir -p $(2)/logs $$(@D)
 	LATENCY_CORNER=$$* LATENCY_DATABASE=$(2)/final.odb LATENCY_SPEF=$(2)/final.spef LATENCY_REPORT=$$@ \
-	  BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) \
+	  BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(5)/loach_ptm_func.sdc \
 	  $(OPENROAD) scripts/clock_latency.tcl > $(2)/logs/latency_$$*.log 2>&1 \
 	  || { tail -20 $(2)/logs/latency_$$*.log; rm -f $$@; exit 1; }
 
@@ -83,16 +83,18 @@ views-$(1): $(foreach corner,$(VIEW_CORNERS),$(3)/loach_ptm_$(corner).lib) \
 	  --final-sdc $(2)/final.sdc $(if $(4),--same-pins $(4)/loach_ptm_pins.csv)
 endef
 
-$(eval $(call view_set,base,$(BUILD),$(BASE_VIEWS),))
-$(eval $(call view_set,b0,$(B0),$(B0_VIEWS),$(BASE_VIEWS)))
-$(eval $(call view_set,eco1,build/loach_ptm_eco1,build/loach_ptm_eco1/views,$(BASE_VIEWS)))
-$(eval $(call view_set,b0-eco1,build/loach_ptm_b0_eco1,build/loach_ptm_b0_eco1/views,$(B0_VIEWS)))
+$(eval $(call view_set,base,$(BUILD),$(BASE_VIEWS),,constraints))
+$(eval $(call view_set,b0,$(B0),$(B0_VIEWS),$(BASE_VIEWS),constraints))
+$(eval $(call view_set,eco1,build/loach_ptm_eco1,build/loach_ptm_eco1/views,$(BASE_VIEWS),constraints))
+$(eval $(call view_set,b0-eco1,build/loach_ptm_b0_eco1,build/loach_ptm_b0_eco1/views,$(B0_VIEWS),constraints))
+$(eval $(call view_set,g1200,build/loach_ptm_g1200,build/loach_ptm_g1200/views,$(BASE_VIEWS),constraints/g1200))
+$(eval $(call view_set,b0-g1200,build/loach_ptm_b0_g1200,build/loach_ptm_b0_g1200/views,$(B0_VIEWS),constraints/g1200))
 
 # ----------------------------------------------------------------------------
 # Hand-off sets
 # ----------------------------------------------------------------------------
 
-views: views-base views-b0 views-eco1 views-b0-eco1
+views: views-base views-b0 views-eco1 views-b0-eco1 views-g1200 views-b0-g1200
 
 test-check-views:
 	bash tests/test_check_views.sh

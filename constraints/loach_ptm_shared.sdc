@@ -47,7 +47,7 @@ set core_capture [get_pins {core_regs.request_sync.first_stage*/D core_regs.capt
 # request level is high, and the core takes them only after the request has
 # passed two synchronizer stages. One functional clk_core period bounds the
 # skew among these bits and the request, so no clock relation is timed.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_reg] -to $core_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to $core_capture
 # Hold is meaningless between unrelated clocks, and the held words do not change
 # while they are read.
 set_false_path -hold -from [get_clocks clk_reg] -to $core_capture
@@ -61,7 +61,7 @@ set bridge_capture [get_pins {bridge.acknowledge_sync.first_stage*/D bridge.reg_
 # The core holds its read data stable while its acknowledge level is high, and
 # the bridge takes it only after the acknowledge has passed two synchronizer
 # stages. The same one-period bound as the request side applies.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to $bridge_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $bridge_capture
 # Hold is meaningless between unrelated clocks, and the read data does not
 # change while it is read.
 set_false_path -hold -from [get_clocks clk_core] -to $bridge_capture
@@ -79,6 +79,6 @@ set reset_ends  [get_pins {core_reset_sync.*/RESETN bridge_reset_sync.*/RESETN p
 # for the status register, and rst_reg_n the core through the port reset
 # synchronizer. A bound of one functional clk_core period keeps the
 # reset wires short without relating them to either clock.
-set_max_delay 941 -ignore_clock_latency -from $reset_ports -to $reset_ends
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_ends
 # The synchronizers take the release, so no hold relation to a clock exists.
 set_false_path -hold -from $reset_ports -to $reset_ends

@@ -4,6 +4,12 @@
 
 source /opt/signoff/sdc.tcl
 
+# The crossings are bounded by the functional core period, which a speed
+# grade's own constraints set before they source this file.
+if {![info exists core_period]} {
+  set core_period 941
+}
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------

@@ -14,9 +14,12 @@ run after the RTL freeze and changed the frozen RTL. R17 is the weakness that
 ECO 1 removes (plan, section 24). The fix was reviewed before its RTL patch,
 from the specification and the fix alone, by working resets of either clock
 domain and of both across every kind of access, and an access in the first
-cycle after each reset, through it. That review gave R18 to R20. Each finding is covered by a testbench
-run or a flow report, named in the last column. Runs of the testbench are named
-by their ``+test`` argument.
+cycle after each reset, through it. That review gave R18 to R20. Findings
+R21 to R27 came from a review of the 1.2 GHz grade (plan, section 25), made
+from the specification and the plan alone before the grade's first routed
+run, so their covering runs are still open. Each finding is covered by a
+testbench run or a flow report, named in the last column. Runs of the
+testbench are named by their ``+test`` argument.
 
 2 Findings
 ==========
@@ -223,6 +226,133 @@ The findings, their fixes and their coverage are listed below.
      - ``reg_reset`` of the ECO bench: both pins falling together after
        edges 0 to 4 across a register write, a COMMIT and a high half with
        either bank active
+   * - R21
+     - The Vt stage gives an SLVT twin to every LVT data cell on a path with
+       less than 80 ps of setup slack. It exempts flops, clock gates, tie
+       cells and taps, but not the hold buffers of the clock tree stage
+       (1,015 in run 28), so a hold buffer on such a path loses delay at FF,
+       although the stage assumes that the clock tree stage's hold repair
+       stands. At 833 ps the guarded paths hold 7,466 data cells (plan,
+       section 25.2). In run 11 the 4,750 cells swapped at 941 ps needed 170
+       new hold buffers on 150 endpoints. The new LVT buffers land mostly on
+       endpoints with less than 80 ps of setup slack, and the stage does not
+       fail on a hold miss that its repair leaves.
+     - medium
+     - The Vt stage and step 9 of the B0 refit leave the buffers of every
+       hold repair in LVT. The Vt stage reports its hold buffers and the
+       hold misses left at SS and FF, and fails on a miss.
+     - The grade's Vt stage report (SLVT share, hold buffers, worst hold at
+       FF) and grade sign-off hold at FF. Open.
+   * - R22
+     - The SRAM tap still aims 60 ps ahead of the driving flops at FF, a
+       value fixed in the clock tree stage for 941 ps. The worst address path
+       of run 34 at 833 ps gives 129.2 ps to the early SRAM clock at SS
+       (launch 294.8 ps, capture 165.6 ps) and keeps +24.9 ps. Hold at the
+       SRAM pins needs a lead of only about 55 + 8 - 30 = 33 ps at FF, and
+       the worst SRAM input kept +29.7 ps of hold at FF in run 11. The
+       +24.9 ps also rests on the typical-only view. Its setup check of
+       55.0 ps is 50 ps derated by 10%, and if the macro slows from TT to SS
+       as the routed clock tree of run 11 does (273.9 / 203.6 = 1.35), the
+       check becomes 50 x 1.35 = 67 ps and takes 12 ps of the margin.
+       Section 25.5 does not mark the figure as an estimate.
+     - medium
+     - The lead becomes a grade setting chosen from both checks. A lead of
+       45 ps at FF keeps about 15 ps of the SRAM hold slack and returns about
+       25 ps at SS, because the SS lead is about 1.65 times the FF lead (plan,
+       section 19.2). The address path keeps at least 12 ps of setup slack
+       beyond the derated check, and the SRAM figures of section 25 are
+       marked as estimates.
+     - SRAM lead table of ``scripts/check_port_clocks.tcl`` at SS and FF,
+       and grade sign-off setup at SS and hold at FF on the SRAM pins, as
+       estimates on the typical-only view. Open.
+   * - R23
+     - With the base grid the drop on VDD is expected at 14.6 mV (2.08%),
+       and section 25.5 refers the change to a section 25.6 that does not
+       exist. The grade's flow settings halve the M6 and M7 pitch to 5.4 um
+       over the whole core, not only where the SRAMs draw their current. The
+       M7 strap pairs (two 0.544 um straps 0.128 um apart) then take 22.5% of
+       M7 instead of 11.3%, and the M6 pairs 12.4% instead of 6.2%. The
+       change was declined in section 15 for its cost of 20% of M7 to
+       signals, and the grade is denser, with clocks on M4 to M7 and signals
+       that cross the SRAMs on M5 to M7 alone. The settings quote an estimate
+       of 19.7 to 7.1 mV at 8.4 mW per SRAM, but the estimate script sets
+       5 mW per SRAM in place of its Liberty power, so ``make
+       ir-estimate-g1200`` cannot reproduce it, and no run record holds it.
+     - medium
+     - Section 25.6 gives the grid and its derivation. The denser M6 and M7
+       straps are confined to the SRAM rows and their halos, or the grade's
+       global route shows their cost. The estimate takes the SRAM power as a
+       setting (5 mW and 27.0 / 8 = 3.4 mW of Liberty power at 1.2 GHz), and
+       its figures stand in a run record as estimates.
+     - The grade's global route congestion report and detailed route
+       violations, and grade sign-off static drop on both rails, an estimate
+       on the typical-only view. Open.
+   * - R24
+     - Section 25.5 says that the ports keep their margins of run 34. The
+       ``fe_``, ``dac_`` and ``pm_`` budgets are fixed in ps, so each of their
+       paths loses the whole 108 ps of the period. The functional budget of
+       ``scan_in`` and ``scan_out`` bits 0 to 15 is 40% of the period, which
+       becomes 333.2 ps and cuts their internal time from 564.6 to 499.8 ps,
+       and the crossing bounds fall to 833 ps. Sections 16.3 and 16.4 still
+       give 376.4 and 941 ps, and no table gives the grade's values. The
+       paths still pass at 833 ps, with slacks of +281.4 ps at the inputs
+       and of +161.3 ps at the ``pm_`` outputs (section 25.2).
+     - low
+     - One table gives the grade's functional budgets and exception bounds
+       (scan ports 333.2 ps, crossings and reset pins 833 ps), with the port
+       slacks at 833 ps in place of the claim.
+     - Grade sign-off port budgets, and ``scripts/unit_paths.tcl`` on the
+       grade's final database. Open.
+   * - R25
+     - The refit takes one row in three above and below the chain 0 SRAMs
+       (5.40 of 16.64 um of rows), so cells at the SE quarter's average of
+       57.8% of the rows (run 22) stand at about 57.8 / 0.675 = 85.6% there
+       before spreading, and at 87.3% with the 2% of cell area that synthesis
+       at 833 ps adds. In release 1.0 the refit cost 10.7 ps of setup
+       (+47.7 ps on the base, +37.0 ps on B0, run 30), and step 9 once
+       recovered a path left 1.8 ps short. In the grade the Vt stage has
+       already swapped every LVT data cell on a path under 80 ps, so step 9
+       finds mostly SLVT cells on the paths that the refit pushes under
+       10 ps, and the repairs before it size and buffer in LVT alone.
+       Section 25.5 gives the grade's B0 no setup budget.
+     - medium
+     - The plan sets the setup slack that the grade's final database must
+       keep for the refit, at least the 10.7 ps of release 1.0, and the
+       grade's Vt stage guard is raised until the grade keeps it. The refit's
+       place stage reports the row use of the compressed strip after
+       spreading.
+     - The grade's B0 place and ECO stage reports (setup before and after
+       step 9, cells swapped) and grade B0 sign-off setup at SS. Open.
+   * - R26
+     - Step 9 of the refit swaps after the last hold repair, has no stop at
+       the SLVT cap, and fails only when hold reads below 0 ps in the flow.
+       The ECO stage keeps 5 ps of hold margin because the flow, with one
+       reference register for SS and FF, can read input hold above sign-off
+       (-1.0 against -2.3 ps at SS on ``scan_in[15]`` of run 28's B0, plan,
+       section 21.3). A swap that leaves the flow between 0 and 1.3 ps thus
+       passes step 9 and fails sign-off. Section 25.5 says that the grade's
+       B0 holds input hold to sign-off's reading at every corner, but the
+       flow times SS and FF only and picks one register for both.
+     - medium
+     - Step 9 keeps the ECO stage's 5 ps hold margin at SS and FF, undoes a
+       swap that breaks it, and stops at 26% SLVT as the Vt stage does. The
+       plan states the 5 ps margin at SS and FF as the flow's means for input
+       hold and leaves TT to sign-off.
+     - The grade's B0 ECO stage report (cells swapped, hold after the swaps)
+       and grade B0 sign-off hold at SS, TT and FF on the inputs. Open.
+   * - R27
+     - The grade's B0 keeps ``pin_order`` against the grade's final
+       database, which has the base's outline, so the check finds the same
+       seven changes as for B0 (``pm_ch1_phase0[0]`` to ``[3]`` counted on
+       the other side of the new mid-height, 68.31 against 65.61 um). The
+       pending list holds the ``tool:`` row for ``loach_ptm_b0`` alone, so
+       the grade's B0 gives SIGNOFF FAIL instead of OPEN.
+     - low
+     - Once a run shows the seven changes, a row for
+       ``loach_ptm_b0_g1200:frozen:pin_order`` with the same reason is added,
+       and the pin comparison against the grade stands in for the item.
+     - Grade B0 sign-off ``frozen`` check and ``make
+       compare-pins-b0-g1200``. Open.
 
 3 Results
 =========
@@ -280,6 +410,15 @@ a row names another run.
    R19   Closed by the RTL patch
    R20   ``reg_reset`` of the ECO bench passes on the patched and on the
          released RTL; the interface states the outcome
+   R21   Open, no run of the grade yet
+   R22   Open, no run of the grade yet
+   R23   Open, no run of the grade yet. The estimate quoted in the
+         grade's flow settings has no run record
+   R24   Open, no run of the grade yet. Run 34 at 833 ps gives +281.4 ps
+         at the inputs and +161.3 ps at the outputs
+   R25   Open, the grade's B0 is not built
+   R26   Open, the grade's B0 is not built
+   R27   Open, the grade's B0 is not built
    ====  ==============================================================
 
 Release 1.0's databases keep R17, and the ECO 1 revisions remove it. In

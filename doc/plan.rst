@@ -2251,3 +2251,182 @@ commit 57a26ee (run record "Release 1.1: run 34"). It rebuilt release 1.0's
 base and B0 byte for byte and both ECO revisions as in run 33: both give
 SIGNOFF PASS and ``signoff run --release`` SIGNOFF PASS, with every own check
 passed and their views read back.
+
+25 1.2 GHz grade
+================
+
+25.1 Grade and revisions
+------------------------
+
+The grade runs ``clk_core`` at 833 ps (1.2 GHz, 2.4 GS/s per chain) with
+release 1.1's function: the RTL with ECO 1's patch, checked by the bench
+with ECO 1's bench patch. It changes no RTL. The period is reached by
+synthesis, grid, threshold voltage, clock tree, placement and routing. Every
+other target stays as section 16 gives it, and the grade's limits files
+differ from the base's only in the period and in the bench's throughput of
+at least 2,400 MS/s per chain.
+
+.. table:: Grade revisions
+
+   =======================  ===================================  ======================================
+   Revision                 Start                                Sign-off configuration
+   =======================  ===================================  ======================================
+   ``loach_ptm_g1200``      ECO 1 RTL, full flow at 833 ps       ``signoff/loach_ptm_g1200.toml``
+   ``loach_ptm_b0_g1200``   grade final database, B0 refit       ``signoff/loach_ptm_b0_g1200.toml``
+   =======================  ===================================  ======================================
+
+``loach_ptm_g1200`` keeps the base's outline and every pin where the base has
+it, since the outline is the block's place on the chip. Its utilization of
+the free area is recorded, not targeted. ``loach_ptm_b0_g1200`` is made from
+the grade's final database by the B0 refit of section 23, under the same
+rules as B0.
+
+The grade has its own files where it differs from the base: its synthesis
+settings (``flow/config_g1200.mk``, the base's with an ABC target of 833 ps
+and the grade's constraints), its constraints (``constraints/g1200/``, which
+set the core period and read the base's files) and its flow settings
+(``flow/g1200.tcl``, read by every stage of the grade). The stage scripts are
+shared. A setting that the base does not name leaves a stage as it is, so
+that releases 1.0 and 1.1 rebuild byte for byte.
+
+25.2 Paths of run 34 at 833 ps
+------------------------------
+
+Run 34's final base database was timed at 833 ps over its SPEF at SS
+(``scripts/unit_paths.tcl``, which gives each of the 20,000 worst
+``clk_core`` endpoints to a unit by its start and end and splits the worst
+path of each unit into its budget). The table below lists the worst path of
+each unit. Launch and capture are the clock arrivals at the two flops,
+credit is the reconvergence pessimism given back, and the guarded cells are
+the data cells on paths with less than the Vt stage's 80 ps guard, with how
+many of them are LVT.
+
+.. table:: Worst setup path of each unit, run 34 at 833 ps, SS (ps)
+
+   ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
+   Unit                        Slack  Failing  Launch  Clk-Q  Logic  Capture  Credit  Setup  Guarded, LVT
+   ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
+   Predistorter, read to step  -60.3  76       269.6   69.6   766.8  239.3    23.0    19.6   789, 506
+   Predistorter, other         -46.1  19       278.4   144.5  664.4  236.1    26.2    24.1   1,153, 1,097
+   CORDIC ranks                -30.6  72       271.9   100.3  705.3  230.5    32.3    19.0   4,845, 3,666
+   Control                     -12.0  1        295.1   82.6   691.4  250.0    28.2    24.1   72, 59
+   Alignment                   -10.2  3        263.7   66.5   711.6  228.7    24.7    24.7   446, 412
+   Noise shaper code           -7.7   10       266.0   79.6   702.7  235.3    24.7    22.4   121, 82
+   Table address to SRAM       +24.9  0        294.8   101.7  492.3  165.6    0.0     55.0   40, 40
+   Output ports                +161.3 0        276.3   91.0   85.8   281.4    0.0     0.0    0, 0
+   Encoder                     +200.6 0        287.0   66.3   489.1  259.0    0.0     18.9   0, 0
+   Noise shaper loop           +304.3 0        266.0   79.6   388.5  227.8    31.0    23.5   0, 0
+   Input ports                 +281.4 0        281.4   2.2    136.6  247.1    0.0     18.5   0, 0
+   Table SRAM read             +538.7 0        166.2   239.8  65.0   232.4    7.4     33.2   0, 0
+   ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
+
+Every path also carries the 30 ps setup uncertainty and the 5% derate, which
+is inside the clock and data figures. 181 endpoints fail, all inside the
+lanes and the back ends, and the ports, the encoder and the SRAM read keep
+more than 160 ps. The same script at 941 ps gives +47.7 ps for the worst
+path, sign-off's figure for run 34.
+
+25.3 Noise shaper loop
+----------------------
+
+The loop runs from the residue registers through two 6-bit additions in
+series back to the residue registers (section 9). In run 34 at SS its worst
+path takes 79.6 ps from clock to output and 388.5 ps of logic, with 23.5 ps
+of setup, in LVT but for three SLVT cells on chain 1's path. With every LVT
+cell of the loop's paths given its SLVT twin in the same session, clock to
+output and logic fall from 468.1 to 414.6 ps on chain 0 and from 451.0 to
+408.7 ps on chain 1. With the 30 ps uncertainty and a derated skew of up to
+10 ps the loop alone closes at about 530 ps in LVT and 475 ps in SLVT, so it
+leaves 300 ps of the 833 ps period in LVT and needs no SLVT share. The
+shaper's code path, from the residues through the upper addition and the
+clamp to the output code, is a different matter: it misses by 7.7 ps and is
+closed as the other datapaths below.
+
+25.4 Means
+----------
+
+The gap is 60 ps at worst, 7% of the period, on paths of 23 cells of which
+four are SLVT. The means below close it, and the table gives the share of
+the cap that each spends.
+
+1. Synthesis at 833 ps. ABC's delay target follows the period, which gives
+   the multiplier and the CORDIC adders shorter carry chains for about 2% of
+   cell area.
+2. Timing-driven placement and repair at 833 ps. The placement stages repair
+   setup at the slow corner with LVT cells alone, as in the base, so that
+   the SLVT share is spent only by the Vt stage.
+3. SLVT on the guarded paths. The Vt stage swaps every LVT data cell on a
+   path with less than 80 ps of slack to its SLVT twin, worst path first,
+   up to 26% of the cells. In run 34's netlist at 833 ps that is 5,862 LVT
+   cells of the 7,466 on guarded paths, about 10% of the cells on top of the
+   3% already SLVT, so the cap does not bind. On the worst predistorter path
+   the loop test above gives about 11% of the data delay, 85 ps.
+4. Skew. The ten worst paths of run 34 give 13.9 ps to skew on average
+   (section 19.5), 1.7% of 833 ps, because their leaves part at the root of
+   the lane's tree. The grade's clock tree stage reports the same figure,
+   and a tree that joins the leaves of neighbouring predistorter ranks lower
+   is built only if the grade's worst paths still part at the root.
+
+.. table:: SLVT spent by unit, run 34's netlist at 833 ps
+
+   ==========================  ===========  ============
+   Unit                        LVT swapped  Share (of 60,600 cells)
+   ==========================  ===========  ============
+   CORDIC ranks                3,666        6.0%
+   Predistorter, other         1,097        1.8%
+   Predistorter, read to step  506          0.8%
+   Alignment                   412          0.7%
+   Noise shaper code           82           0.1%
+   Control                     59           0.1%
+   Table address to SRAM       40           0.1%
+   Total                       5,862        9.7%
+   ==========================  ===========  ============
+
+25.5 Other cases
+----------------
+
+Hold at FF. The SLVT cells shorten hold paths too, and the Vt stage repairs
+hold at FF with LVT buffers after its swaps, as in the base. The hold
+margin of the repairs stays 10 ps at the Vt stage and 5 ps in the ECO stage.
+
+SRAM pins. The SRAM's clock is tapped early (section 19.2), which gives the
+read path 538.7 ps of slack and leaves the address 24.9 ps at 833 ps. The
+address path crosses from the chain's control to both lanes and is the first
+to watch after routing. Its setup check carries the SRAM's 10% derate, since
+the view is typical only.
+
+Drop. Run 34's sign-off drop on VDD is 13.6 mV (1.94%) at the chain 1,
+lane 1 SRAM, and all eight SRAMs lie above every standard cell, which read
+at most 7.3 mV. The SRAMs draw 5 mW each and their Liberty power besides,
+23.9 mW for the eight at 1.0625 GHz, which grows with the clock to about
+27.0 mW at 1.2 GHz, and the logic's power grows by 13%. The grade's grid is
+therefore changed where the SRAMs draw their current (section 25.6), since a
+drop of about 14.6 mV (2.08%) is expected with the base's grid. The M8 and
+M9 straps stay where they are, since they are the block's supply pins.
+
+Ports. The ``fe_``, ``dac_`` and ``pm_`` budgets are fixed in ns, so each
+port path loses the whole 108 ps by which the period shrinks. At 833 ps run
+34's input paths keep +281.4 ps and its output paths +161.3 ps. The scan
+ports keep 40% of the period outside the block, 333.2 ps, and the crossing
+bounds of section 16.4 follow the core period and become 833 ps. Scan shift
+and the register port keep their 10 ns clocks and 4.0 ns budgets.
+
+B0. The grade's B0 is made from a denser grade database by the refit of
+section 23, whose compressed part then starts at a higher utilization. Its
+hold at the inputs is read over the B0 ECO stage's SPEF at SS and FF, and
+sign-off reads it at SS, TT and FF.
+
+25.6 Grid
+---------
+
+The drop that the SRAMs cause was compared on the grade's floorplan with
+each SRAM drawing 8.4 mW and no standard cell drawing current
+(``make sram-drop-g1200``). The M5 straps reach each SRAM's M4 bars every
+5.4 um, but they carry its current to an M6 strap only every 10.8 um, and
+the M6 and M7 straps are the narrowest path up to M8. With the M6 and M7
+pitch halved to 5.4 um the worst drop falls from 14.5 to 5.2 mV. The grade
+takes that grid (``flow/g1200.tcl``). The straps then take 12.4% of M6 and
+22.5% of M7, against 6.2% and 11.3%. Signals use M6 for 10% of its
+capacity and M7 for 0.2% at the grade's global route, which reports no
+overflow. M5, M8 and M9 stay as in section 15.
+

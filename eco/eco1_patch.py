@@ -8,8 +8,8 @@
 # and a register whose next-state signature differs has changed. Its new
 # fan-in cone is rebuilt in the database from the resynthesised cells, and
 # every node of that cone whose signature some database net already carries
-# is taken from that net. The patch is written as commands of the layout
-# stage (eco/eco1_layout.tcl).
+# is taken from that net. The patch is written as commands of the apply
+# stage (eco/eco1_apply.tcl).
 
 import argparse
 import gzip

@@ -5,6 +5,7 @@
 set corners  {SS FF}
 set flavours {LVT SLVT}
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] annotated.tcl]
 
 read_stage global_route
 set ::clock_tree_built 1
@@ -41,7 +42,7 @@ write_db $build_dir/detail_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/detail_route.spef
-read_spef $build_dir/detail_route.spef
+read_constraints_on $build_dir/detail_route.spef
 
 report_stage detail_route extracted
 

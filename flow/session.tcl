@@ -8,6 +8,11 @@ set report_dir   $build_dir/reports
 
 file mkdir $report_dir
 
+# Settings of a speed grade, read by every stage of that grade
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------

@@ -2430,3 +2430,16 @@ takes that grid (``flow/g1200.tcl``). The straps then take 12.4% of M6 and
 capacity and M7 for 0.2% at the grade's global route, which reports no
 overflow. M5, M8 and M9 stay as in section 15.
 
+
+25.7 Run 35
+-----------
+
+Run 35 (run record "1.2 GHz grade: runs 35 and 36") took the grade from
+synthesis to sign-off on the base's outline: placement 17.3 ps short with
+ideal clocks and no overflow at global route, so the tree and routing went
+ahead; the Vt stage gave +17.3 ps with 16.4% SLVT cells; sign-off read +18.7 ps setup at
+833 ps, hold +5.3 ps at FF and a worst drop of 5.11 mV on VDD and 5.32 mV
+on VSS (0.76%) on the grid of 25.6, near its 5.2 mV estimate for the SRAMs
+alone. The skew tree of 25.4
+item 4 was not built; the ten worst paths give 17.6 ps to skew. The grade's
+B0 stopped at its ECO stage on RSZ-0074 and is not built.

@@ -95,6 +95,18 @@ a figure that the stage does not produce.
        + ECO 1           base
    34  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    release 1.1
        + ECO 1           B0
+   35  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    1.2 GHz grade
+   35  cbff81a     12    sign-off, B0    +37.0      0         +4.4      0         0    7,201.57    1.2 GHz grade
+   35  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.26    1.2 GHz grade
+       + ECO 1           base
+   35  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    1.2 GHz grade
+       + ECO 1           B0
+   35  cbff81a     12    sign-off,       +18.7      0         +5.3      0         0    7,744.59    1.2 GHz grade
+       + ECO 1           grade
+   35  cbff81a     12    detail_route,   -4.1       -5.8      -10.9     0         0    -           1.2 GHz grade
+       + ECO 1           grade B0
+   36  cbff81a     12    eco, grade B0   -          -         -         -         -    -           1.2 GHz grade
+       + ECO 1           (stopped)
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -181,6 +193,13 @@ Run 34 is one ``make signoff`` from an empty build folder on commit
 57a26ee at eight threads, the run of release 1.1. It rebuilt the base and B0
 of run 30 byte for byte and both ECO revisions of run 33 byte for byte, and
 its rows give the sign-off command's figures.
+Run 35 is one ``make signoff`` from an empty build folder on commit
+8784ec1 at eight threads. Its four release 1.1 rows give the sign-off
+figures of run 34. The grade rows are the grade's sign-off figures and, for
+the grade's B0, the detailed route stage's own report (hold at SS and FF
+with the extracted parasitics), since its ECO stage stopped on RSZ-0074.
+Run 36 took that stage twice more, with changed ECO scripts that were not
+kept; both stopped on the same error.
 
 2 Records
 =========
@@ -234,4 +253,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-22_release11.rst``          release 1.1 run 34 from an empty build
                                          folder: release 1.0 rebuilt byte for byte,
                                          both ECO revisions signed off
+   ``2026-12-22_g1200.rst``              1.2 GHz grade: run 35 from an empty build
+                                         folder, grade signed off at 833 ps, grade B0
+                                         stopped at its ECO stage (RSZ-0074)
    ====================================  ==============================================

@@ -12,6 +12,53 @@ with an outline notched at its northeast quarter.
 
 ![Placement by chain and unit](runs/img/loach_ptm_placement.png)
 
+## Release 1.2, in progress
+
+Release 1.2 is a faster speed grade of release 1.1's function: `clk_core`
+at 833 ps (1.2 GHz, 2.4 GS/s per chain), with the same outlines and pins
+("Loach-PTM Polar Transmit Modulator", section 25). Its revisions are
+`loach_ptm_g1200` (the base's outline) and `loach_ptm_b0_g1200` (the B0
+refit of the grade). The grade has its own constraints
+(`constraints/g1200/`), synthesis settings (`flow/config_g1200.mk`), grid
+(`flow/g1200.tcl`: M6 and M7 straps at 5.4 um; M8 and M9 unchanged) and
+sign-off configurations, and no RTL change. Release 1.2 is not made.
+
+Run 35 of the run table (run record "1.2 GHz grade: runs 35 and 36") is one
+`make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` from an empty
+build folder on commit 8784ec1; the figures below come from it.
+
+What is signed off:
+
+- `loach_ptm_g1200`: SIGNOFF PASS (27 checks passed, 7 not applicable):
+  setup +18.7 ps at SS at 833 ps (func), +602.4 ps (shift); hold +10.0,
+  +10.0, +5.3 ps at SS, TT and FF; drop 0.73% VDD and 0.76% VSS; 80.6 mW;
+  2,401 MS/s per chain with 19 cycles on amplitude and phase. Its own checks
+  pass: SLVT 16.38%, port clocks (22.4 ps from the mean at SS), scan shift,
+  the floorplan check and the pin comparison with the base (442 pins
+  unmoved). `signoff run --release` has not been run on it.
+- In the same run, release 1.1 again: the base and both ECO revisions
+  SIGNOFF PASS, B0 SIGNOFF OPEN on its `pin_order` `tool:` row alone, with
+  the recorded figures of run 34.
+
+What is open:
+
+- `loach_ptm_b0_g1200` is not built: its ECO stage stops on RSZ-0074 (the
+  resizer cannot build a net's tree from the global routes) at the start of
+  the setup repair of 3 endpoints (-4.1 ps) after the detailed route. Two
+  changed ECO scripts (no buffering moves; global routes made again) gave
+  the same error and were not kept. It has no sign-off, own checks, views
+  or pictures.
+- `--release` runs, `make views` on both grade revisions, and the release
+  run of all six revisions on one commit.
+- The skew tree of section 25 (neighbouring predistorter ranks joined below
+  the lane's root) was not built; the ten worst paths give 17.6 ps to skew
+  on average (run 34's base: 13.9 ps).
+- Design review R21 to R27 stay open.
+
+![Grade, routed (run 35)](runs/img/loach_ptm_g1200_routed.png)
+
+![Grade, placement by unit (run 35)](runs/img/loach_ptm_g1200_placement.png)
+
 ## Release 1.1
 
 Release 1.1 is ECO 1: a functional change made on the routed databases of
@@ -111,6 +158,12 @@ section 21.3).
 
 ### Weaknesses
 
+- The grade's B0 stops at its ECO stage on RSZ-0074 (release 1.2, above):
+  no B0 of the grade exists yet.
+- The grade's setup margin is +18.7 ps at 833 ps; the ten worst paths give
+  17.6 ps to skew, eight of them parting at a lane's root buffer.
+- `scripts/unit_paths.tcl` prints no SRAM read path on the grade's routed
+  database (run 35); sign-off's `slack` check timed those paths.
 - B0 lacks SIGNOFF PASS for the sign-off command's `pin_order` rule
   (above).
 - The SRAM has a typical-only Liberty view. Every path, power and drop
@@ -180,7 +233,15 @@ takes effect.
 
 ### Targets
 
-Every column is run 34's on commit 57a26ee, the release run of release 1.1.
+The grade `loach_ptm_g1200` (run 35, commit 8784ec1), against the grade's
+limits: throughput 2,401 MS/s per chain (at least 2,400); latency 19 and 19
+cycles on both chains; setup at SS at 833 ps +18.7 ps (func) and +602.4 ps
+(shift); hold +10.0, +10.0, +5.3 ps at SS, TT and FF; port registers within
+22.4 ps of the mean at SS; clock pin slew 31.3 ps; SLVT 16.38%; drop 0.73%
+VDD, 0.76% VSS at 80.6 mW (estimate); 59,233 synthesized and 64,592 placed
+cells; every pin where the base has it. `loach_ptm_b0_g1200`: not built.
+
+Every column of the table is run 34's on commit 57a26ee, the release run of release 1.1.
 The base and B0 columns equal run 30's (release 1.0), whose databases run
 34 rebuilt byte for byte.
 
@@ -209,7 +270,8 @@ specification sets for IR and the locked limits add to every instance
 
 ## Status
 
-What is closed and open is listed below, from run 34 on commit 57a26ee,
+What is closed and open is listed below, from run 34 on commit 57a26ee
+(and, for the grade's rows, run 35 on commit 8784ec1),
 the release run of release 1.1, which rebuilt run 30's release 1.0
 databases (commit da0f03e) byte for byte. The RTL was frozen at commit
 3a18787 and changed once after the freeze, at commit cbff81a, for design
@@ -240,6 +302,9 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | ECO 1 layout | `make eco1` and `make b0-eco1` on the final databases of the base and B0 (run 34, as runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
 | ECO 1 sign-off | both revisions SIGNOFF PASS and `--release` SIGNOFF PASS in run 34; every own check passes; views of both built and read back |
 | Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
+| 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` and views not run |
+| 1.2 GHz grade, `loach_ptm_b0_g1200` | open: ECO stage stops on RSZ-0074 (runs 35 and 36); not signed off |
+| Release 1.2 | not made |
 
 ## Use
 

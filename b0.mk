@@ -10,7 +10,8 @@ B0_ENV := BASE_DIR=$(BUILD) BUILD_DIR=$(B0) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FIL
 # Stages
 # ----------------------------------------------------------------------------
 
-# Arguments: build folder, base folder, environment, constraint files. The
+# Arguments: build folder, base folder, environment, constraint files and,
+# optionally, the ECO stage's script (eco/b0_eco.tcl when left out). The
 # refit starts again whenever the base's final database would change. The
 # outline stage reads the base's final database. The route and final stages
 # are the base's own scripts, run in the B0 folder, and the ECO stage runs
@@ -21,7 +22,7 @@ $(eval $(call content_stamp_in,$(1),pdn,$(1)/floorplan.hash flow/pdn.tcl $(SESSI
 $(eval $(call content_stamp_in,$(1),place,$(1)/pdn.hash eco/b0_place.tcl flow/clock_leaves.tcl $(SESSION) $(4)))
 $(eval $(call content_stamp_in,$(1),global_route,$(1)/place.hash flow/global_route.tcl $(SESSION) $(4)))
 $(eval $(call content_stamp_in,$(1),detail_route,$(1)/global_route.hash flow/detail_route.tcl flow/annotated.tcl $(SESSION) $(4)))
-$(eval $(call content_stamp_in,$(1),eco,$(1)/detail_route.hash flow/eco.tcl flow/annotated.tcl eco/b0_eco.tcl $(SESSION) $(4)))
+$(eval $(call content_stamp_in,$(1),eco,$(1)/detail_route.hash flow/eco.tcl flow/annotated.tcl eco/b0_eco.tcl $(5) $(SESSION) $(4)))
 $(eval $(call content_stamp_in,$(1),final,$(1)/eco.hash flow/final.tcl flow/annotated.tcl $(SESSION) $(4)))
 $(eval $(call content_stamp_in,$(1),gds,$(1)/final.hash flow/gds_wires.py flow/gds_patch.py))
 
@@ -30,7 +31,7 @@ $(call stage_rule,$(1),pdn,flow/pdn.tcl,$(1)/floorplan.odb,$(3))
 $(call stage_rule,$(1),place,eco/b0_place.tcl,$(1)/pdn.odb,$(3))
 $(call stage_rule,$(1),global_route,flow/global_route.tcl,$(1)/vt_swap.odb,$(3))
 $(call stage_rule,$(1),detail_route,flow/detail_route.tcl,$(1)/global_route.odb,$(3))
-$(call stage_rule,$(1),eco,eco/b0_eco.tcl,$(1)/detail_route.odb,$(3))
+$(call stage_rule,$(1),eco,$(or $(5),eco/b0_eco.tcl),$(1)/detail_route.odb,$(3))
 $(call stage_rule,$(1),final,flow/final.tcl,$(1)/eco.odb $(1)/scan_chains.txt,$(3))
 $(call gds_rule,$(1))
 

@@ -53,7 +53,8 @@ B0_G1200     := build/loach_ptm_b0_g1200
 B0_G1200_ENV := BASE_DIR=$(G1200) BUILD_DIR=$(B0_G1200) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(G1200_SDC) \
                 FLOW_SETTINGS=$(G1200_SETTINGS)
 
-$(eval $(call b0_revision,$(B0_G1200),$(G1200),$(B0_G1200_ENV),$(G1200_INPUTS)))
+# Its ECO stage leaves setup to the SLVT twins (eco/b0_g1200_eco.tcl).
+$(eval $(call b0_revision,$(B0_G1200),$(G1200),$(B0_G1200_ENV),$(G1200_INPUTS),eco/b0_g1200_eco.tcl))
 
 .PHONY: b0-g1200
 b0-g1200: $(B0_G1200)/final.gds

@@ -21,7 +21,7 @@ xcheck:
 reset-xsim:
 	bash tests/test_reset_xsim.sh
 
-test: test-model xcheck reset-xsim test-check-views
+test: test-model xcheck reset-xsim test-check-views test-product-digests
 
 # ----------------------------------------------------------------------------
 # Sign-off command on the RTL and the placed block
@@ -49,6 +49,35 @@ signoff-b0: $(B0)/final.gds $(B0)/final.odb $(BUILD)/synth.v
 signoff:
 	$(MAKE) -k -j 2 signoff-base signoff-b0 signoff-eco1 signoff-b0-eco1 signoff-g1200 signoff-b0-g1200 \
 	  checks checks-b0 checks-eco1 checks-b0-eco1 checks-g1200 checks-b0-g1200 compare-pins
+
+# ----------------------------------------------------------------------------
+# Product digests
+# ----------------------------------------------------------------------------
+
+# A build folder can be lost with its machine, so the final products of a
+# build are kept as digests (runs/product_digests.txt, written by make
+# write-digests and committed with the run record that names its build).
+# check-digests compares every revision that the list names with the build
+# folder, so a later build shows that it made the same products.
+DIGEST_LIST      := runs/product_digests.txt
+DIGEST_REVISIONS ?= $(sort $(shell awk '!/^\#/ && NF {print $$1}' $(DIGEST_LIST) 2>/dev/null))
+
+.PHONY: write-digests check-digests test-product-digests
+
+write-digests:
+	@test -n "$(DIGEST_REVISIONS)" || { echo "write-digests: name the revisions in DIGEST_REVISIONS"; exit 1; }
+	{ echo "# Digests of the final products, written by make write-digests ($(strip $(DIGEST_REVISIONS)))"; \
+	  echo "# from the build of commit $$(git rev-parse --short HEAD); scripts/product_digests.py gives their form."; \
+	  python3 scripts/product_digests.py $(foreach name,$(DIGEST_REVISIONS),$(name)=build/$(name)) --write; } \
+	  > $(DIGEST_LIST).new && mv $(DIGEST_LIST).new $(DIGEST_LIST)
+	@cat $(DIGEST_LIST)
+
+check-digests:
+	@test -n "$(DIGEST_REVISIONS)" || { echo "check-digests: $(DIGEST_LIST) names no revision"; exit 1; }
+	python3 scripts/product_digests.py $(foreach name,$(DIGEST_REVISIONS),$(name)=build/$(name)) --check $(DIGEST_LIST)
+
+test-product-digests:
+	bash tests/test_product_digests.sh
 
 # ----------------------------------------------------------------------------
 # Everything CI runs

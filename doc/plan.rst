@@ -2443,3 +2443,38 @@ on VSS (0.76%) on the grid of 25.6, near its 5.2 mV estimate for the SRAMs
 alone. The skew tree of 25.4
 item 4 was not built; the ten worst paths give 17.6 ps to skew. The grade's
 B0 stopped at its ECO stage on RSZ-0074 and is not built.
+
+25.8 The grade's B0 ECO stage
+-----------------------------
+
+In runs 35 and 36 the ECO stage of the grade's B0 stopped with RSZ-0074 at
+the start of its setup repair: the resizer could not build the tree of net
+``_001522_`` from its global route, which reached one of the net's three
+loads. The global route stage of the same revision shows how such a route
+arises (run 37). Its setup repair undoes the moves that do not pay, and the
+global router then restores each touched net's route from its guides. For
+five nets the guides no longer covered every pin (14 warnings GRT-0304,
+"Fail to restore routing segments from guides ... The following pins are
+not covered"), and the parasitics estimate then found no route to 23 pins
+of two of them (EST-0026, 92 warnings). The base, B0 and the grade give neither warning in
+the same run. The ECO stage's setup repair takes the same steps on the
+routes that ``global_route -start_incremental`` gives it, and builds a
+net's tree from its route before each move, so a route that misses pins
+stops it. Leaving out the buffering moves and routing every net again
+before the repair (run 36) did not avoid it.
+
+The grade's B0 therefore runs B0's ECO stage with the resizer's setup repair
+left out (``eco/b0_g1200_eco.tcl``). Its setup misses after the detailed
+route are a few picoseconds on a handful of endpoints (-4.1 ps on three in
+run 35). B0's ECO stage ends with SLVT twins on every path with less than
+10 ps of slack; a twin has its LVT cell's footprint and pins, so no wire
+changes. Hold, slew and load are repaired as in B0, with its 5 ps hold
+margin. The stage does not fail when setup stays short after the twins;
+sign-off does. Since the grade's Vt stage has already swapped the cells of
+paths under 80 ps, the twins find fewer LVT cells there than in B0 (review
+finding R25), so the stage report's setup after the swaps is the figure to
+read.
+
+The B0 make rule takes the ECO stage's script as an optional argument, and
+only the grade's B0 names one. The ECO stage of B0 keeps its command and
+the files of its content stamp, so no released product is built again.

@@ -410,15 +410,28 @@ a row names another run.
    R19   Closed by the RTL patch
    R20   ``reg_reset`` of the ECO bench passes on the patched and on the
          released RTL; the interface states the outcome
-   R21   Open, no run of the grade yet
-   R22   Open, no run of the grade yet
-   R23   Open, no run of the grade yet. The estimate quoted in the
-         grade's flow settings has no run record
-   R24   Open, no run of the grade yet. Run 34 at 833 ps gives +281.4 ps
-         at the inputs and +161.3 ps at the outputs
-   R25   Open, the grade's B0 is not built
-   R26   Open, the grade's B0 is not built
-   R27   Open, the grade's B0 is not built
+   R21   Open; the fix is not made. Run 35: the grade's Vt stage took
+         setup to +17.3 ps with 16.4% SLVT cells and kept hold at
+         +10.0 ps in its report; sign-off hold +10.0, +10.0 and +5.3 ps
+         at SS, TT and FF (run 37 the same)
+   R22   Open; the lead is not yet a grade setting. Run 35: sign-off setup
+         +18.7 ps; the table address to SRAM path keeps +95.7 ps at the
+         final stage (``scripts/unit_paths.tcl``)
+   R23   Open; the denser straps cover the whole core. Plan section 25.6
+         gives the grid and its derivation (``make sram-drop-g1200``:
+         14.5 to 5.2 mV); sign-off drop 0.73% VDD and 0.76% VSS in run 35,
+         with no global route overflow
+   R24   Open; no table of the grade's budgets yet. Run 35: sign-off port
+         budgets met; input ports +259.3 ps and output ports +141.2 ps at
+         the final stage (``scripts/unit_paths.tcl``)
+   R25   Open; no setup budget is set for the refit. Run 37: the grade's
+         final database keeps +18.7 ps; the grade's B0 reads -1.7 ps at
+         place, -16.8 ps at global route and -4.1 ps on three endpoints
+         after the detailed route, and a probe of the SLVT twins alone on
+         that database swapped 201 cells and reached +10.4 ps
+   R26   Open; the fix is not made. Run 37: the grade's B0 ECO stage
+         repaired hold to +5.3 ps before the twins
+   R27   Open; the grade's B0 has not been through sign-off
    ====  ==============================================================
 
 Release 1.0's databases keep R17, and the ECO 1 revisions remove it. In

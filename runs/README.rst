@@ -107,6 +107,11 @@ a figure that the stage does not produce.
        + ECO 1           grade B0
    36  cbff81a     12    eco, grade B0   -          -         -         -         -    -           1.2 GHz grade
        + ECO 1           (stopped)
+   37  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    grade B0 ECO stage
+   37  cbff81a     12    sign-off,       +18.7      0         +5.3      0         0    7,744.59    grade B0 ECO stage
+       + ECO 1           grade
+   37  cbff81a     12    eco, grade B0   -          -         +5.3      -         -    -           grade B0 ECO stage
+       + ECO 1           grade B0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -200,6 +205,13 @@ the grade's B0, the detailed route stage's own report (hold at SS and FF
 with the extracted parasitics), since its ECO stage stopped on RSZ-0074.
 Run 36 took that stage twice more, with changed ECO scripts that were not
 kept; both stopped on the same error.
+Run 37 started as one ``make signoff`` from an empty build folder on
+commit 112ebe4 at eight threads on a new machine, was stopped by hand once
+the base was signed off and the grade's final database written, and went on
+in the same folder with the grade's B0 ECO stage of commit d9d648a. Its base
+and grade rows give the sign-off command's figures, which equal run 35's;
+its grade B0 row gives the ECO stage's own report (extracted parasitics,
+hold at SS and FF).
 
 2 Records
 =========
@@ -256,4 +268,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-22_g1200.rst``              1.2 GHz grade: run 35 from an empty build
                                          folder, grade signed off at 833 ps, grade B0
                                          stopped at its ECO stage (RSZ-0074)
+   ``2026-12-22_g1200_b0.rst``           grade B0 ECO stage without the resizer's
+                                         setup repair; cause of RSZ-0074 in routes
+                                         restored from guides; product digests
    ====================================  ==============================================

@@ -40,19 +40,36 @@ What is signed off:
   SIGNOFF PASS, B0 SIGNOFF OPEN on its `pin_order` `tool:` row alone, with
   the recorded figures of run 34.
 
+Run 37 (run record "The grade's B0 ECO stage: run 37") built the base and
+the grade again from an empty build folder on commit 112ebe4 on a new
+machine, and both gave SIGNOFF PASS with the figures above; their final
+products are kept as digests in `runs/product_digests.txt` (`make
+write-digests`, `make check-digests`), so that the release run can show
+them rebuilt byte for byte. It then took the grade's B0 through its ECO
+stage of commit d9d648a.
+
 What is open:
 
-- `loach_ptm_b0_g1200` is not built: its ECO stage stops on RSZ-0074 (the
-  resizer cannot build a net's tree from the global routes) at the start of
-  the setup repair of 3 endpoints (-4.1 ps) after the detailed route. Two
-  changed ECO scripts (no buffering moves; global routes made again) gave
-  the same error and were not kept. It has no sign-off, own checks, views
-  or pictures.
-- `--release` runs, `make views` on both grade revisions, and the release
-  run of all six revisions on one commit.
+- `loach_ptm_b0_g1200` is not signed off. Its ECO stage stopped on
+  RSZ-0074 in runs 35 and 36: the resizer's setup repair undoes moves, the
+  global router restores their nets from guides that no longer cover every
+  pin (GRT-0304, EST-0026, logged in the grade's B0 global route stage of
+  run 37), and the repair cannot build a tree from such a route. Since
+  commit d9d648a the grade's B0 runs B0's ECO stage without the resizer's
+  setup repair (`eco/b0_g1200_eco.tcl`) and closes setup with B0's SLVT
+  twins. In run 37 that stage repaired hold with four buffers (-10.9 to
+  +5.3 ps) and routed every net again; a probe of the twins alone on its
+  detailed route database took setup from -4.1 to +10.4 ps.
+- `--release` runs, `make views` on both grade revisions, the grade's B0
+  own checks, pin comparisons and pictures, and the release run of all six
+  revisions on one commit. On run 37's machine detailed routing took about
+  three times as long as in run 35, so one `make signoff` of all six
+  revisions may not fit in a working day; the release run may then be made
+  as two make targets on the same commit, each from an empty build folder.
 - The skew tree of section 25 (neighbouring predistorter ranks joined below
   the lane's root) was not built; the ten worst paths give 17.6 ps to skew
-  on average (run 34's base: 13.9 ps).
+  on average (run 34's base: 13.9 ps). No run has shown whether it would
+  pay.
 - Design review R21 to R27 stay open.
 
 ![Grade, routed (run 35)](runs/img/loach_ptm_g1200_routed.png)
@@ -158,8 +175,13 @@ section 21.3).
 
 ### Weaknesses
 
-- The grade's B0 stops at its ECO stage on RSZ-0074 (release 1.2, above):
-  no B0 of the grade exists yet.
+- The grade's B0 ECO stage leaves the resizer's setup repair out, because
+  the repair stops on routes restored from stale guides (RSZ-0074; release
+  1.2, above). Its setup rests on the SLVT twins alone, and the stage does
+  not fail when they leave setup short; sign-off does.
+- The grade's B0 global route stage times five nets whose routes, restored
+  from guides, miss pins (GRT-0304, EST-0026 in run 37); their parasitics
+  there are incomplete until the detailed route's extraction.
 - The grade's setup margin is +18.7 ps at 833 ps; the ten worst paths give
   17.6 ps to skew, eight of them parting at a lane's root buffer.
 - `scripts/unit_paths.tcl` prints no SRAM read path on the grade's routed
@@ -303,7 +325,7 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | ECO 1 sign-off | both revisions SIGNOFF PASS and `--release` SIGNOFF PASS in run 34; every own check passes; views of both built and read back |
 | Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
 | 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` and views not run |
-| 1.2 GHz grade, `loach_ptm_b0_g1200` | open: ECO stage stops on RSZ-0074 (runs 35 and 36); not signed off |
+| 1.2 GHz grade, `loach_ptm_b0_g1200` | open: ECO stage stopped on RSZ-0074 (runs 35 and 36); since commit d9d648a its ECO stage leaves the resizer's setup repair out (run 37: hold repaired, every net routed again); not signed off |
 | Release 1.2 | not made |
 
 ## Use
@@ -327,13 +349,15 @@ below.
 | `make b0` | the B0 refit from the base's final database to `build/loach_ptm_b0/final.gds` |
 | `make eco1`, `make b0-eco1` | ECO 1 on the base's and B0's final databases, to `build/loach_ptm_eco1/final.gds` and `build/loach_ptm_b0_eco1/final.gds` |
 | `make eco1-on-release` | the ECO bench on release 1.0's RTL and netlists, expected to fail in `core_reset_short` alone |
-| `make views` | each revision's hand-off set in `build/REVISION/views` (`loach_ptm`, `loach_ptm_b0`, `loach_ptm_eco1`, `loach_ptm_b0_eco1`): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
-| `make signoff` | every sign-off check on the four revisions, the own checks on each and the pin comparisons |
+| `make views` | each revision's hand-off set in `build/REVISION/views` (`loach_ptm`, `loach_ptm_b0`, `loach_ptm_eco1`, `loach_ptm_b0_eco1`, `loach_ptm_g1200`, `loach_ptm_b0_g1200`): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
+| `make signoff` | every sign-off check on the six revisions (release 1.1's four and the grade's two), the own checks on each and the pin comparisons |
 | `make checks`, `make checks-b0`, `make checks-eco1`, `make checks-b0-eco1` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on each revision's final views; the floorplan check of each revision (the base's on its global placement); for the ECO revisions, the pin comparison against the start |
 | `make compare-pins` | the base-to-B0 pin comparison, report in `build/loach_ptm_b0/reports/pins.rpt` |
 | `make test-layout-checks` | the tests of the own checks that need routed blocks, each on bad inputs |
 | `make flow-ci` | flow through global placement and the floorplan check |
-| `make test` | model tests, cross-check, reset simulation, view-check test |
+| `make g1200`, `make b0-g1200` | the 1.2 GHz grade from synthesis, and its B0 refit from the grade's final database, to `build/loach_ptm_g1200/final.gds` and `build/loach_ptm_b0_g1200/final.gds` |
+| `make write-digests`, `make check-digests` | digests of the final products of the revisions named in `DIGEST_REVISIONS` written to `runs/product_digests.txt`; every revision that the list names compared with the build folder |
+| `make test` | model tests, cross-check, reset simulation, view-check test, product digest test |
 | `make ci` | everything CI runs |
 
 `build/` holds every product. It may be a link to a cache folder, and every
@@ -368,4 +392,4 @@ The project needs these tools on the machine:
 | `eco/` | B0 refit stages on the base's final database; ECO 1 stages and, in `eco/eco1/`, its RTL and bench patches and design files |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, layout pictures, sign-off figures and product digests |

@@ -428,10 +428,17 @@ a row names another run.
          final database keeps +18.7 ps; the grade's B0 reads -1.7 ps at
          place, -16.8 ps at global route and -4.1 ps on three endpoints
          after the detailed route, and a probe of the SLVT twins alone on
-         that database swapped 201 cells and reached +10.4 ps
+         that database swapped 201 cells and reached +10.4 ps; the stage
+         itself swapped 163 and ended at +10.1 ps (sign-off +10.1 ps)
    R26   Open; the fix is not made. Run 37: the grade's B0 ECO stage
-         repaired hold to +5.3 ps before the twins
-   R27   Open; the grade's B0 has not been through sign-off
+         repaired hold to +5.3 ps, read +3.7 ps after its detailed route
+         and kept it through 163 twins; sign-off hold +5.6 ps at FF, and
+         at the inputs +14.1, +13.4 and +10.5 ps at SS, TT and FF
+   R27   Run 37: sign-off ``frozen`` found the seven changes; the row
+         ``loach_ptm_b0_g1200:frozen:pin_order`` with a ``tool:`` reason
+         is now listed, and ``make compare-pins-b0-g1200`` passes against
+         B0 and against the grade. Open until a run reads SIGNOFF OPEN
+         with it
    ====  ==============================================================
 
 Release 1.0's databases keep R17, and the ECO 1 revisions remove it. In

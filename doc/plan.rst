@@ -2456,8 +2456,8 @@ global router then restores each touched net's route from its guides. For
 five nets the guides no longer covered every pin (14 warnings GRT-0304,
 "Fail to restore routing segments from guides ... The following pins are
 not covered"), and the parasitics estimate then found no route to 23 pins
-of two of them (EST-0026, 92 warnings). The base, B0 and the grade give neither warning in
-the same run. The ECO stage's setup repair takes the same steps on the
+of two of them (EST-0026, 92 warnings). The global route stages of the
+base, B0 and the grade give neither warning in the same run. The ECO stage's setup repair takes the same steps on the
 routes that ``global_route -start_incremental`` gives it, and builds a
 net's tree from its route before each move, so a route that misses pins
 stops it. Leaving out the buffering moves and routing every net again

@@ -13,7 +13,8 @@ The same build folder then went on with the grade's B0 ECO stage of commit
 d9d648a (``eco/b0_g1200_eco.tcl``, "Loach-PTM Polar Transmit Modulator",
 section 25.8) put into the clone by hand, with ``make -k -j2 THREADS=8
 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record`` on the grade's B0 GDS,
-``signoff-g1200`` and B0's final database. Commit d9d648a changes no stage
+``signoff-g1200`` and B0's final database, and B0's GDS was made after it
+for its digests. Commit d9d648a changes no stage
 script or stamp of the other revisions, so the stages of the base, the grade
 and B0 in this folder are those of commit 112ebe4 either way.
 
@@ -67,7 +68,10 @@ guides no longer covered:
 
 The parasitics estimate then found no route to 23 pins of two of those nets
 (92 warnings EST-0026). The global route stages of the base, the grade and
-B0 in the same run give neither warning, nor does any ECO stage of run 37.
+B0 in the same run give neither warning. B0's ECO stage gives GRT-0304 twice,
+on the input nets ``fe_ch0_i1[8]`` and ``fe_ch0_i1[13]`` during its hold
+repair, which builds no tree from a route; its report reads +37.0 ps setup
+and +4.7 ps hold, as in run 34.
 The ECO stage of runs 35 and 36 stopped on the same kind of route: the net
 ``_001522_`` reached one of its three loads (RSZ-0074).
 
@@ -91,3 +95,96 @@ repository), swapped 201 cells and took setup from -4.1 to +10.4 ps with
 hold unchanged at -10.9 ps; it shows that the paths short after the B0
 refit still had LVT cells to swap, against the concern of review finding
 R25.
+
+After the stage's detailed route the twins of B0's ECO stage did the rest:
+
+.. code-block:: text
+
+   SLVT twins: 163 cells, setup -0.7 -> 10.1 ps, hold 3.7 -> 3.7 ps
+
+The detailed route after the hold repair left setup at -0.7 ps on one
+endpoint and hold at +3.7 ps (below the stage's 5 ps margin, above 0 ps);
+the twins took setup to +10.1 ps and left hold where it was. The final stage
+report reads +10.1 ps setup and +3.7 ps hold with its SPEF, 65,179
+instances and 62.16% of the free area.
+
+Own checks of the grade's B0 (``make checks-b0-g1200`` in the same folder):
+
+.. code-block:: text
+
+   PASS SLVT share 15.996% within 28%
+   PASS port clocks SS: every port register within 24.2 ps of its clock's mean, limit 30.0 ps, worst SRAM clock slew 55.0 ps
+   PASS port clocks TT: every port register within 22.3 ps of its clock's mean, limit 30.0 ps, worst SRAM clock slew 41.2 ps
+   PASS port clocks FF: every port register within 21.0 ps of its clock's mean, limit 30.0 ps, worst SRAM clock slew 34.3 ps
+   SCAN SHIFT PASS: 17 chains, 624 shift cycles
+   B0 floorplan check passed
+   PASS pin comparison: 442 pins unmoved, 119 of them on the south edge
+   PASS pin comparison: 323 pins unmoved on the kept edges and the notch, 119 south pins moved north by 5.400 um in order
+
+The first pin comparison is against B0 (every pin where B0 has it), the
+second against the grade (the refit's rule). The pictures
+``runs/img/loach_ptm_b0_g1200_placement.png`` and
+``runs/img/loach_ptm_b0_g1200_routed.png`` are drawn from this build.
+
+Sign-off of the grade's B0
+--------------------------
+
+``make signoff-b0-g1200 SIGNOFF_CORES=10 SIGNOFF_ARGS=--record`` in the same
+folder:
+
+.. code-block:: text
+
+   FAIL  frozen       1 of 2 items passed, 336 s
+           fail pin_order: 7 changes: clk_core (was bottom edge after clk_reg, is bottom edge after pm_ch1_phase0[3]), pm_ch1_phase0[0] (was top edge after the corner, is bottom edge after clk_reg), ... and 2 more
+   SIGNOFF FAIL loach_ptm_b0_g1200 (not signed off): 27 passed; failed: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every check but ``frozen`` passed, ``slack``, ``clocks``, ``routing``,
+``drc``, ``lvs``, ``equiv``, ``ir``, ``bench`` and ``gatesim`` among them.
+The one failed item is ``pin_order`` with the seven changes that B0 gives
+(review finding R27): the grade's B0 is kept against the grade's final
+database, which has the base's outline. The clone had no pending row for it
+then, so the verdict was FAIL rather than OPEN. The row
+``loach_ptm_b0_g1200:frozen:pin_order`` with a ``tool:`` reason is now in
+``signoff/pending``, and the two pin comparisons above stand in. With
+``--record`` the command added the grade's B0 rows to
+``runs/signoff.csv``:
+
+.. table:: Run 37, the grade's B0 against run 35's grade
+
+   ===============================  ==============  ==============
+   Figure                           Grade (run 35)  Grade's B0
+   ===============================  ==============  ==============
+   Setup at SS, func (ps)           +18.7           +10.1
+   Worst hold (ps)                  +5.3 (FF)       +5.6 (FF)
+   Power (mW)                       80.6            80.7
+   Cell area (um2)                  7,744.59        7,649.88
+   Die area (um2)                   26,274.4        25,193.2
+   Wire length (um)                 251,179         275,609
+   Throughput per chain (MS/s)      2,401           2,401
+   Latency, amplitude and phase     19 and 19       19 and 19
+   ===============================  ==============  ==============
+
+Hold at the inputs, from sign-off's own hold reports of mode ``func``, which
+list the ten worst paths of each corner in order of slack: +14.1 ps at SS
+and +13.4 ps at TT (``scan_in[9]``, the worst path of either corner), and
++10.5 ps at FF (``reg_wdata[11]``, the seventh path; the six before it start
+at flops). The grade's B0 meets hold at its inputs at every corner.
+
+``signoff run signoff/loach_ptm_g1200.toml --release`` on run 37's grade
+(``-j 4``, its own output folder):
+
+.. code-block:: text
+
+   SIGNOFF PASS loach_ptm_g1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clean clone has no locked folder beside it, so ``lock`` is not
+applicable in run 37.
+
+Not run
+-------
+
+``signoff run --release`` on the grade's B0, ``make views`` for either grade
+revision, sign-off of B0 and the ECO 1 revisions in this build, and the skew
+tree of section 25.4. The grade's B0's digests are in ``runs/product_digests.txt`` too; its ECO
+stage may still change (review finding R26: hold is +3.7 ps in the flow
+after the twins, under the stage's 5 ps margin, with +5.6 ps at sign-off).

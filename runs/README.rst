@@ -110,7 +110,7 @@ a figure that the stage does not produce.
    37  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    grade B0 ECO stage
    37  cbff81a     12    sign-off,       +18.7      0         +5.3      0         0    7,744.59    grade B0 ECO stage
        + ECO 1           grade
-   37  cbff81a     12    eco, grade B0   -          -         +5.3      -         -    -           grade B0 ECO stage
+   37  cbff81a     12    sign-off,       +10.1      0         +5.6      0         0    7,649.88    grade B0 ECO stage
        + ECO 1           grade B0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
@@ -210,8 +210,8 @@ commit 112ebe4 at eight threads on a new machine, was stopped by hand once
 the base was signed off and the grade's final database written, and went on
 in the same folder with the grade's B0 ECO stage of commit d9d648a. Its base
 and grade rows give the sign-off command's figures, which equal run 35's;
-its grade B0 row gives the ECO stage's own report (extracted parasitics,
-hold at SS and FF).
+its grade B0 row gives the sign-off command's figures (SIGNOFF FAIL on
+``frozen`` ``pin_order`` alone, before its ``tool:`` row was added).
 
 2 Records
 =========

@@ -71,6 +71,30 @@ loach_ptm_b0_eco1,setup_slack_ns,0.036953
 loach_ptm_b0_eco1,synth_cells,59233
 loach_ptm_b0_eco1,timed_endpoints,19894
 loach_ptm_b0_eco1,wire_length_um,251124
+loach_ptm_b0_g1200,bench_ch0_amp_latency,19
+loach_ptm_b0_g1200,bench_ch0_msps,2401
+loach_ptm_b0_g1200,bench_ch0_phase_latency,19
+loach_ptm_b0_g1200,bench_ch1_amp_latency,19
+loach_ptm_b0_g1200,bench_ch1_msps,2401
+loach_ptm_b0_g1200,bench_ch1_phase_latency,19
+loach_ptm_b0_g1200,bench_cycles,19940
+loach_ptm_b0_g1200,bench_workload_end_ns,16609.8
+loach_ptm_b0_g1200,bench_workload_start_ns,14077.5
+loach_ptm_b0_g1200,cell_area_um2,7649.88
+loach_ptm_b0_g1200,ch0_latency_difference,0
+loach_ptm_b0_g1200,ch1_latency_difference,0
+loach_ptm_b0_g1200,core_area_um2,24493.6
+loach_ptm_b0_g1200,die_area_um2,25193.2
+loach_ptm_b0_g1200,excepted_endpoints,344
+loach_ptm_b0_g1200,exceptions,10
+loach_ptm_b0_g1200,hold_slack_ns,0.005625
+loach_ptm_b0_g1200,max_delays_ns,0.833
+loach_ptm_b0_g1200,period_ns,0.833
+loach_ptm_b0_g1200,power_mw,80.7108
+loach_ptm_b0_g1200,setup_slack_ns,0.010106
+loach_ptm_b0_g1200,synth_cells,59233
+loach_ptm_b0_g1200,timed_endpoints,19894
+loach_ptm_b0_g1200,wire_length_um,275609
 loach_ptm_eco1,bench_ch0_amp_latency,19
 loach_ptm_eco1,bench_ch0_msps,2125.4
 loach_ptm_eco1,bench_ch0_phase_latency,19

@@ -25,7 +25,8 @@ sign-off configurations, and no RTL change. Release 1.2 is not made.
 
 Run 35 of the run table (run record "1.2 GHz grade: runs 35 and 36") is one
 `make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` from an empty
-build folder on commit 8784ec1; the figures below come from it.
+build folder on commit 8784ec1; the grade's figures below come from it,
+and the grade's B0's from run 37.
 
 What is signed off:
 
@@ -35,7 +36,8 @@ What is signed off:
   2,401 MS/s per chain with 19 cycles on amplitude and phase. Its own checks
   pass: SLVT 16.38%, port clocks (22.4 ps from the mean at SS), scan shift,
   the floorplan check and the pin comparison with the base (442 pins
-  unmoved). `signoff run --release` has not been run on it.
+  unmoved). `signoff run --release` on run 37's grade: SIGNOFF PASS (28
+  passed).
 - In the same run, release 1.1 again: the base and both ECO revisions
   SIGNOFF PASS, B0 SIGNOFF OPEN on its `pin_order` `tool:` row alone, with
   the recorded figures of run 34.
@@ -50,19 +52,25 @@ stage of commit d9d648a.
 
 What is open:
 
-- `loach_ptm_b0_g1200` is not signed off. Its ECO stage stopped on
-  RSZ-0074 in runs 35 and 36: the resizer's setup repair undoes moves, the
-  global router restores their nets from guides that no longer cover every
-  pin (GRT-0304, EST-0026, logged in the grade's B0 global route stage of
-  run 37), and the repair cannot build a tree from such a route. Since
-  commit d9d648a the grade's B0 runs B0's ECO stage without the resizer's
-  setup repair (`eco/b0_g1200_eco.tcl`) and closes setup with B0's SLVT
-  twins. In run 37 that stage repaired hold with four buffers (-10.9 to
-  +5.3 ps) and routed every net again; a probe of the twins alone on its
-  detailed route database took setup from -4.1 to +10.4 ps.
-- `--release` runs, `make views` on both grade revisions, the grade's B0
-  own checks, pin comparisons and pictures, and the release run of all six
-  revisions on one commit. On run 37's machine detailed routing took about
+- `loach_ptm_b0_g1200` (run 37) is not signed off: SIGNOFF FAIL with
+  `frozen` alone failed, on `pin_order` with the seven changes that B0
+  gives, since it is kept against the grade's database on the base's
+  outline. Its `tool:` row is now in `signoff/pending`, so the next run
+  should read SIGNOFF OPEN; `make compare-pins-b0-g1200` stands in and
+  passes. Every other check passed: setup +10.1 ps at SS at 833 ps, worst
+  hold +5.6 ps (FF), hold at the inputs +14.1, +13.4 and +10.5 ps at SS,
+  TT and FF, 2,401 MS/s per chain, 80.7 mW. Its own checks pass (SLVT
+  16.00%, port clocks 24.2 ps at SS, scan shift, floorplan check, pins
+  against B0 and against the grade). Its ECO stage stopped on RSZ-0074 in
+  runs 35 and 36: the resizer's setup repair undoes moves, the global
+  router restores their nets from guides that no longer cover every pin
+  (GRT-0304, EST-0026, logged in the grade's B0 global route stage of run
+  37), and the repair cannot build a tree from such a route. Since commit
+  d9d648a the grade's B0 runs B0's ECO stage without the resizer's setup
+  repair (`eco/b0_g1200_eco.tcl`); hold was repaired with four buffers and
+  B0's SLVT twins took setup from -0.7 to +10.1 ps (163 cells).
+- `--release` on the grade's B0, `make views` on both grade revisions, and
+  the release run of all six revisions on one commit. On run 37's machine detailed routing took about
   three times as long as in run 35, so one `make signoff` of all six
   revisions may not fit in a working day; the release run may then be made
   as two make targets on the same commit, each from an empty build folder.
@@ -75,6 +83,10 @@ What is open:
 ![Grade, routed (run 35)](runs/img/loach_ptm_g1200_routed.png)
 
 ![Grade, placement by unit (run 35)](runs/img/loach_ptm_g1200_placement.png)
+
+![Grade's B0, routed (run 37)](runs/img/loach_ptm_b0_g1200_routed.png)
+
+![Grade's B0, placement by unit (run 37)](runs/img/loach_ptm_b0_g1200_placement.png)
 
 ## Release 1.1
 
@@ -178,7 +190,9 @@ section 21.3).
 - The grade's B0 ECO stage leaves the resizer's setup repair out, because
   the repair stops on routes restored from stale guides (RSZ-0074; release
   1.2, above). Its setup rests on the SLVT twins alone, and the stage does
-  not fail when they leave setup short; sign-off does.
+  not fail when they leave setup short; sign-off does. In run 37 the flow
+  read +3.7 ps of hold after the stage, under its 5 ps margin (sign-off
+  +5.6 ps; review finding R26).
 - The grade's B0 global route stage times five nets whose routes, restored
   from guides, miss pins (GRT-0304, EST-0026 in run 37); their parasitics
   there are incomplete until the detailed route's extraction.
@@ -261,7 +275,13 @@ cycles on both chains; setup at SS at 833 ps +18.7 ps (func) and +602.4 ps
 (shift); hold +10.0, +10.0, +5.3 ps at SS, TT and FF; port registers within
 22.4 ps of the mean at SS; clock pin slew 31.3 ps; SLVT 16.38%; drop 0.73%
 VDD, 0.76% VSS at 80.6 mW (estimate); 59,233 synthesized and 64,592 placed
-cells; every pin where the base has it. `loach_ptm_b0_g1200`: not built.
+cells; every pin where the base has it. `loach_ptm_b0_g1200` (run 37,
+grade's B0 ECO stage of commit d9d648a): throughput 2,401 MS/s and latency
+19 and 19 on both chains; setup +10.1 ps at SS; worst hold +5.6 ps at FF,
+at the inputs +14.1, +13.4 and +10.5 ps at SS, TT and FF; port registers
+within 24.2 ps of the mean at SS; SLVT 16.00%; 80.7 mW; 7,649.88 um2 of
+cells on 25,193.2 um2; 323 kept pins unmoved and 119 south pins 5.400 um
+north in order; sign-off open on `pin_order` alone.
 
 Every column of the table is run 34's on commit 57a26ee, the release run of release 1.1.
 The base and B0 columns equal run 30's (release 1.0), whose databases run
@@ -293,7 +313,8 @@ specification sets for IR and the locked limits add to every instance
 ## Status
 
 What is closed and open is listed below, from run 34 on commit 57a26ee
-(and, for the grade's rows, run 35 on commit 8784ec1),
+(and, for the grade's rows, runs 35 and 37 on commits 8784ec1 and
+112ebe4, with d9d648a for the grade's B0 ECO stage),
 the release run of release 1.1, which rebuilt run 30's release 1.0
 databases (commit da0f03e) byte for byte. The RTL was frozen at commit
 3a18787 and changed once after the freeze, at commit cbff81a, for design
@@ -324,8 +345,8 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | ECO 1 layout | `make eco1` and `make b0-eco1` on the final databases of the base and B0 (run 34, as runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
 | ECO 1 sign-off | both revisions SIGNOFF PASS and `--release` SIGNOFF PASS in run 34; every own check passes; views of both built and read back |
 | Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
-| 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` and views not run |
-| 1.2 GHz grade, `loach_ptm_b0_g1200` | open: ECO stage stopped on RSZ-0074 (runs 35 and 36); since commit d9d648a its ECO stage leaves the resizer's setup repair out (run 37: hold repaired, every net routed again); not signed off |
+| 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1, again in run 37: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` SIGNOFF PASS (run 37); views not run |
+| 1.2 GHz grade, `loach_ptm_b0_g1200` | run 37 with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF FAIL on `frozen` `pin_order` alone, whose `tool:` row is now listed; every other check passes (+10.1 ps setup, +5.6 ps hold); own checks pass; `--release` and views not run |
 | Release 1.2 | not made |
 
 ## Use

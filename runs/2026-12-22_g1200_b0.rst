@@ -188,3 +188,16 @@ revision, sign-off of B0 and the ECO 1 revisions in this build, and the skew
 tree of section 25.4. The grade's B0's digests are in ``runs/product_digests.txt`` too; its ECO
 stage may still change (review finding R26: hold is +3.7 ps in the flow
 after the twins, under the stage's 5 ps margin, with +5.6 ps at sign-off).
+
+Configuration found short after the run
+---------------------------------------
+
+Run in the working checkout, beside the locked folder, the ``lock`` check of
+``signoff run signoff/loach_ptm_b0_g1200.toml`` failed: the configuration
+included the grade's limits file through ``loach_ptm_g1200.common.toml``,
+not the locked ``loach_ptm_b0_g1200.limits.toml`` of its own name. The two
+files differ only in their comments, so the limits that run 37 judged were
+the same; run 37's clone had no locked folder beside it, so its ``lock`` was
+not applicable there. Each grade configuration now includes the limits file
+of its name and the common settings, and ``--only lock`` passes on all six
+configurations in the working checkout.

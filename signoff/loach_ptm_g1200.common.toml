@@ -1,8 +1,9 @@
 # ============================================================================
-# loach_ptm_g1200.common.toml  Sign-off settings of the 1.2 GHz grade
+# loach_ptm_g1200.common.toml  Sign-off settings of the 1.2 GHz grade; each
+#                              configuration includes its own limits
 # ============================================================================
 
-include = ["signoff/loach_ptm_g1200.limits.toml", "signoff/loach_ptm.shared.toml"]
+include = "signoff/loach_ptm.shared.toml"
 
 # ---------------------------------------------------------------- modes
 

@@ -2,7 +2,7 @@
 # loach_ptm_g1200.toml  Sign-off configuration of the 1.2 GHz grade
 # ============================================================================
 
-include = "signoff/loach_ptm_g1200.common.toml"
+include = ["signoff/loach_ptm_g1200.limits.toml", "signoff/loach_ptm_g1200.common.toml"]
 design  = "design_g1200.json"
 
 [files]

@@ -193,6 +193,11 @@ section 21.3).
   not fail when they leave setup short; sign-off does. In run 37 the flow
   read +3.7 ps of hold after the stage, under its 5 ps margin (sign-off
   +5.6 ps; review finding R26).
+- Until after run 37 the grade's B0 configuration included the grade's
+  limits file, not the locked one of its own name (the limits are the same
+  but for comments); its run-37 verdict was reached with `lock` not
+  applicable in a clean clone, and needs a run in a checkout beside the
+  locked folder.
 - The grade's B0 global route stage times five nets whose routes, restored
   from guides, miss pins (GRT-0304, EST-0026 in run 37); their parasitics
   there are incomplete until the detailed route's extraction.

@@ -11,6 +11,13 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BUILD     := build/loach_ptm
 B0        := build/loach_ptm_b0
+
+# Build folder whose base and B0 the grade's pin and view comparisons read.
+# It is this checkout's own unless a release run is split in two make targets
+# in two folders (make signoff-release11, make signoff-grade): the grade's
+# folder then names the other one, for example
+# make checks-grade-reference REFERENCE_BUILD=/path/to/other/build.
+REFERENCE_BUILD ?= build
 LOGS      := $(BUILD)/logs
 RTL       := $(sort $(wildcard rtl/*.sv))
 SDC       := constraints/loach_ptm_func.sdc

@@ -67,7 +67,8 @@ G1200_CHECKS_DIR    := build/checks_g1200
 B0_G1200_CHECKS_DIR := build/checks_b0_g1200
 
 .PHONY: checks-g1200 checks-b0-g1200 check-floorplan-g1200 check-floorplan-b0-g1200 \
-        compare-pins-g1200 compare-pins-b0-g1200 image-placement-g1200 image-placement-b0_g1200 \
+        compare-pins-g1200 compare-pins-b0-g1200 compare-pins-b0-g1200-b0 \
+        checks-grade-own checks-grade-reference image-placement-g1200 image-placement-b0_g1200 \
         image-routed-g1200 image-routed-b0_g1200 signoff-g1200 signoff-b0-g1200 ir-estimate-g1200 sram-drop-g1200
 
 $(eval $(call revision_checks,-g1200,$(G1200)/final.odb,$(G1200)/final.spef,$(G1200)/final.v,$(G1200)/scan_chains.txt,$(G1200_CHECKS_DIR)))
@@ -79,7 +80,17 @@ $(G1200)/final.v $(G1200)/final.spef: $(G1200)/final.odb
 $(B0_G1200)/final.v $(B0_G1200)/final.spef: $(B0_G1200)/final.odb
 
 checks-g1200: check-floorplan-g1200 compare-pins-g1200
-checks-b0-g1200: check-floorplan-b0-g1200 compare-pins-b0-g1200
+checks-b0-g1200: check-floorplan-b0-g1200 compare-pins-b0-g1200 compare-pins-b0-g1200-b0
+
+# The checks that read the grade's own products (and the base's floorplan),
+# and the two that read the base's and B0's final databases, which a split
+# release run builds in the folder that REFERENCE_BUILD names
+checks-grade-own: $(foreach rev,-g1200 -b0-g1200,check-slvt$(rev) check-port-clocks$(rev) scan-shift$(rev) check-floorplan$(rev)) \
+                  compare-pins-b0-g1200
+checks-grade-reference: compare-pins-g1200 compare-pins-b0-g1200-b0
+
+REFERENCE_BASE_DB := $(REFERENCE_BUILD)/loach_ptm/final.odb
+REFERENCE_B0_DB   := $(REFERENCE_BUILD)/loach_ptm_b0/final.odb
 
 check-floorplan-g1200: $(BUILD)/scan.odb $(G1200)/final.odb
 	openroad -exit -no_init -python scripts/check_floorplan.py \
@@ -92,15 +103,17 @@ check-floorplan-b0-g1200: $(BUILD)/scan.odb $(B0_G1200)/final.odb
 # Every pin of the grade stays where the base has it. The grade's B0 keeps
 # every pin of B0, and against the grade it keeps the three edges and the
 # notch and moves the south pins 5.40 um north in order.
-compare-pins-g1200: $(BUILD)/final.odb $(G1200)/final.odb
+compare-pins-g1200: $(REFERENCE_BASE_DB) $(G1200)/final.odb
 	openroad -exit -no_init -python scripts/compare_pins.py --same-outline \
-	  --base $(BUILD)/final.odb --revised $(G1200)/final.odb --report $(G1200)/reports/pins.rpt
+	  --base $(REFERENCE_BASE_DB) --revised $(G1200)/final.odb --report $(G1200)/reports/pins.rpt
 
-compare-pins-b0-g1200: $(B0)/final.odb $(G1200)/final.odb $(B0_G1200)/final.odb
-	openroad -exit -no_init -python scripts/compare_pins.py --same-outline \
-	  --base $(B0)/final.odb --revised $(B0_G1200)/final.odb --report $(B0_G1200)/reports/pins_b0.rpt
+compare-pins-b0-g1200: $(G1200)/final.odb $(B0_G1200)/final.odb
 	openroad -exit -no_init -python scripts/compare_pins.py \
 	  --base $(G1200)/final.odb --revised $(B0_G1200)/final.odb --report $(B0_G1200)/reports/pins.rpt
+
+compare-pins-b0-g1200-b0: $(REFERENCE_B0_DB) $(B0_G1200)/final.odb
+	openroad -exit -no_init -python scripts/compare_pins.py --same-outline \
+	  --base $(REFERENCE_B0_DB) --revised $(B0_G1200)/final.odb --report $(B0_G1200)/reports/pins_b0.rpt
 
 # ----------------------------------------------------------------------------
 # Drop estimate at placement

@@ -46,9 +46,31 @@ signoff-base: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/synth.v
 signoff-b0: $(B0)/final.gds $(B0)/final.odb $(BUILD)/synth.v
 	signoff run signoff/loach_ptm_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/loach_ptm_b0
 
+# make signoff builds and signs off all six revisions in one folder. On a
+# machine where that takes longer than a working session, the two targets
+# below share the work, each from an empty build folder of the same commit:
+# signoff-release11 builds releases 1.0 and 1.1 (base, B0 and their ECO 1
+# revisions), signoff-grade the 1.2 GHz grade and its B0 with every own check
+# that reads the grade alone. checks-grade-reference then compares the
+# grade's pins with the base's and B0's in the other folder (REFERENCE_BUILD).
+# SIGNOFF_JOBS make jobs run side by side: each routing job takes up to
+# 19 GB, so two such targets at once run one job each.
+SIGNOFF_JOBS ?= 2
+
+RELEASE11_GOALS := signoff-base signoff-b0 signoff-eco1 signoff-b0-eco1 \
+                   checks checks-b0 checks-eco1 checks-b0-eco1 compare-pins
+GRADE_GOALS     := signoff-g1200 signoff-b0-g1200 checks-grade-own
+
+.PHONY: signoff signoff-release11 signoff-grade
+
 signoff:
-	$(MAKE) -k -j 2 signoff-base signoff-b0 signoff-eco1 signoff-b0-eco1 signoff-g1200 signoff-b0-g1200 \
-	  checks checks-b0 checks-eco1 checks-b0-eco1 checks-g1200 checks-b0-g1200 compare-pins
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(RELEASE11_GOALS) $(GRADE_GOALS) checks-grade-reference
+
+signoff-release11:
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(RELEASE11_GOALS)
+
+signoff-grade:
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(GRADE_GOALS)
 
 # ----------------------------------------------------------------------------
 # Product digests

@@ -87,8 +87,10 @@ $(eval $(call view_set,base,$(BUILD),$(BASE_VIEWS),,constraints))
 $(eval $(call view_set,b0,$(B0),$(B0_VIEWS),$(BASE_VIEWS),constraints))
 $(eval $(call view_set,eco1,build/loach_ptm_eco1,build/loach_ptm_eco1/views,$(BASE_VIEWS),constraints))
 $(eval $(call view_set,b0-eco1,build/loach_ptm_b0_eco1,build/loach_ptm_b0_eco1/views,$(B0_VIEWS),constraints))
-$(eval $(call view_set,g1200,build/loach_ptm_g1200,build/loach_ptm_g1200/views,$(BASE_VIEWS),constraints/g1200))
-$(eval $(call view_set,b0-g1200,build/loach_ptm_b0_g1200,build/loach_ptm_b0_g1200/views,$(B0_VIEWS),constraints/g1200))
+# The grade's pin lists are compared with the base's and B0's, which a split
+# release run builds in the folder that REFERENCE_BUILD names
+$(eval $(call view_set,g1200,build/loach_ptm_g1200,build/loach_ptm_g1200/views,$(REFERENCE_BUILD)/loach_ptm/views,constraints/g1200))
+$(eval $(call view_set,b0-g1200,build/loach_ptm_b0_g1200,build/loach_ptm_b0_g1200/views,$(REFERENCE_BUILD)/loach_ptm_b0/views,constraints/g1200))
 
 # ----------------------------------------------------------------------------
 # Hand-off sets

@@ -46,6 +46,54 @@ unit-paths-g1200: $(G1200)/$(UNIT_STAGE).odb
 	@cut -c1-112 $(G1200)/reports/unit_paths_$(UNIT_STAGE).rpt
 
 # ----------------------------------------------------------------------------
+# Rank tree probe
+# ----------------------------------------------------------------------------
+
+# The tree as built against the registers of neighbouring predistorter ranks
+# joined below one buffer a lane (scripts/rank_tree_probe.tcl). It reads a
+# clock tree stage database without the grade's own join, such as run 37's,
+# named by RANK_PROBE_DB.
+RANK_PROBE_DB    ?= $(G1200)/cts.odb
+RANK_PROBE_RANKS ?= amplitude_read gain_step
+RANK_PROBE_MODE  ?= leaves
+RANK_PROBE_NAME  := rank_tree_$(RANK_PROBE_MODE)_$(subst $(eval) ,_,$(strip $(RANK_PROBE_RANKS)))
+
+.PHONY: rank-tree-probe-g1200
+rank-tree-probe-g1200:
+	@test -e $(RANK_PROBE_DB) || { echo "rank-tree-probe-g1200: $(RANK_PROBE_DB) does not exist"; exit 1; }
+	@mkdir -p $(G1200)/logs $(G1200)/reports
+	$(G1200_ENV) PROBE_DATABASE=$(RANK_PROBE_DB) PROBE_RANKS="$(RANK_PROBE_RANKS)" PROBE_MODE=$(RANK_PROBE_MODE) \
+	  PROBE_REPORT=$(G1200)/reports/$(RANK_PROBE_NAME).rpt \
+	  $(OPENROAD) scripts/rank_tree_probe.tcl > $(G1200)/logs/$(RANK_PROBE_NAME).log 2>&1 \
+	  || { tail -5 $(G1200)/logs/$(RANK_PROBE_NAME).log; exit 1; }
+	@cat $(G1200)/reports/$(RANK_PROBE_NAME).rpt
+
+# The judgement run: the grade's clock tree, Vt and global route stages on
+# the placement of a grade build (RANK_JUDGE_START, its scan_stitch.odb),
+# with the leaves of RANK_JUDGE_RANKS joined in the clock tree stage. The
+# join is patched into a copy of flow/ and scripts/ in the run's folder
+# (scripts/rank_tree_judge.patch); the flow itself stays as it is.
+RANK_JUDGE_START ?= $(G1200)/scan_stitch.odb
+RANK_JUDGE_RANKS ?= amplitude_read gain_step
+RANK_JUDGE_DIR   := build/rank_judge_g1200
+
+.PHONY: rank-tree-judge-g1200
+rank-tree-judge-g1200:
+	@test -e $(RANK_JUDGE_START) || { echo "rank-tree-judge-g1200: $(RANK_JUDGE_START) does not exist"; exit 1; }
+	rm -rf $(RANK_JUDGE_DIR)
+	mkdir -p $(RANK_JUDGE_DIR)/work $(RANK_JUDGE_DIR)/logs
+	cp -r flow scripts $(RANK_JUDGE_DIR)/work/
+	patch -s -p1 -d $(RANK_JUDGE_DIR)/work < scripts/rank_tree_judge.patch
+	cp $(RANK_JUDGE_START) $(RANK_JUDGE_DIR)/scan_stitch.odb
+	for stage in cts vt_swap global_route; do \
+	  BUILD_DIR=$(RANK_JUDGE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(G1200_SDC) FLOW_SETTINGS=$(G1200_SETTINGS) \
+	    RANK_JUDGE_RANKS="$(RANK_JUDGE_RANKS)" $(TIMED) $(OPENROAD) $(RANK_JUDGE_DIR)/work/flow/$$stage.tcl \
+	    > $(RANK_JUDGE_DIR)/logs/$$stage.log 2>&1 || { tail -20 $(RANK_JUDGE_DIR)/logs/$$stage.log; exit 1; }; \
+	  tail -1 $(RANK_JUDGE_DIR)/logs/$$stage.log; \
+	done
+	grep -E "^(stage|instances|worst|total negative|setup violations|hold violations)" $(RANK_JUDGE_DIR)/reports/{cts,vt_swap,global_route}.rpt
+
+# ----------------------------------------------------------------------------
 # B0 refit of the grade
 # ----------------------------------------------------------------------------
 

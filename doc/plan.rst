@@ -2478,3 +2478,56 @@ read.
 The B0 make rule takes the ECO stage's script as an optional argument, and
 only the grade's B0 names one. The ECO stage of B0 keeps its command and
 the files of its content stamp, so no released product is built again.
+
+25.9 Rank tree
+--------------
+
+Section 25.4 item 4 builds a tree that joins the leaves of neighbouring
+predistorter ranks below the lane's root if the grade's worst paths still
+part at that root. At the grade's clock tree stage of run 37 all ten worst
+setup paths do: they run from ``amplitude_read`` to ``gain_step`` and
+``phase_step`` in chain 0, lane 1, part at the lane's root buffer and give
+14.0 ps to skew on average (23.4 ps of reconvergence credit). Run 38 tried
+the join on run 37's grade (run record "Rank tree: run 38").
+
+The probe (``make rank-tree-probe-g1200``, ``scripts/rank_tree_probe.tcl``)
+joins the ranks on run 37's clock tree stage database and times it again
+with nothing repaired:
+
+- The leaves of all three ranks on one new buffer a lane: those of chain 0,
+  lane 1 lie over 128.4 x 52.1 um, and the new buffer's net spreads their
+  arrivals. Launch and capture then part below the new buffer with 33.7 ps
+  of credit, but the worst path launches 72.6 ps after it captures, against
+  43.5 ps, and the worst slack falls from -19.4 to -38.5 ps with 17 hold
+  misses.
+- The three ranks' registers on a tree of their own, built by the tree
+  builder below the new buffer: the group arrives 19.6 ps after the clock's
+  mean even when fed from the lane's root, and the worst slack is -35.9 ps
+  with 31 hold misses.
+- The leaves of ``amplitude_read`` and ``gain_step`` alone (87.5 x 52.1 um in
+  chain 0, lane 1): the worst slack rises to -8.5 ps and no hold misses; the
+  worst paths are then ``amplitude_read`` to ``phase_step``, a CORDIC path
+  and ``entry_read`` to ``gain_step``, which still part at the root.
+
+The judgement run (``make rank-tree-judge-g1200``) takes the last of these
+into the grade's clock tree stage, ahead of the SRAM clocks and port
+registers (``scripts/rank_tree_judge.patch`` on a copy of the flow), and on
+through the Vt and global route stages, on run 37's placement at four
+threads. The tree stage ends at -9.1 ps against -19.4 ps, and the Vt stage
+at +33.7 ps against +17.3 ps, both with the placement estimate. With global
+route parasitics the gain is gone: the stage's setup repair starts from
+-8.3 ps on 10 endpoints against -9.8 ps on 9, and ends at +0.3 ps against
++0.2 ps, with ``phase_step`` endpoints worst in both. The join costs hold
+buffers: 980 in the tree stage and 211 in the Vt stage, against 1,024 and
+none.
+
+The tree is therefore not built. The paths that it helps are the worst only
+with the placement estimate; with global route parasitics the paths into
+``phase_step`` bind, which the join leaves out, and a join that takes in
+``phase_step`` spreads one lane's group over 128 um and loses 19 ps at the
+tree stage. The detailed route was not run with the join, so its effect on
+the routed slack is not measured. The grade's own tree meets
+833 ps with +18.7 ps at sign-off (runs 35 and 37). A tree that helps the
+routed paths would follow the predistorter's placement: its ranks would
+have to be placed as neighbours first, which the flow's placement does not
+do.

@@ -112,6 +112,11 @@ a figure that the stage does not produce.
        + ECO 1           grade
    37  cbff81a     12    sign-off,       +10.1      0         +5.6      0         0    7,649.88    grade B0 ECO stage
        + ECO 1           grade B0
+   38  cbff81a     12    cts, grade      -9.1       -38.2     +10.1     -         -    7,728.23    rank tree
+       + ECO 1           (rank tree)
+   38  cbff81a     12    global_route,   +0.3       0         +10.1     0         -    7,756.75    rank tree
+       + ECO 1           grade (rank
+                         tree)
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -212,6 +217,11 @@ in the same folder with the grade's B0 ECO stage of commit d9d648a. Its base
 and grade rows give the sign-off command's figures, which equal run 35's;
 its grade B0 row gives the sign-off command's figures (SIGNOFF FAIL on
 ``frozen`` ``pin_order`` alone, before its ``tool:`` row was added).
+Run 38 is a probe and a judgement run on run 37's grade build: the grade's
+tree, Vt and global route stages on run 37's placement at four threads, with
+the leaves of the predistorter's ``amplitude_read`` and ``gain_step`` ranks
+joined below one buffer a lane (``make rank-tree-judge-g1200``); its rows
+give the tree stage (placement estimate) and the global route stage.
 
 2 Records
 =========
@@ -271,4 +281,6 @@ The records of the runs that decided something are listed below.
    ``2026-12-22_g1200_b0.rst``           grade B0 ECO stage without the resizer's
                                          setup repair; cause of RSZ-0074 in routes
                                          restored from guides; product digests
+   ``2026-12-23_rank_tree.rst``          rank tree of the grade probed and judged
+                                         at global route, not built
    ====================================  ==============================================

@@ -69,15 +69,24 @@ What is open:
   d9d648a the grade's B0 runs B0's ECO stage without the resizer's setup
   repair (`eco/b0_g1200_eco.tcl`); hold was repaired with four buffers and
   B0's SLVT twins took setup from -0.7 to +10.1 ps (163 cells).
-- `--release` on the grade's B0, `make views` on both grade revisions, and
-  the release run of all six revisions on one commit. On run 37's machine detailed routing took about
-  three times as long as in run 35, so one `make signoff` of all six
-  revisions may not fit in a working day; the release run may then be made
-  as two make targets on the same commit, each from an empty build folder.
+- The release run of all six revisions on one commit, with `--release` on
+  the grade's B0 and `make views` on both grade revisions. On run 37's
+  machine detailed routing took about three times as long as in run 35, so
+  since commit 10a94da the release run is two make targets of one commit,
+  each from an empty build folder: `make signoff-release11` (base, B0 and
+  both ECO 1 revisions) and `make signoff-grade` (the grade and its B0),
+  then `make checks-grade-reference REFERENCE_BUILD=<the other folder>/build`
+  for the grade's pin comparisons with the base and B0. Both targets were
+  started on commit 10a94da in this machine's cache (run 39) and had not
+  ended when these files were written; no figure here comes from them.
 - The skew tree of section 25 (neighbouring predistorter ranks joined below
-  the lane's root) was not built; the ten worst paths give 17.6 ps to skew
-  on average (run 34's base: 13.9 ps). No run has shown whether it would
-  pay.
+  the lane's root) is not built, by run 38 (run record "Rank tree: run
+  38", section 25.9): joining the leaves of `amplitude_read` and
+  `gain_step` in each lane lifts the tree stage from -19.4 to -9.1 ps with
+  the placement estimate but the global route stage's starting slack only
+  from -9.8 to -8.3 ps, where paths into `phase_step` bind; taking
+  `phase_step` in spreads one lane's group over 128 um and loses 19 ps.
+  Its effect after detailed routing is not measured.
 - Design review R21 to R27 stay open.
 
 ![Grade, routed (run 35)](runs/img/loach_ptm_g1200_routed.png)
@@ -230,7 +239,8 @@ section 21.3).
   tap feed of the port-register leaves is kept for the port registers and
   the slack, not for this skew, which it does not lower on this outline
   ("Loach-PTM Polar Transmit Modulator", section 19.5). A tree that joins the leaves of neighbouring
-  predistorter ranks below the lane's root was not built.
+  predistorter ranks below the lane's root was probed on the grade (run
+  38) and not built, since its gain is gone at global route (section 25.9).
 - In release 1.0's databases a high-half table write whose SRAM write
   falls on the edge at which the core registers reset is performed again
   after the reset and refused with the sticky error ("Loach-PTM Design
@@ -382,6 +392,9 @@ below.
 | `make test-layout-checks` | the tests of the own checks that need routed blocks, each on bad inputs |
 | `make flow-ci` | flow through global placement and the floorplan check |
 | `make g1200`, `make b0-g1200` | the 1.2 GHz grade from synthesis, and its B0 refit from the grade's final database, to `build/loach_ptm_g1200/final.gds` and `build/loach_ptm_b0_g1200/final.gds` |
+| `make signoff-release11`, `make signoff-grade` | the release run in two parts, each from an empty build folder of one commit: the base, B0 and both ECO 1 revisions; the grade and its B0 with every own check that reads the grade alone (`SIGNOFF_JOBS` make jobs side by side, 2 by default) |
+| `make checks-grade-reference REFERENCE_BUILD=<folder>/build` | the grade's pin comparisons with the base's and B0's final databases in the folder named (this one's `build` by default) |
+| `make rank-tree-probe-g1200`, `make rank-tree-judge-g1200` | the rank tree probe and judgement run of section 25.9 on a grade build without the join (`RANK_PROBE_DB`, `RANK_JUDGE_START`) |
 | `make write-digests`, `make check-digests` | digests of the final products of the revisions named in `DIGEST_REVISIONS` written to `runs/product_digests.txt`; every revision that the list names compared with the build folder |
 | `make test` | model tests, cross-check, reset simulation, view-check test, product digest test |
 | `make ci` | everything CI runs |

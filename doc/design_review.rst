@@ -351,8 +351,8 @@ The findings, their fixes and their coverage are listed below.
      - Once a run shows the seven changes, a row for
        ``loach_ptm_b0_g1200:frozen:pin_order`` with the same reason is added,
        and the pin comparison against the grade stands in for the item.
-     - Grade B0 sign-off ``frozen`` check and ``make
-       compare-pins-b0-g1200``. Open.
+     - Grade B0 sign-off ``frozen`` check, ``make compare-pins-b0-g1200``
+       and ``make compare-pins-b0-g1200-b0``. Open.
 
 3 Results
 =========
@@ -436,9 +436,11 @@ a row names another run.
          at the inputs +14.1, +13.4 and +10.5 ps at SS, TT and FF
    R27   Run 37: sign-off ``frozen`` found the seven changes; the row
          ``loach_ptm_b0_g1200:frozen:pin_order`` with a ``tool:`` reason
-         is now listed, and ``make compare-pins-b0-g1200`` passes against
-         B0 and against the grade. Open until a run reads SIGNOFF OPEN
-         with it
+         is now listed, and ``make compare-pins-b0-g1200`` and ``make
+         compare-pins-b0-g1200-b0`` pass against the grade and against B0.
+         On run 37's database with the row listed, ``frozen`` reads OPEN
+         and ``--release`` SIGNOFF FAIL on it alone (28 passed), as B0's
+         in release 1.1. Open until the release run reads it
    ====  ==============================================================
 
 Release 1.0's databases keep R17, and the ECO 1 revisions remove it. In

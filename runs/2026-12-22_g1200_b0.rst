@@ -201,3 +201,29 @@ the same; run 37's clone had no locked folder beside it, so its ``lock`` was
 not applicable there. Each grade configuration now includes the limits file
 of its name and the common settings, and ``--only lock`` passes on all six
 configurations in the working checkout.
+
+Readings on run 37's build after the record
+-------------------------------------------
+
+Run 37's build folder was then checked out at commit fc508c7, whose stage
+inputs for these revisions are those that built it, and read again:
+
+- ``make views-g1200 views-b0-g1200 THREADS=2``: both hand-off sets written
+  and read back, "views: all checks passed" for each (Liberty views at SS,
+  TT and FF at 833 ps, 634 arcs each; the grade's pin list against the
+  base's and the grade's B0's against B0's, 444 pin names each; the grade
+  B0's abstract at ORIGIN 0 -5.4 with its 125.82 um height).
+- ``signoff run signoff/loach_ptm_b0_g1200.toml --only frozen``: SIGNOFF
+  PARTIAL with ``frozen`` OPEN on ``pin_order`` alone, now that its
+  ``tool:`` row is listed.
+- ``signoff run signoff/loach_ptm_b0_g1200.toml --release -j 6``:
+  SIGNOFF FAIL on ``frozen`` alone (28 passed; not applicable: lock,
+  antenna, rebuilt, levels, faults). ``--release`` counts the ``tool:`` row
+  as a failure, as it does B0's in release 1.1 (run 34).
+
+Before that checkout, on commit 112ebe4's files, ``signoff run
+signoff/loach_ptm_b0.toml --only frozen`` tried B0's ``tool:`` row again on
+run 37's B0 with this machine's command (signoff 1.6d): the same seven
+changes, OPEN.
+
+These are readings of run 37's products, not of a release run.

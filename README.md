@@ -56,8 +56,8 @@ What is open:
   `frozen` alone failed, on `pin_order` with the seven changes that B0
   gives, since it is kept against the grade's database on the base's
   outline. Its `tool:` row is now in `signoff/pending`, so the next run
-  should read SIGNOFF OPEN; `make compare-pins-b0-g1200` stands in and
-  passes. Every other check passed: setup +10.1 ps at SS at 833 ps, worst
+  should read SIGNOFF OPEN; `make compare-pins-b0-g1200` and `make compare-pins-b0-g1200-b0` stand in and
+  pass. Every other check passed: setup +10.1 ps at SS at 833 ps, worst
   hold +5.6 ps (FF), hold at the inputs +14.1, +13.4 and +10.5 ps at SS,
   TT and FF, 2,401 MS/s per chain, 80.7 mW. Its own checks pass (SLVT
   16.00%, port clocks 24.2 ps at SS, scan shift, floorplan check, pins
@@ -71,6 +71,10 @@ What is open:
   B0's SLVT twins took setup from -0.7 to +10.1 ps (163 cells).
 - The release run of all six revisions on one commit, with `--release` on
   the grade's B0 and `make views` on both grade revisions. On run 37's
+  products, read again at commit fc508c7: `make views-g1200
+  views-b0-g1200` writes and reads back both hand-off sets; the grade's B0
+  reads `frozen` OPEN with its `tool:` row, and `--release` SIGNOFF FAIL on
+  that row alone (28 passed), as B0 does in release 1.1. On run 37's
   machine detailed routing took about three times as long as in run 35, so
   since commit 10a94da the release run is two make targets of one commit,
   each from an empty build folder: `make signoff-release11` (base, B0 and

@@ -421,9 +421,11 @@ a row names another run.
          gives the grid and its derivation (``make sram-drop-g1200``:
          14.5 to 5.2 mV); sign-off drop 0.73% VDD and 0.76% VSS in run 35,
          with no global route overflow
-   R24   Open; no table of the grade's budgets yet. Run 35: sign-off port
-         budgets met; input ports +259.3 ps and output ports +141.2 ps at
-         the final stage (``scripts/unit_paths.tcl``)
+   R24   Closed in the plan: section 25.5 now tables the grade's
+         functional budgets and bounds (scan ports 333.2 ps, crossings and
+         reset pins 833 ps) with run 35's port slacks. Run 35: sign-off
+         port budgets met; input ports +259.3 ps and output ports
+         +141.2 ps at the final stage (``scripts/unit_paths.tcl``)
    R25   Open; no setup budget is set for the refit. Run 37: the grade's
          final database keeps +18.7 ps; the grade's B0 reads -1.7 ps at
          place, -16.8 ps at global route and -4.1 ps on three endpoints

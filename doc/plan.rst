@@ -2409,7 +2409,36 @@ port path loses the whole 108 ps by which the period shrinks. At 833 ps run
 34's input paths keep +281.4 ps and its output paths +161.3 ps. The scan
 ports keep 40% of the period outside the block, 333.2 ps, and the crossing
 bounds of section 16.4 follow the core period and become 833 ps. Scan shift
-and the register port keep their 10 ns clocks and 4.0 ns budgets.
+and the register port keep their 10 ns clocks and 4.0 ns budgets. The
+grade's functional budgets and bounds, which ``constraints/g1200/`` sets by
+giving the shared constraints a ``core_period`` of 833 ps, are listed below
+against the base's (sections 16.3 and 16.4); the shift mode's are those of
+section 16.3.
+
+.. table:: The grade's functional budgets and bounds
+
+   ====================================  ========  ============  ============
+   Ports or paths                        Clock     Base (ps)     Grade (ps)
+   ====================================  ========  ============  ============
+   ``fe_*`` inputs, max                  clk_core  330           330
+   ``dac_*`` outputs, max                clk_core  375           375
+   ``pm_*`` outputs, max                 clk_core  470           470
+   ``reg_*`` inputs and outputs, max     clk_reg   4,000         4,000
+   ``scan_in``, ``scan_out`` bits 0-15,  clk_core  376.4         333.2
+   max (40% of the period)
+   ``scan_in[16]``, ``scan_out[16]``     clk_reg   4,000         4,000
+   every port, min                       -         0             0
+   synchronizer and reset bounds (max    -         941           833
+   delay without clock latency)
+   ====================================  ========  ============  ============
+
+On the grade's final database of run 35 with its SPEF at SS
+(``scripts/unit_paths.tcl``, run record "1.2 GHz grade: runs 35 and 36"),
+the worst path from an input port (``fe_``, ``scan_in`` and ``reg_`` inputs)
+keeps +259.3 ps and the worst path to an output port (``dac_``, ``pm_`` and
+``scan_out``) +141.2 ps. The script gives no figure a group; sign-off's
+``slack`` check timed every port budget of the grade and passed in runs 35
+and 37.
 
 B0. The grade's B0 is made from a denser grade database by the refit of
 section 23, whose compressed part then starts at a higher utilization. Its

@@ -302,25 +302,25 @@ within 24.2 ps of the mean at SS; SLVT 16.00%; 80.7 mW; 7,649.88 um2 of
 cells on 25,193.2 um2; 323 kept pins unmoved and 119 south pins 5.400 um
 north in order; sign-off open on `pin_order` alone.
 
-Every column of the table is run 34's on commit 57a26ee, the release run of release 1.1.
+The four release 1.1 columns of the table are run 34's on commit 57a26ee, the release run of release 1.1; the grade's are run 35's (commit 8784ec1, equal in run 37) and the grade B0's run 37's (its ECO stage of commit d9d648a), read again at commit fc508c7 for its sign-off row.
 The base and B0 columns equal run 30's (release 1.0), whose databases run
 34 rebuilt byte for byte.
 
-| Target | Specification | Base | B0 | Base ECO 1 | B0 ECO 1 | Source |
-|---|---|---|---|---|---|---|
-| Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | 2,125.4 MS/s, both chains, on the patched RTL and both netlists | 2,125.4 MS/s, both chains, on the final netlist | bench `workload`, sign-off `gatesim` (four starts each) |
-| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
-| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.1 ps (shift) | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.0 ps (shift) | sign-off `slack` |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.7, +9.7, +5.6 ps | +4.4, +6.6, +4.7 ps | +10.6, +9.7, +5.6 ps | +4.4, +6.6, +4.8 ps | sign-off `slack` |
-| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS (sign-off limit 47.05 ps, own 30 ps) | met; port registers within 24.1 ps of the mean at SS | met; within 22.5 ps of the mean at SS | met; within 24.1 ps of the mean at SS | sign-off `clocks`; `make checks`, `make checks-b0` |
-| Clock pin slew at TT | at most 60 ps | 26.2 ps | 26.9 ps | 26.3 ps | 26.9 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 6.22% | 5.99% | 6.22% | 5.99% | `make check-slvt`, `make check-slvt-b0` |
-| Starting utilization of the free area | 51.5% (base), 56% (B0) | 51.49% | 55.97% | as the base | as B0 | floorplan checks |
-| Static IR drop | within 2% per rail | 1.94% VDD, 1.65% VSS at 75.8 mW (estimate) | 1.92% VDD, 1.48% VSS at 75.9 mW (estimate) | 1.94% VDD, 1.65% VSS (estimate) | 1.92% VDD, 1.48% VSS (estimate) | sign-off `ir` |
-| Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | 59,233 synthesized (patched RTL), 58,737 placed | 59,233 synthesized, 58,408 placed | sign-off `size`, `placement` |
-| Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | sign-off `goals`, floorplan checks |
-| Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | 442 pins where the base has them | 442 pins where B0 has them | `make compare-pins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); `--release` SIGNOFF FAIL on it alone; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | `make signoff`, `signoff run --release` |
+| Target | Specification | Base | B0 | Base ECO 1 | B0 ECO 1 | Grade (run 35) | Grade B0 (run 37) | Source |
+|---|---|---|---|---|---|---|---|---|
+| Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | 2,125.4 MS/s, both chains, on the patched RTL and both netlists | 2,125.4 MS/s, both chains, on the final netlist | 2,401 MS/s, both chains (at least 2,400 for the grade) | 2,401 MS/s, both chains | bench `workload`, sign-off `gatesim` (four starts each) |
+| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
+| Setup at SS, 941 ps, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.1 ps (shift) | +47.7 ps (func), +685.2 ps (shift) | +37.0 ps (func), +733.0 ps (shift) | at 833 ps: +18.7 ps (func), +602.4 ps (shift) | at 833 ps: +10.1 ps (func), +599.7 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.7, +9.7, +5.6 ps | +4.4, +6.6, +4.7 ps | +10.6, +9.7, +5.6 ps | +4.4, +6.6, +4.8 ps | +10.0, +10.0, +5.3 ps | +14.1, +13.4, +5.6 ps (inputs +14.1, +13.4, +10.5 ps) | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS (sign-off limit 47.05 ps, own 30 ps) | met; port registers within 24.1 ps of the mean at SS | met; within 22.5 ps of the mean at SS | met; within 24.1 ps of the mean at SS | met; port registers within 22.4 ps of the mean at SS | met; port registers within 24.2 ps of the mean at SS | sign-off `clocks`; `make checks`, `make checks-b0` |
+| Clock pin slew at TT | at most 60 ps | 26.2 ps | 26.9 ps | 26.3 ps | 26.9 ps | 31.3 ps | 32.7 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.22% | 5.99% | 6.22% | 5.99% | 16.38% | 16.00% | `make check-slvt`, `make check-slvt-b0` |
+| Starting utilization of the free area | 51.5% (base), 56% (B0) | 51.49% | 55.97% | as the base | as B0 | recorded, not targeted: 53.51% at the scan stage, 57.90% final | 61.38% at its floorplan, 62.16% final | floorplan checks |
+| Static IR drop | within 2% per rail | 1.94% VDD, 1.65% VSS at 75.8 mW (estimate) | 1.92% VDD, 1.48% VSS at 75.9 mW (estimate) | 1.94% VDD, 1.65% VSS (estimate) | 1.92% VDD, 1.48% VSS (estimate) | 0.73% VDD, 0.76% VSS at 80.6 mW (estimate) | 0.76% VDD, 0.74% VSS at 80.7 mW (estimate) | sign-off `ir` |
+| Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | 59,233 synthesized (patched RTL), 58,737 placed | 59,233 synthesized, 58,408 placed | 59,233 synthesized, 64,592 placed | 59,233 synthesized, 63,371 placed | sign-off `size`, `placement` |
+| Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | sign-off `goals`, floorplan checks |
+| Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | 442 pins where the base has them | 442 pins where B0 has them | 442 pins where the base has them (`make compare-pins-g1200`) | 442 pins where B0 has them; against the grade 323 kept pins unmoved, 119 south pins 5.400 um north in order (`make compare-pins-b0-g1200-b0`, `make compare-pins-b0-g1200`) | `make compare-pins` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); `--release` SIGNOFF FAIL on it alone; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS (run 37); every own check passes | SIGNOFF FAIL on `frozen` pin order alone before its `tool:` row was listed (run 37); with the row `frozen` reads OPEN, `--release` SIGNOFF FAIL on it alone (28 passed); every own check passes | `make signoff`, `signoff run --release` |
 
 Power of the base is 75.8 mW on the workload at TT. Of it, 11.8 mW is the
 standard cells' (clock tree 2.7, sequential 3.8, combinational 5.4), and
@@ -364,8 +364,8 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | ECO 1 layout | `make eco1` and `make b0-eco1` on the final databases of the base and B0 (run 34, as runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
 | ECO 1 sign-off | both revisions SIGNOFF PASS and `--release` SIGNOFF PASS in run 34; every own check passes; views of both built and read back |
 | Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
-| 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1, again in run 37: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` SIGNOFF PASS (run 37); views not run |
-| 1.2 GHz grade, `loach_ptm_b0_g1200` | run 37 with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF FAIL on `frozen` `pin_order` alone, whose `tool:` row is now listed; every other check passes (+10.1 ps setup, +5.6 ps hold); own checks pass; `--release` and views not run |
+| 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1, again in run 37: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` SIGNOFF PASS (run 37); views written and read back on run 37's products |
+| 1.2 GHz grade, `loach_ptm_b0_g1200` | run 37 with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF FAIL on `frozen` `pin_order` alone, whose `tool:` row is now listed; every other check passes (+10.1 ps setup, +5.6 ps hold); own checks pass; read again at fc508c7: `frozen` OPEN with the row, `--release` SIGNOFF FAIL on it alone (28 passed), views written and read back |
 | Release 1.2 | not made |
 
 ## Use

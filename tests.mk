@@ -21,7 +21,7 @@ xcheck:
 reset-xsim:
 	bash tests/test_reset_xsim.sh
 
-test: test-model xcheck reset-xsim test-check-views test-product-digests
+test: test-model xcheck reset-xsim test-check-views test-product-digests test-signoff-figures
 
 # ----------------------------------------------------------------------------
 # Sign-off command on the RTL and the placed block
@@ -100,6 +100,12 @@ check-digests:
 
 test-product-digests:
 	bash tests/test_product_digests.sh
+
+# Sign-off figures of several revisions side by side for a run record
+# (scripts/signoff_figures.py, reading each run's report.json)
+.PHONY: test-signoff-figures
+test-signoff-figures:
+	bash tests/test_signoff_figures.sh
 
 # ----------------------------------------------------------------------------
 # Everything CI runs

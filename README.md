@@ -397,10 +397,11 @@ below.
 | `make flow-ci` | flow through global placement and the floorplan check |
 | `make g1200`, `make b0-g1200` | the 1.2 GHz grade from synthesis, and its B0 refit from the grade's final database, to `build/loach_ptm_g1200/final.gds` and `build/loach_ptm_b0_g1200/final.gds` |
 | `make signoff-release11`, `make signoff-grade` | the release run in two parts, each from an empty build folder of one commit: the base, B0 and both ECO 1 revisions; the grade and its B0 with every own check that reads the grade alone (`SIGNOFF_JOBS` make jobs side by side, 2 by default) |
+| `python3 scripts/signoff_figures.py NAME=report.json ...` | the sign-off figures of several runs side by side as a table for a run record, from each run's `report.json` |
 | `make checks-grade-reference REFERENCE_BUILD=<folder>/build` | the grade's pin comparisons with the base's and B0's final databases in the folder named (this one's `build` by default) |
 | `make rank-tree-probe-g1200`, `make rank-tree-judge-g1200` | the rank tree probe and judgement run of section 25.9 on a grade build without the join (`RANK_PROBE_DB`, `RANK_JUDGE_START`) |
 | `make write-digests`, `make check-digests` | digests of the final products of the revisions named in `DIGEST_REVISIONS` written to `runs/product_digests.txt`; every revision that the list names compared with the build folder |
-| `make test` | model tests, cross-check, reset simulation, view-check test, product digest test |
+| `make test` | model tests, cross-check, reset simulation, view-check test, product digest test, sign-off figure table test |
 | `make ci` | everything CI runs |
 
 `build/` holds every product. It may be a link to a cache folder, and every

@@ -226,4 +226,35 @@ signoff/loach_ptm_b0.toml --only frozen`` tried B0's ``tool:`` row again on
 run 37's B0 with this machine's command (signoff 1.6d): the same seven
 changes, OPEN.
 
+Worst paths by unit of the grade's B0, from ``scripts/unit_paths.tcl`` run
+by hand on run 37's build at SS with OCV and the 30 ps uncertainty: on its
+place stage's database with the built tree and the placement estimate
+(before closure), and on its final database with its SPEF (after):
+
+.. table:: Run 37, the grade's B0, worst setup slack by unit (ps)
+
+   ==============================  ==================  ==================
+   Unit                            Place (estimate)    Final (extracted)
+   ==============================  ==================  ==================
+   predistorter, read to step      +5.9                +10.1
+   predistorter, other             +34.6               +13.3
+   CORDIC ranks                    -1.7                +11.7
+   table address to SRAM           +119.2              +108.4
+   table SRAM read                 not reported        not reported
+   noise shaper loop               +316.1              +317.6
+   noise shaper code               +5.4                +36.0
+   encoder                         +254.3              +256.5
+   alignment                       +39.8               +29.6
+   control                         +103.3              +80.2
+   input ports                     +236.6              +238.5
+   output ports                    +125.9              +122.9
+   ==============================  ==================  ==================
+
+As for the grade, the script printed no path for the SRAM read; that row is
+a gap of the script, not a pass. Skew on the ten worst setup paths
+(``scripts/path_skew.tcl`` on the final database with its SPEF): 26.1 ps on
+average, 9.0 to 49.6 ps a path, against the grade's 17.6 ps. Seven of the
+ten part at a lane's root buffer (``clkbuf_0``) and three at a first-level
+buffer (``clkbuf_1_1_0``). Why the refit raises the mean was not measured.
+
 These are readings of run 37's products, not of a release run.

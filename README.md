@@ -80,9 +80,19 @@ What is open:
   each from an empty build folder: `make signoff-release11` (base, B0 and
   both ECO 1 revisions) and `make signoff-grade` (the grade and its B0),
   then `make checks-grade-reference REFERENCE_BUILD=<the other folder>/build`
-  for the grade's pin comparisons with the base and B0. Both targets were
-  started on commit 10a94da in this machine's cache (run 39) and had not
-  ended when these files were written; no figure here comes from them.
+  for the grade's pin comparisons with the base and B0. Run 39 started both
+  targets on commit 10a94da, each from an empty build folder in this
+  machine's cache (`THREADS=8 SIGNOFF_CORES=6 SIGNOFF_JOBS=1
+  SIGNOFF_ARGS=--record`), and was stopped at the end of the working
+  session, in ECO 1's route of the base and in the grade B0's ECO stage;
+  the same commands go on from the stages it finished. Up to there: the
+  base SIGNOFF PASS, B0 SIGNOFF OPEN on `frozen` alone (27 passed), the
+  grade SIGNOFF PASS, each with the figures of runs 34 and 35; the final
+  products of the base, B0 and the grade equal run 37's digests (`make
+  check-digests`: 12 products the same); the grade's SLVT share, port
+  clocks, scan shift and floorplan checks pass. The ECO 1 revisions and the
+  grade's B0 are not yet rebuilt, and no `--release` run, view set or
+  grade-to-base pin comparison of run 39 has run.
 - The skew tree of section 25 (neighbouring predistorter ranks joined below
   the lane's root) is not built, by run 38 (run record "Rank tree: run
   38", section 25.9): joining the leaves of `amplitude_read` and

@@ -85,7 +85,10 @@ What is open:
   machine's cache (`THREADS=8 SIGNOFF_CORES=6 SIGNOFF_JOBS=1
   SIGNOFF_ARGS=--record`), and was stopped at the end of the working
   session, in ECO 1's route of the base and in the grade B0's ECO stage;
-  the same commands go on from the stages it finished. Up to there: the
+  the same commands go on from the stages it finished. ECO 1's route of the
+  base had just ended its fifth round with 0 violations, as in run 34, when
+  the stop came, and make deleted that round's database, so the stage runs
+  again. Up to there: the
   base SIGNOFF PASS, B0 SIGNOFF OPEN on `frozen` alone (27 passed), the
   grade SIGNOFF PASS, each with the figures of runs 34 and 35; the final
   products of the base, B0 and the grade equal run 37's digests (`make

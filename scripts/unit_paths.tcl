@@ -118,26 +118,34 @@ proc report_unit_paths {{file ""} {count 20000} {guard 80}} {
   }
 
   # The worst path into a residue register may start outside the shaper
-  # loop, so the loop is searched from and to its own registers.
-  set loop_unit "noise shaper loop"
-  set loop [find_timing_paths -path_delay max -from [get_cells *shaper.residue_*] \
-    -to [get_pins *shaper.residue_*/D] -group_path_count 100 -endpoint_path_count 1]
-  if {![llength $loop]} {
-    error "unit_paths: no path through the noise shaper loop"
+  # loop, so the loop is searched from and to its own registers. The SRAM
+  # read paths have more slack than the worst endpoints of a routed block
+  # and fall outside their count, so they are searched from the macros.
+  # A search invalidates the paths of the one before, so each is read at once.
+  set searched {
+    "noise shaper loop" {-from [get_cells *shaper.residue_*] -to [get_pins *shaper.residue_*/D] -group_path_count 100}
+    "table SRAM read"   {-from [get_cells *table_bank.sram_*.macro] -group_path_count 1000}
   }
-  set path [lindex $loop 0]
-  set start_pin [get_property $path startpoint]
-  set end_pin   [get_property $path endpoint]
-  set worst($loop_unit) [list [get_full_name $start_pin] [get_full_name $end_pin] \
-    [get_property $path slack] $start_pin $end_pin]
-  set counted($loop_unit) [llength $loop]
-  set failing($loop_unit) 0
-  set guarded($loop_unit) {}
-  foreach path $loop {
-    if {[get_property $path slack] < 0} {
-      incr failing($loop_unit)
+  foreach {unit search} $searched {
+    set found [eval find_timing_paths -path_delay max -endpoint_path_count 1 $search]
+    if {![llength $found]} {
+      error "unit_paths: no path for the unit $unit"
+    }
+    set path [lindex $found 0]
+    set start_pin [get_property $path startpoint]
+    set end_pin   [get_property $path endpoint]
+    set worst($unit) [list [get_full_name $start_pin] [get_full_name $end_pin] \
+      [get_property $path slack] $start_pin $end_pin]
+    set counted($unit) [llength $found]
+    set failing($unit) 0
+    set guarded($unit) {}
+    foreach path $found {
+      if {[get_property $path slack] < 0} {
+        incr failing($unit)
+      }
     }
   }
+  set loop_unit "noise shaper loop"
   set units [linsert $unit_patterns 10 $loop_unit {}]
 
   set lines {}

@@ -229,8 +229,6 @@ section 21.3).
   there are incomplete until the detailed route's extraction.
 - The grade's setup margin is +18.7 ps at 833 ps; the ten worst paths give
   17.6 ps to skew, eight of them parting at a lane's root buffer.
-- `scripts/unit_paths.tcl` prints no SRAM read path on the grade's routed
-  database (run 35); sign-off's `slack` check timed those paths.
 - B0 lacks SIGNOFF PASS for the sign-off command's `pin_order` rule
   (above).
 - The SRAM has a typical-only Liberty view. Every path, power and drop

@@ -17,7 +17,9 @@ domain and of both across every kind of access, and an access in the first
 cycle after each reset, through it. That review gave R18 to R20. Findings
 R21 to R27 came from a review of the 1.2 GHz grade (plan, section 25), made
 from the specification and the plan alone before the grade's first routed
-run, so their covering runs are still open. Each finding is covered by a
+run. R24 is closed in the plan and R27 by the release run of release 1.2
+(run 39); the fixes of R21, R22, R23, R25 and R26 are not made, and their
+cases passed sign-off in run 39. Each finding is covered by a
 testbench run or a flow report, named in the last column. Runs of the
 testbench are named by their ``+test`` argument.
 
@@ -352,7 +354,7 @@ The findings, their fixes and their coverage are listed below.
        ``loach_ptm_b0_g1200:frozen:pin_order`` with the same reason is added,
        and the pin comparison against the grade stands in for the item.
      - Grade B0 sign-off ``frozen`` check, ``make compare-pins-b0-g1200``
-       and ``make compare-pins-b0-g1200-b0``. Open.
+       and ``make compare-pins-b0-g1200-b0``. Closed by run 39.
 
 3 Results
 =========
@@ -442,7 +444,9 @@ a row names another run.
          compare-pins-b0-g1200-b0`` pass against the grade and against B0.
          On run 37's database with the row listed, ``frozen`` reads OPEN
          and ``--release`` SIGNOFF FAIL on it alone (28 passed), as B0's
-         in release 1.1. Open until the release run reads it
+         in release 1.1. Closed by run 39, the release run: SIGNOFF OPEN
+         on the row alone (27 passed), the same seven changes, and both
+         pin comparisons pass
    ====  ==============================================================
 
 Release 1.0's databases keep R17, and the ECO 1 revisions remove it. In

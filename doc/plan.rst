@@ -2317,14 +2317,21 @@ many of them are LVT.
    Encoder                     +200.6 0        287.0   66.3   489.1  259.0    0.0     18.9   0, 0
    Noise shaper loop           +304.3 0        266.0   79.6   388.5  227.8    31.0    23.5   0, 0
    Input ports                 +281.4 0        281.4   2.2    136.6  247.1    0.0     18.5   0, 0
-   Table SRAM read             +538.7 0        166.2   239.8  65.0   232.4    7.4     33.2   0, 0
+   Table SRAM read             +237.7 0        171.8   239.8  395.6  251.2    9.0     18.4   0, 0
    ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
 
 Every path also carries the 30 ps setup uncertainty and the 5% derate, which
 is inside the clock and data figures. 181 endpoints fail, all inside the
 lanes and the back ends, and the ports, the encoder and the SRAM read keep
 more than 160 ps. The same script at 941 ps gives +47.7 ps for the worst
-path, sign-off's figure for run 34.
+path, sign-off's figure for run 34. The SRAM read row is that of the script
+of commit 9bf7261, which searches the SRAM read paths from the macros; the
+script before it drew every unit from the 20,000 worst endpoints, among
+which the worst SRAM read path, into the register file's read data, was
+missing, and gave +538.7 ps for a path with 65.0 ps of logic. The row was
+read again on run 39's base, whose sign-off figures are run 34's and on
+which every other row of the table reads as above (run record "Release
+1.2: run 39").
 
 25.3 Noise shaper loop
 ----------------------
@@ -2390,7 +2397,8 @@ hold at FF with LVT buffers after its swaps, as in the base. The hold
 margin of the repairs stays 10 ps at the Vt stage and 5 ps in the ECO stage.
 
 SRAM pins. The SRAM's clock is tapped early (section 19.2), which gives the
-read path 538.7 ps of slack and leaves the address 24.9 ps at 833 ps. The
+read path 237.7 ps of slack (section 25.2) and leaves the address 24.9 ps
+at 833 ps. The
 address path crosses from the chain's control to both lanes and is the first
 to watch after routing. Its setup check carries the SRAM's 10% derate, since
 the view is typical only.

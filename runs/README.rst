@@ -117,6 +117,16 @@ a figure that the stage does not produce.
    38  cbff81a     12    global_route,   +0.3       0         +10.1     0         -    7,756.75    rank tree
        + ECO 1           grade (rank
                          tree)
+   39  cbff81a     12    sign-off, base  +47.7      0         +5.6      0         0    7,222.14    release 1.2
+   39  cbff81a     12    sign-off, B0    +37.0      0         +4.4      0         0    7,201.57    release 1.2
+   39  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.26    release 1.2
+       + ECO 1           base
+   39  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,201.69    release 1.2
+       + ECO 1           B0
+   39  cbff81a     12    sign-off,       +18.7      0         +5.3      0         0    7,744.59    release 1.2
+       + ECO 1           grade
+   39  cbff81a     12    sign-off,       +10.1      0         +5.6      0         0    7,649.88    release 1.2
+       + ECO 1           grade B0
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -222,6 +232,14 @@ tree, Vt and global route stages on run 37's placement at four threads, with
 the leaves of the predistorter's ``amplitude_read`` and ``gain_step`` ranks
 joined below one buffer a lane (``make rank-tree-judge-g1200``); its rows
 give the tree stage (placement estimate) and the global route stage.
+Run 39 is the release run of release 1.2 on commit 10a94da: ``make
+signoff-release11`` and ``make signoff-grade`` at eight threads, each from
+an empty build folder in a clean clone of its own; both were stopped at the
+end of a working session and went on in the same folders with the goals
+that they had left. Its six rows give the sign-off command's figures, which
+equal those of runs 34 (release 1.1), 35 (the grade) and 37 (the grade's
+B0); the final products of the base, B0, the grade and the grade's B0 are
+byte for byte run 37's.
 
 2 Records
 =========
@@ -283,4 +301,7 @@ The records of the runs that decided something are listed below.
                                          restored from guides; product digests
    ``2026-12-23_rank_tree.rst``          rank tree of the grade probed and judged
                                          at global route, not built
+   ``2026-12-23_release12.rst``          release 1.2 run 39: six revisions on one
+                                         commit in two make targets; grade and
+                                         grade's B0 built again byte for byte
    ====================================  ==============================================

@@ -12,7 +12,7 @@ with an outline notched at its northeast quarter.
 
 ![Placement by chain and unit](runs/img/loach_ptm_placement.png)
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 is a faster speed grade of release 1.1's function: `clk_core`
 at 833 ps (1.2 GHz, 2.4 GS/s per chain), with the same outlines and pins
@@ -21,90 +21,71 @@ at 833 ps (1.2 GHz, 2.4 GS/s per chain), with the same outlines and pins
 refit of the grade). The grade has its own constraints
 (`constraints/g1200/`), synthesis settings (`flow/config_g1200.mk`), grid
 (`flow/g1200.tcl`: M6 and M7 straps at 5.4 um; M8 and M9 unchanged) and
-sign-off configurations, and no RTL change. Release 1.2 is not made.
+sign-off configurations, and no RTL change.
 
-Run 35 of the run table (run record "1.2 GHz grade: runs 35 and 36") is one
-`make signoff THREADS=8 SIGNOFF_CORES=6 SIGNOFF_ARGS=--record` from an empty
-build folder on commit 8784ec1; the grade's figures below come from it,
-and the grade's B0's from run 37.
+Release 1.2 is built by run 39 of the run table (run record "Release 1.2:
+run 39") on commit 10a94da: `make signoff-release11` and `make
+signoff-grade THREADS=8 SIGNOFF_CORES=6 SIGNOFF_JOBS=1
+SIGNOFF_ARGS=--record`, each from an empty build folder in a clean clone of
+its own, then `signoff run --release` on all six configurations, `make
+views` on all six revisions and `make checks-grade-reference`. Both targets
+were stopped at the end of a working session and went on in the same
+folders with the goals that they had left (the record lists them); every
+goal was made once on commit 10a94da. The final products of the base, B0,
+the grade and the grade's B0 are byte for byte those of run 37 (`make
+check-digests`), and `runs/product_digests.txt` now holds the digests of
+all six revisions of run 39. The commits after 10a94da change documents,
+`signoff/pending`'s wording, the record scripts
+(`scripts/signoff_figures.py`, `scripts/unit_paths.tcl`) and the rank tree
+probe of run 38, none of them a stage input of the six revisions.
 
 What is signed off:
 
-- `loach_ptm_g1200`: SIGNOFF PASS (27 checks passed, 7 not applicable):
-  setup +18.7 ps at SS at 833 ps (func), +602.4 ps (shift); hold +10.0,
-  +10.0, +5.3 ps at SS, TT and FF; drop 0.73% VDD and 0.76% VSS; 80.6 mW;
-  2,401 MS/s per chain with 19 cycles on amplitude and phase. Its own checks
-  pass: SLVT 16.38%, port clocks (22.4 ps from the mean at SS), scan shift,
-  the floorplan check and the pin comparison with the base (442 pins
-  unmoved). `signoff run --release` on run 37's grade: SIGNOFF PASS (28
-  passed).
-- In the same run, release 1.1 again: the base and both ECO revisions
-  SIGNOFF PASS, B0 SIGNOFF OPEN on its `pin_order` `tool:` row alone, with
-  the recorded figures of run 34.
+- `loach_ptm_g1200`: SIGNOFF PASS (27 checks passed, 7 not applicable in
+  the clean clone), `--release` SIGNOFF PASS (28 passed): setup +18.7 ps
+  at SS at 833 ps (func), +602.4 ps (shift); hold +10.0, +10.0, +5.3 ps at
+  SS, TT and FF; drop 0.73% VDD and 0.76% VSS; 80.65 mW; 2,401 MS/s per
+  chain with 19 cycles on amplitude and phase. Its own checks pass: SLVT
+  16.38%, port clocks (22.4 ps from the mean at SS), scan shift, the
+  floorplan check, the pin comparison with the base (442 pins unmoved), and
+  its views read back clean.
+- Release 1.1 again: the base and both ECO 1 revisions SIGNOFF PASS and
+  `--release` SIGNOFF PASS, with the figures of run 34, every own check
+  passing and their views read back clean.
 
-Run 37 (run record "The grade's B0 ECO stage: run 37") built the base and
-the grade again from an empty build folder on commit 112ebe4 on a new
-machine, and both gave SIGNOFF PASS with the figures above; their final
-products are kept as digests in `runs/product_digests.txt` (`make
-write-digests`, `make check-digests`), so that the release run can show
-them rebuilt byte for byte. It then took the grade's B0 through its ECO
-stage of commit d9d648a.
+What is not signed off:
 
-What is open:
+- `loach_ptm_b0_g1200`: SIGNOFF OPEN on its `pin_order` `tool:` row
+  alone (27 passed), and `--release` SIGNOFF FAIL on that row alone (28
+  passed), as B0 reads in release 1.1. The check finds the seven changes
+  that it finds for B0, since the grade's B0 is kept against the grade's
+  database on the base's outline; `make compare-pins-b0-g1200` (against
+  the grade: 323 kept pins unmoved, 119 south pins 5.400 um north in
+  order) and `make compare-pins-b0-g1200-b0` (against B0: 442 pins
+  unmoved) stand in and pass. Every other check passed: setup +10.1 ps at
+  SS at 833 ps, +599.7 ps (shift); hold +14.1, +13.4 and +5.6 ps at SS, TT
+  and FF, at the inputs +14.1, +13.4 and +10.5 ps; drop 0.76% VDD and
+  0.74% VSS; 80.71 mW; 2,401 MS/s per chain. Its own checks pass (SLVT
+  16.00%, port clocks 24.2 ps at SS, scan shift, B0 floorplan check) and
+  its views read back clean.
+- B0 (release 1.0): SIGNOFF OPEN on its `pin_order` `tool:` row alone, as
+  in run 34; `make compare-pins` stands in and passes.
 
-- `loach_ptm_b0_g1200` (run 37) is not signed off: SIGNOFF FAIL with
-  `frozen` alone failed, on `pin_order` with the seven changes that B0
-  gives, since it is kept against the grade's database on the base's
-  outline. Its `tool:` row is now in `signoff/pending`, so the next run
-  should read SIGNOFF OPEN; `make compare-pins-b0-g1200` and `make compare-pins-b0-g1200-b0` stand in and
-  pass. Every other check passed: setup +10.1 ps at SS at 833 ps, worst
-  hold +5.6 ps (FF), hold at the inputs +14.1, +13.4 and +10.5 ps at SS,
-  TT and FF, 2,401 MS/s per chain, 80.7 mW. Its own checks pass (SLVT
-  16.00%, port clocks 24.2 ps at SS, scan shift, floorplan check, pins
-  against B0 and against the grade). Its ECO stage stopped on RSZ-0074 in
-  runs 35 and 36: the resizer's setup repair undoes moves, the global
-  router restores their nets from guides that no longer cover every pin
-  (GRT-0304, EST-0026, logged in the grade's B0 global route stage of run
-  37), and the repair cannot build a tree from such a route. Since commit
-  d9d648a the grade's B0 runs B0's ECO stage without the resizer's setup
-  repair (`eco/b0_g1200_eco.tcl`); hold was repaired with four buffers and
-  B0's SLVT twins took setup from -0.7 to +10.1 ps (163 cells).
-- The release run of all six revisions on one commit, with `--release` on
-  the grade's B0 and `make views` on both grade revisions. On run 37's
-  products, read again at commit fc508c7: `make views-g1200
-  views-b0-g1200` writes and reads back both hand-off sets; the grade's B0
-  reads `frozen` OPEN with its `tool:` row, and `--release` SIGNOFF FAIL on
-  that row alone (28 passed), as B0 does in release 1.1. On run 37's
-  machine detailed routing took about three times as long as in run 35, so
-  since commit 10a94da the release run is two make targets of one commit,
-  each from an empty build folder: `make signoff-release11` (base, B0 and
-  both ECO 1 revisions) and `make signoff-grade` (the grade and its B0),
-  then `make checks-grade-reference REFERENCE_BUILD=<the other folder>/build`
-  for the grade's pin comparisons with the base and B0. Run 39 started both
-  targets on commit 10a94da, each from an empty build folder in this
-  machine's cache (`THREADS=8 SIGNOFF_CORES=6 SIGNOFF_JOBS=1
-  SIGNOFF_ARGS=--record`), and was stopped at the end of the working
-  session, in ECO 1's route of the base and in the grade B0's ECO stage;
-  the same commands go on from the stages it finished. ECO 1's route of the
-  base had just ended its fifth round with 0 violations, as in run 34, when
-  the stop came, and make deleted that round's database, so the stage runs
-  again. Up to there: the
-  base SIGNOFF PASS, B0 SIGNOFF OPEN on `frozen` alone (27 passed), the
-  grade SIGNOFF PASS, each with the figures of runs 34 and 35; the final
-  products of the base, B0 and the grade equal run 37's digests (`make
-  check-digests`: 12 products the same); the grade's SLVT share, port
-  clocks, scan shift and floorplan checks pass. The ECO 1 revisions and the
-  grade's B0 are not yet rebuilt, and no `--release` run, view set or
-  grade-to-base pin comparison of run 39 has run.
-- The skew tree of section 25 (neighbouring predistorter ranks joined below
-  the lane's root) is not built, by run 38 (run record "Rank tree: run
-  38", section 25.9): joining the leaves of `amplitude_read` and
-  `gain_step` in each lane lifts the tree stage from -19.4 to -9.1 ps with
-  the placement estimate but the global route stage's starting slack only
-  from -9.8 to -8.3 ps, where paths into `phase_step` bind; taking
-  `phase_step` in spreads one lane's group over 128 um and loses 19 ps.
-  Its effect after detailed routing is not measured.
-- Design review R21 to R27 stay open.
+The `tool:` rows of both were tried again in run 39 with signoff 1.6d and
+gave the same seven changes. In the working checkout, beside the locked
+folder, `signoff run --only lock` passes on all six configurations.
+
+Answered findings of section 25: the drop (finding 1) is 0.73% and 0.76%
+with the grade's grid; the tree that joins neighbouring predistorter ranks
+below the lane's root (finding 2) is not built, by run 38 (run record "Rank
+tree: run 38", section 25.9): it lifts the tree stage from -19.4 to -9.1 ps
+but the global route stage's starting slack only from -9.8 to -8.3 ps,
+where paths into `phase_step` bind, and its effect after detailed routing
+is not measured; every timing report of the grade's stages after routing
+reads the constraints over the extracted parasitics (finding 3); and the
+grade's B0 meets hold at its inputs in every corner by sign-off's reading
+(finding 4). Design review findings R21, R22, R23, R25 and R26 stay open
+(Weaknesses); R24 and R27 are closed.
 
 ![Grade, routed (run 35)](runs/img/loach_ptm_g1200_routed.png)
 
@@ -214,23 +195,31 @@ section 21.3).
 ### Weaknesses
 
 - The grade's B0 ECO stage leaves the resizer's setup repair out, because
-  the repair stops on routes restored from stale guides (RSZ-0074; release
-  1.2, above). Its setup rests on the SLVT twins alone, and the stage does
+  the repair stops on routes restored from stale guides (RSZ-0074 in runs
+  35 and 36; run record "The grade's B0 ECO stage: run 37"). Its setup rests on the SLVT twins alone, and the stage does
   not fail when they leave setup short; sign-off does. In run 37 the flow
   read +3.7 ps of hold after the stage, under its 5 ps margin (sign-off
   +5.6 ps; review finding R26).
-- Until after run 37 the grade's B0 configuration included the grade's
-  limits file, not the locked one of its own name (the limits are the same
-  but for comments); its run-37 verdict was reached with `lock` not
-  applicable in a clean clone, and needs a run in a checkout beside the
-  locked folder.
+- The release runs take place in clean clones, where `lock` is not
+  applicable; `signoff run --only lock` in the working checkout, beside
+  the locked folder, passes on all six configurations (run 39).
 - The grade's B0 global route stage times five nets whose routes, restored
   from guides, miss pins (GRT-0304, EST-0026 in run 37); their parasitics
   there are incomplete until the detailed route's extraction.
 - The grade's setup margin is +18.7 ps at 833 ps; the ten worst paths give
-  17.6 ps to skew, eight of them parting at a lane's root buffer.
-- B0 lacks SIGNOFF PASS for the sign-off command's `pin_order` rule
-  (above).
+  17.6 ps to skew, eight of them parting at a lane's root buffer. In the
+  grade's B0 (+10.1 ps) they give 26.1 ps, and why the refit raises it was
+  not measured.
+- Design review findings of the grade that stay open, their fixes not made
+  ("Loach-PTM Design Review", R21 to R26): the Vt stage swaps the tree
+  stage's hold buffers and does not fail on a hold miss that its repair
+  leaves (R21); the SRAM clock lead is still the 941 ps setting (R22); the
+  denser M6 and M7 straps cover the whole core, not only the SRAM rows
+  (R23); the refit has no setup budget on the grade (R25); and the grade
+  B0's SLVT twins swap after the last hold repair with no margin kept
+  (R26). Sign-off passed each case that they name, by the margins above.
+- B0 and the grade's B0 lack SIGNOFF PASS for the sign-off command's
+  `pin_order` rule (above); own pin comparisons stand in.
 - The SRAM has a typical-only Liberty view. Every path, power and drop
   figure that touches it is an estimate, to be measured again with a
   characterized memory model ("Loach-PTM Integration Notes", section 9).
@@ -245,10 +234,11 @@ section 21.3).
 - With SS and FF loaded, the ECO and final stages count the port budgets
   from one register for both corners, while sign-off picks one for each
   corner; on run 28's B0 the flow read input hold up to 1.3 ps better than
-  sign-off, inside the ECO stage's 5 ps hold margin. The detailed route
-  stage still reads the SDC before the SPEF, so its report reads input hold
-  optimistically (B0, run 30: +3.0 ps, where the ECO stage counted 7
-  misses); it repairs nothing.
+  sign-off, inside the ECO stage's 5 ps hold margin. Up to commit 8784ec1
+  the detailed route stage read the SDC before the SPEF, so its report read
+  input hold optimistically (B0, run 30: +3.0 ps, where the ECO stage
+  counted 7 misses); since then it reads them over the SPEF, as the ECO
+  and final stages do (run 39 for every revision). It repairs nothing.
 - The ten worst setup paths of the base give 5.3 to 23.1 ps of the period
   to skew after routing, 13.9 ps on average, against 8.4 ps in run 21. The
   tap feed of the port-register leaves is kept for the port registers and
@@ -313,11 +303,11 @@ within 24.2 ps of the mean at SS; SLVT 16.00%; 80.7 mW; 7,649.88 um2 of
 cells on 25,193.2 um2; 323 kept pins unmoved and 119 south pins 5.400 um
 north in order; sign-off open on `pin_order` alone.
 
-The four release 1.1 columns of the table are run 34's on commit 57a26ee, the release run of release 1.1; the grade's are run 35's (commit 8784ec1, equal in run 37) and the grade B0's run 37's (its ECO stage of commit d9d648a), read again at commit fc508c7 for its sign-off row.
+The four release 1.1 columns of the table are run 34's on commit 57a26ee, the release run of release 1.1, repeated by run 39; the grade's are run 35's and the grade B0's run 37's, which run 39 (commit 10a94da, release 1.2) repeated figure for figure.
 The base and B0 columns equal run 30's (release 1.0), whose databases run
 34 rebuilt byte for byte.
 
-| Target | Specification | Base | B0 | Base ECO 1 | B0 ECO 1 | Grade (run 35) | Grade B0 (run 37) | Source |
+| Target | Specification | Base | B0 | Base ECO 1 | B0 ECO 1 | Grade (runs 35, 39) | Grade B0 (runs 37, 39) | Source |
 |---|---|---|---|---|---|---|---|---|
 | Throughput per chain | 2,125 MS/s | 2,125.4 MS/s, both chains, on RTL and the final netlist | 2,125.4 MS/s, both chains, on the final netlist | 2,125.4 MS/s, both chains, on the patched RTL and both netlists | 2,125.4 MS/s, both chains, on the final netlist | 2,401 MS/s, both chains (at least 2,400 for the grade) | 2,401 MS/s, both chains | bench `workload`, sign-off `gatesim` (four starts each) |
 | Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | 19 and 19 on both chains | bench `workload`, sign-off `gatesim` |
@@ -331,7 +321,7 @@ The base and B0 columns equal run 30's (release 1.0), whose databases run
 | Size | about 50,000 cells | 56,137 synthesized, 58,735 placed | 56,137 synthesized, 58,406 placed | 59,233 synthesized (patched RTL), 58,737 placed | 59,233 synthesized, 58,408 placed | 59,233 synthesized, 64,592 placed | 59,233 synthesized, 63,371 placed | sign-off `size`, `placement` |
 | Outline | bounding box at most 26,300 um2, northeast quarter notched (B0: band of 20 rows off the south edge) | 200.232 x 131.220 um, 26,274.4 um2 | 200.232 x 125.820 um, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | as the base, 26,274.4 um2 | as B0, 25,193.2 um2 | sign-off `goals`, floorplan checks |
 | Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | 442 pins where the base has them | 442 pins where B0 has them | 442 pins where the base has them (`make compare-pins-g1200`) | 442 pins where B0 has them; against the grade 323 kept pins unmoved, 119 south pins 5.400 um north in order (`make compare-pins-b0-g1200-b0`, `make compare-pins-b0-g1200`) | `make compare-pins` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); `--release` SIGNOFF FAIL on it alone; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS (run 37); every own check passes | SIGNOFF FAIL on `frozen` pin order alone before its `tool:` row was listed (run 37); with the row `frozen` reads OPEN, `--release` SIGNOFF FAIL on it alone (28 passed); every own check passes | `make signoff`, `signoff run --release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); `--release` SIGNOFF FAIL on it alone; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS (runs 37 and 39); every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row, run 39); `--release` SIGNOFF FAIL on it alone (28 passed); every own check passes | `make signoff`, `signoff run --release` |
 
 Power of the base is 75.8 mW on the workload at TT. Of it, 11.8 mW is the
 standard cells' (clock tree 2.7, sequential 3.8, combinational 5.4), and
@@ -343,8 +333,8 @@ specification sets for IR and the locked limits add to every instance
 ## Status
 
 What is closed and open is listed below, from run 34 on commit 57a26ee
-(and, for the grade's rows, runs 35 and 37 on commits 8784ec1 and
-112ebe4, with d9d648a for the grade's B0 ECO stage),
+(and, for the grade's rows and release 1.2, run 39 on commit 10a94da, which
+rebuilt runs 35 and 37's grade products byte for byte),
 the release run of release 1.1, which rebuilt run 30's release 1.0
 databases (commit da0f03e) byte for byte. The RTL was frozen at commit
 3a18787 and changed once after the freeze, at commit cbff81a, for design
@@ -375,9 +365,9 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | ECO 1 layout | `make eco1` and `make b0-eco1` on the final databases of the base and B0 (run 34, as runs 32 and 33): 4 cells added, 2 removed, none moved or resized; 23 and 20 nets rerouted |
 | ECO 1 sign-off | both revisions SIGNOFF PASS and `--release` SIGNOFF PASS in run 34; every own check passes; views of both built and read back |
 | Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
-| 1.2 GHz grade, `loach_ptm_g1200` | run 35 on commit 8784ec1, again in run 37: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` SIGNOFF PASS (run 37); views written and read back on run 37's products |
-| 1.2 GHz grade, `loach_ptm_b0_g1200` | run 37 with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF FAIL on `frozen` `pin_order` alone, whose `tool:` row is now listed; every other check passes (+10.1 ps setup, +5.6 ps hold); own checks pass; read again at fc508c7: `frozen` OPEN with the row, `--release` SIGNOFF FAIL on it alone (28 passed), views written and read back |
-| Release 1.2 | not made |
+| 1.2 GHz grade, `loach_ptm_g1200` | run 39 (release 1.2), as runs 35 and 37: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` SIGNOFF PASS (runs 37 and 39); views written and read back (run 39) |
+| 1.2 GHz grade, `loach_ptm_b0_g1200` | run 39 (release 1.2), byte for byte run 37's with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF OPEN on `frozen` `pin_order` alone (its `tool:` row), `--release` SIGNOFF FAIL on it alone (28 passed); every other check passes (+10.1 ps setup, +5.6 ps hold); own checks and both pin comparisons pass; views written and read back |
+| Release 1.2 | built by run 39 on commit 10a94da (two make targets, each from an empty build folder): the grade and release 1.1's base and ECO revisions SIGNOFF PASS and `--release` SIGNOFF PASS; B0 and the grade's B0 SIGNOFF OPEN on their `pin_order` `tool:` rows alone, with the own pin comparisons standing in; every own check passes; views of all six read back clean |
 
 ## Use
 

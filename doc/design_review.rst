@@ -19,8 +19,9 @@ R21 to R27 came from a review of the 1.2 GHz grade (plan, section 25), made
 from the specification and the plan alone before the grade's first routed
 run. R24 is closed in the plan and R27 by the release run of release 1.2
 (run 39); the fixes of R21, R22, R23, R25 and R26 are not made, and their
-cases passed sign-off in run 39. Each finding is covered by a
-testbench run or a flow report, named in the last column. Runs of the
+cases passed sign-off in run 39. R28 is the weakness that ECO 2 removes in
+release 1.3 (plan, section 26). Each finding is covered by a testbench run or
+a flow report, named in the last column. Runs of the
 testbench are named by their ``+test`` argument.
 
 2 Findings
@@ -89,10 +90,10 @@ The findings, their fixes and their coverage are listed below.
      - ``drain``: a chain disabled in mid-burst, every sample of the drain
        checked.
    * - R7
-     - D = 128 read a(n - 9), outside the ten-sample history, which gave X in
-       RTL and a mismatch with the netlist.
+     - D = 128 read the corrected amplitude c(n - 9), outside the ten-sample
+       history, which gave X in RTL and a mismatch with the netlist.
      - medium
-     - With f = 0 the aligned amplitude is a(n - k) alone (plan, section 8).
+     - With f = 0 the aligned amplitude is c(n - k) alone (plan, section 8).
      - ``align`` at D = 128, and gate simulation from random starts.
    * - R8
      - Four SRAMs in a row did not fit a quadrant with their halos and took
@@ -355,6 +356,28 @@ The findings, their fixes and their coverage are listed below.
        and the pin comparison against the grade stands in for the item.
      - Grade B0 sign-off ``frozen`` check, ``make compare-pins-b0-g1200``
        and ``make compare-pins-b0-g1200-b0``. Closed by run 39.
+   * - R28
+     - A request whose ``reg_ack`` has risen and that the master still holds
+       when ``rst_reg_n`` ends is taken again, with the fields then at the
+       pins. With ``rst_reg_n`` low for four ``clk_reg`` cycles from 5 ns
+       after ``reg_ack`` rises, a read of chain 0 STATUS (0x014) whose held
+       request then carries a write of 3 to chain 1 SELECT (0x022) writes
+       SELECT, which the master never issued. A read of 0x024 held for nine
+       or ten edges after its ``reg_ack`` is performed again, and the master
+       takes the repeat's ``reg_ack`` for its next request, a write of 77 to
+       chain 0 DELAY (0x013), which is never performed.
+     - high
+     - ECO 2: a ``clk_reg`` flop in the bridge, ``request_done``, not reset
+       by ``rst_reg_n``, is set while ``reg_ack`` is high, cleared while
+       ``reg_req`` is low and blocks the take, so such a request ends when
+       ``reg_req`` falls (plan, section 26; interface, section 4). Releases
+       1.0 to 1.2 keep the weakness.
+     - ``reg_reset_held`` (ECO 2 bench): both cases, the hold swept across
+       the edge at which the bridge takes requests again and ``rst_reg_n``
+       placed from before the take to after the acknowledge, on the RTL and
+       the netlists. ``reg_reset`` expects no second acknowledge of a read
+       held across the bridge reset. Four-state reset simulation of the
+       patched RTL.
 
 3 Results
 =========

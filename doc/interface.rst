@@ -66,7 +66,13 @@ four until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high,
 and is zero after a write. The master then lowers ``reg_req``, and ``reg_ack``
 falls at the next ``clk_reg`` edge. One access is outstanding at a time. A new
 request may be raised once ``reg_ack`` is low, and the bridge takes it when the
-core has ended the previous access.
+core has ended the previous access. After an access to the core, the bridge
+takes the next request no earlier than the third ``clk_reg`` edge after the
+edge at which ``reg_ack`` rose, and otherwise at the first edge that sees it.
+
+After power-up ``reg_req`` must be low for at least one ``clk_reg`` edge before
+the first request is raised, because the release 1.3 bridge clears its record
+of an acknowledged request, which powers up unknown, at the first such edge.
 
 Addresses are 32-bit word addresses.
 
@@ -99,6 +105,9 @@ is in reset.
    =======  ===========  ====  ==========================================
 
 The other bridge addresses read zero. Writes to the bridge range are ignored.
+A bridge register access is acknowledged at the ``clk_reg`` edge that takes
+it. CORE_STATUS follows ``rst_core_n`` through a two-flop synchronizer, two
+``clk_reg`` edges late.
 
 3.3 Chain registers
 -------------------
@@ -112,7 +121,8 @@ listed read zero, and writes to them are ignored. Every field resets to zero.
    Offset  Name     Bits   Access  Content
    ======  =======  =====  ======  ===============================================
    0x0     CTRL     0      RW      ENABLE
-   0x1     COMMIT   0      W       1 requests a commit
+   0x1     COMMIT   0      W       1 requests a commit, and a write with bit 0
+                                   clear has no effect
                     1      W       BANK, the bank active after the commit,
                                    0 for A and 1 for B
                     0      R       commit pending
@@ -175,7 +185,8 @@ given below.
                                                no longer runs, DRAIN_CYCLES + 1 edges after
                                                the write of ENABLE = 0
    ENABLE cleared during a burst               pairs captured up to and including the edge
-                                               of the write are sent in full, at any D
+                                               of the write are sent in full, at any D that
+                                               does not change during the drain
    ENABLE set                                  pairs are captured from the next edge on
    low half written, then another entry's      the high-half write uses the last low half
    high half                                   staged, whatever its entry
@@ -191,23 +202,32 @@ given below.
    access in flight at ``rst_core_n``, not     performed once, after the core leaves reset,
    done before the core registers reset        and a read returns the word from after the
                                                reset
-   high half whose SRAM write falls on the     ECO 1 revisions: performed once, before the
-   edge at which the core registers reset      reset. The entry is written, ``reg_ack``
+   high half whose SRAM write falls on the     Releases 1.1 to 1.3: performed once, before
+   edge at which the core registers reset      the reset. The entry is written, ``reg_ack``
                                                rises as without the reset unless
                                                ``rst_reg_n`` falls with ``rst_core_n``, and
-                                               the sticky error is not set. Release 1.0
-                                               revisions:
+                                               the sticky error is not set. Release 1.0:
                                                the entry is written, and the access is
                                                performed again after the reset and refused
                                                with the sticky error
-   access in flight at ``rst_reg_n``           performed in the core if its request had
-                                               reached the core, else lost; no acknowledge
-   request still held when ``rst_reg_n`` ends  taken as a new access and performed again
+   access in flight at ``rst_reg_n``           performed in the core if the core captures
+                                               its request by the second ``clk_core`` edge
+                                               after ``rst_reg_n`` falls, which it cannot
+                                               while the core is in reset, else lost. No
+                                               acknowledge after the second ``clk_reg``
+                                               edge after the fall
+   request still held when ``rst_reg_n`` ends  Release 1.3: a request whose ``reg_ack`` has
+                                               risen is not taken again and ends when
+                                               ``reg_req`` falls, and any other is taken as
+                                               a new access. Releases 1.0 to 1.2: every
+                                               held request is taken as a new access, with
+                                               the fields then at the pins
    access in flight at ``rst_core_n`` and      what the core finished before its registers
    ``rst_reg_n`` falling together              reset stands, and an access that the core
                                                reset cuts short is lost. A high half whose
                                                SRAM write falls on the reset edge writes
-                                               its entry. No acknowledge
+                                               its entry. No acknowledge after the second
+                                               ``clk_reg`` edge after the fall
    access in the first cycle after either      accepted as in normal operation
    reset
    ==========================================  ===============================================
@@ -225,18 +245,21 @@ The core's registers reset at the third ``clk_core`` edge after ``rst_core_n``
 falls and leave reset at the fifth edge after it rises. A register access is
 done at the fourth ``clk_core`` edge after the ``clk_reg`` edge that takes the
 request, a high-half write one edge later, after its SRAM write, and a table
-read two edges later. An access done at or before the second edge after the
-pin falls is done before the reset, and ``reg_ack`` rises at the third
-``clk_reg`` edge after the taking edge, as without the reset. In the ECO 1
-revisions a high-half write whose SRAM write falls on the third edge is done
-at that edge too, and is acknowledged in the same way. An access held
-through a core reset is captured at the fifth ``clk_core`` edge after
-``rst_core_n`` rises, so a register access takes effect at the sixth, and
-``reg_ack`` rises at the third ``clk_reg`` edge after the access is done. The
-bridge resets at the third ``clk_reg`` edge after ``rst_reg_n`` falls, so
-``reg_ack`` can still rise at the first two edges, and it takes a request
-again from the fifth edge after ``rst_reg_n`` rises. Firmware should write the
-chain registers again after a core reset, which clears them.
+read two edges later. An access is refused if COMMIT is pending before the
+fourth ``clk_core`` edge after the taking edge, and a refused access is done at
+that edge. A register read returns the value that the register holds before the
+edge at which the read is done. An access done at or before the second edge
+after the pin falls is done before the reset, and ``reg_ack`` rises at the
+third ``clk_reg`` edge after the taking edge, as without the reset. In releases
+1.1 to 1.3 a high-half write whose SRAM write falls on the third edge is done
+at that edge too, and is acknowledged in the same way. An access held through a
+core reset is captured at the fifth ``clk_core`` edge after ``rst_core_n``
+rises, so a register access takes effect at the sixth, and ``reg_ack`` rises at
+the third ``clk_reg`` edge after the access is done. The bridge resets at the
+third ``clk_reg`` edge after ``rst_reg_n`` falls, so ``reg_ack`` can still rise
+at the first two edges, and it takes a request again from the fifth edge after
+``rst_reg_n`` rises. Firmware should write the chain registers again after a
+core reset, which clears them.
 
 A high-half write done at the edge at which the core registers reset lands
 in the bank that was the shadow before the reset. With bank A active before
@@ -245,26 +268,41 @@ bank A, which the reset makes active, so the entry is then in the active
 table from the first pair after the reset, and the register port can read it
 back only once a commit has made bank A the shadow again.
 
-.. table:: Revisions and the high-half write at a core reset
+The revisions differ in two outcomes of this section, as listed below.
 
-   ===================  =============================  ========================
-   Revision             Sign-off configuration         Outcome
-   ===================  =============================  ========================
-   base, release 1.0    ``loach_ptm``                  repeated and refused
-   B0, release 1.0      ``loach_ptm_b0``               repeated and refused
-   ECO 1 on the base    ``loach_ptm_eco1``             performed once
-   ECO 1 on B0          ``loach_ptm_b0_eco1``          performed once
-   ===================  =============================  ========================
+.. table:: Revisions and their outcomes at a reset
 
-Every other outcome in this section holds for all four revisions.
+   =======  ===========================  ====================  ===============================
+   Release  Sign-off configuration       High half at a core   Request held when ``rst_reg_n``
+                                         reset                 ends
+   =======  ===========================  ====================  ===============================
+   1.0      ``loach_ptm``                repeated and refused  taken again
+   1.0      ``loach_ptm_b0``             repeated and refused  taken again
+   1.1      ``loach_ptm_eco1``           performed once        taken again
+   1.1      ``loach_ptm_b0_eco1``        performed once        taken again
+   1.2      ``loach_ptm_g1200``          performed once        taken again
+   1.2      ``loach_ptm_b0_g1200``       performed once        taken again
+   1.3      ``loach_ptm_eco2``           performed once        taken again if not acknowledged
+   1.3      ``loach_ptm_b0_eco2``        performed once        taken again if not acknowledged
+   1.3      ``loach_ptm_g1200_eco2``     performed once        taken again if not acknowledged
+   1.3      ``loach_ptm_b0_g1200_eco2``  performed once        taken again if not acknowledged
+   =======  ===========================  ====================  ===============================
+
+Every other outcome in this section holds for every revision.
 
 A request has reached the core once the first flop of the core's request
 synchronizer has taken it, at the first ``clk_core`` edge after the
 ``clk_reg`` edge that takes the request. An access whose ``rst_reg_n`` falls
-before that edge is lost.
+before that edge is lost. The core in reset captures no request, so an access
+in flight at ``rst_reg_n`` while the core is in reset is lost even if its
+request had reached the core.
 
 Firmware should treat an access in flight at ``rst_reg_n`` as unknown and
-repeat it after the reset. A repeated COMMIT names the same bank, so it leaves
+repeat it after the reset. In release 1.3 an access whose ``reg_ack`` has
+risen is complete and is not performed again. In releases 1.0 to 1.2 a
+request still held when the reset ends is performed again even after its
+``reg_ack`` has risen, and the master can take the acknowledge of that repeat
+for its next request. A repeated COMMIT names the same bank, so it leaves
 the same bank active. A repeated high-half write is refused and sets the sticky
 error, because the first cleared the staged flag. The entry then holds the
 first write, or its old word where a core reset at the same time cut the

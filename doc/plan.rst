@@ -25,11 +25,13 @@ The tables sit in eight 256x64 single-port SRAMs, an active and a shadow table
 for each lane, so that firmware rewrites the shadow while transmit reads the
 active one. A frame strobe from the front end swaps them.
 
-The design is one flat level, ``loach_ptm``, in ASAP7, and ships in the four
-revisions below. Release 1.0 is the base and B0. ECO 1 is a functional change
-made on the routed database of each (section 24), and the two ECO 1
-revisions make release 1.1. All four include the limits file
-``signoff/loach_ptm.limits.toml``.
+The design is one flat level, ``loach_ptm``, in ASAP7. Release 1.0 is the
+base and B0. ECO 1 is a functional change made on the routed database of
+each (section 24), and the two ECO 1 revisions make release 1.1. Release 1.2
+is the 1.2 GHz grade of release 1.1 (section 25). ECO 2 (section 26) is made
+on the final databases of releases 1.1 and 1.2, and its four revisions make
+release 1.3. The revisions of releases 1.0 and 1.1 are listed below, and all
+four include the limits file ``signoff/loach_ptm.limits.toml``.
 
 .. table:: Revisions
 
@@ -42,9 +44,9 @@ revisions make release 1.1. All four include the limits file
    B0 ECO 1    B0 final database                   ``signoff/loach_ptm_b0_eco1.toml``  yes
    ==========  ==================================  ==================================  =====
 
-The ports and registers are specified in the interface document
-(``doc/interface.rst``). This document specifies the function, the number
-formats, the pipeline, the clocks and resets, the floorplan and the flow.
+The ports and registers are specified in "Loach-PTM Interface". This document
+specifies the function, the number formats, the pipeline, the clocks and
+resets, the floorplan and the flow.
 
 2 Parameters
 ============
@@ -121,7 +123,7 @@ and for both chains. The ranks of one lane are listed below for N = 12.
    13      Correction 1         a x G in two 16x8 partial products, q = p + P
    14      Correction 2         c = sat((a x G) >> 14), phase word rounding
    15      Transport            amplitude zeroed when invalid, history input
-   16      Alignment 1          select a(n - k) and a(n - k - 1)
+   16      Alignment 1          select c(n - k) and c(n - k - 1)
    17      Alignment 2          fractional interpolation
    18      Noise shaper         both samples of the cycle in one clock
    19      Output               encoder into the output flops at the pins
@@ -136,8 +138,9 @@ N was set from the first synthesis of the complete RTL. At N = 14 it gave
 63,738 cells, and each iteration costs about 300 cells in each of the four
 lanes, so N = 12, the smallest accepted count, comes nearest the planned
 50,000 cells. The run record of the first placement gives the figures.
-N = 12 leaves a phase error of at most atan(2^-11), 0.3 LSB of the 12-bit
-phase word.
+At N = 12 the iterations leave an angle of at most atan(2^-11), 0.3 LSB of
+the 12-bit phase word. The phase word also carries the error of the rounded
+angle constants, the truncating shifts and its own rounding.
 
 The table read takes three ranks because the SRAM registers its address inside
 the macro. The address register of rank 9 is placed beside the macro and the
@@ -259,6 +262,8 @@ this sequence:
 4. Every pair carries the delay that was current when it entered the table
    address rank, and the alignment stage uses the delay carried by the pair
    it is producing. The new delay therefore takes effect with the strobe pair.
+   A commit that changes D drops (D lowered) or repeats (D raised) up to
+   eight amplitude samples at the strobe pair.
 
 A strobe pair that reaches the table address rank without COMMIT changes
 nothing. A chain that is not running applies a commit at the edge of the
@@ -268,8 +273,8 @@ drained pair, so every pair captured before the stop is corrected with the old
 settings. After a bank change the shadow holds the previous table.
 
 COMMIT names the bank rather than toggling it, because a request that the
-master still holds when ``rst_reg_n`` ends is performed again (section 12.3).
-Repeated, it leaves the same bank active.
+master still holds when ``rst_reg_n`` ends can be performed again (section
+12.3). Repeated, it leaves the same bank active.
 
 While COMMIT is pending, writes to the chain's SELECT and DELAY, table writes
 and table reads of the chain and COMMIT writes with bit 0 set are acknowledged
@@ -282,11 +287,12 @@ become active.
 
 The alignment stage delays amplitude against phase by D/16 samples. Each chain
 forms one sample stream at the sample rate, in which sample 2m is sample 0 of
-cycle m and sample 2m + 1 is sample 1 of cycle m. With k = D >> 4 and
-f = D mod 16, the aligned amplitude of sample n is
+cycle m and sample 2m + 1 is sample 1 of cycle m. The stream carries the
+corrected amplitude c of section 6.2. With k = D >> 4 and f = D mod 16, the
+aligned amplitude of sample n is
 
-- A = a(n - k)
-- B = a(n - k - 1) when f is not 0
+- A = c(n - k)
+- B = c(n - k - 1) when f is not 0
 - aligned = A + ((f x (B - A)) >> 4) when f is not 0, else A
 
 where B - A is a 17-bit signed difference. The aligned value lies between A
@@ -343,9 +349,10 @@ write of ENABLE = 0 takes effect. The valid bit travels with the pair.
 
 A chain runs while ENABLE is set and for DRAIN_CYCLES = L + 5 cycles after it
 clears. The drain lets the aligned tail of the last burst leave at D = 128
-(four cycles after the last pair) and then loads zero into the output flops
-before the chain's clock stops. The chain's clock gate is open while the chain
-runs, while the synchronized core reset is asserted, and in scan mode.
+(four cycles after the last pair) and then loads zero into the ``dac_`` output
+flops, while the ``pm_`` words hold, before the chain's clock stops. The
+chain's clock gate is open while the chain runs, while the synchronized core
+reset is asserted, and in scan mode.
 
 12 Clocks and resets
 ====================
@@ -407,7 +414,8 @@ synchronizers are listed below.
 
 All other flops reset synchronously, or not at all. Datapath registers are not
 reset. The valid and frame pipelines, the shaper residues, the ``dac_`` and
-``pm_`` output flops, the core registers and the bridge are reset. The core's
+``pm_`` output flops, the core registers and the bridge are reset, except the
+bridge's ``request_done`` flop of release 1.3 (section 26). The core's
 acknowledge level belongs to the handshake with the bridge, so it is reset by
 the port reset and not by the core reset.
 
@@ -442,30 +450,31 @@ forms of the port reset, because the bridge can leave reset before
                           is performed once, before or after the reset.
                           Bridge registers still answer.
    ``rst_reg_n`` alone    bridge idle, the core's acknowledge level cleared,
-                          ``reg_ack`` low from the third ``clk_reg`` edge,
                           requests ignored. Transmit and the core registers
-                          are unaffected. An access whose request had
-                          reached the core is performed there, and its
-                          acknowledge is dropped.
+                          are unaffected. An access in flight is performed
+                          in the core if the core captures its request by
+                          the second ``clk_core`` edge after ``rst_reg_n``
+                          falls, which it cannot while the core is in
+                          reset, else lost. No acknowledge after the second
+                          ``clk_reg`` edge after the fall.
    =====================  ===================================================
 
 In the first cycle after ``rst_core_n`` is released at the core (the first edge
 with the synchronized reset inactive), a sample presented at the ``fe_`` pins is
 captured, but is ignored because ENABLE is 0. A core access that the reset
 cut short is then performed. In the first ``clk_reg`` cycle after ``rst_reg_n`` is
-released at the bridge, a request at the pins is accepted.
+released at the bridge, a new request at the pins is accepted.
 
-An access is done at the edge that returns the core's access sequence to
-idle, unless the synchronized core reset is asserted at that edge. In the
-ECO 1 revisions an entry write is done at that edge whatever the core reset
-(section 24.1). An access
-done before the core registers reset stays acknowledged through the reset,
-with its word held in the read-data register, which is not reset. The bridge
-completes it as without the reset, and the core does not perform it again
-while the bridge holds the request, whatever the length of the reset. An
+An access is done at the edge that returns the core's access sequence to idle,
+unless the synchronized core reset is asserted at that edge. From release 1.1
+on an entry write is done at that edge whatever the core reset (section 24.1).
+An access done before the core registers reset stays acknowledged through the
+reset, with its word held in the read-data register, which is not reset. The
+bridge completes it as without the reset, and the core does not perform it
+again while the bridge holds the request, whatever the length of the reset. An
 access that the reset cuts short is not done, and the core performs it after
-the reset, on cleared registers. The clock edges of each case and the
-outcome seen at the port are given in the interface document (section 4).
+the reset, on cleared registers. The clock edges of each case and the outcome
+seen at the port are given in the interface document (section 4).
 
 In release 1.0, a high-half table write whose SRAM write falls on the edge
 at which the core registers reset is cut short after its entry is written.
@@ -473,13 +482,16 @@ It is performed again after the reset and is refused with the sticky error,
 because the reset clears the chain's staged flag. The flag is set by a
 low-half write and cleared by an entry write. Without it the repeated write
 would land in the other bank, since the reset makes bank A active, with a low
-half staged for the first. The ECO 1 revisions count such a write as done at
+half staged for the first. From release 1.1 on such a write counts as done at
 that edge (section 24).
 
 A request that the master still holds when ``rst_reg_n`` ends is taken as a new
-access. An access whose request had reached the core before the reset is then
-performed twice. A register write repeated has the same effect, and a repeated
-high-half write is refused with the sticky error.
+access if its ``reg_ack`` has not risen. An access that the core performed
+before the reset is then performed twice. A register write repeated has the
+same effect, and a repeated high-half write is refused with the sticky error.
+In release 1.3 a request whose ``reg_ack`` has risen is not taken again, across
+a bridge reset too, and ends when ``reg_req`` falls (section 26). Releases 1.0
+to 1.2 take every held request again, with the fields then at the pins.
 
 12.4 Clock gates
 ----------------
@@ -2073,15 +2085,14 @@ reset mask:
    READ          core reset inactive                        core reset inactive
    ============  =========================================  =========================================
 
-The acknowledge level is then set at the reset edge, is kept through the
-reset as for any access done before it (section 12.3) and stops the core from
-taking the held request again. Where the port reset acts at the same edge,
-it clears the level, and no acknowledge follows, as for any access in flight
-at ``rst_reg_n``. The bridge completes the access as without
-the reset, and the staged flag, which the reset clears, is not consulted
-again. The entry lands in the bank that was the shadow at the edge of the
-write, because the bank register changes to A at that same edge and the SRAM
-enables are formed from its value before the edge. The interface document
+The acknowledge level is then set at the reset edge, is kept through the reset
+as for any access done before it (section 12.3) and stops the core from taking
+the held request again. Where the port reset acts at the same edge, it clears
+the level, and no acknowledge follows. The bridge completes the access as
+without the reset, and the staged flag, which the reset clears, is not
+consulted again. The entry lands in the bank that was the shadow at the edge of
+the write, because the bank register changes to A at that same edge and the
+SRAM enables are formed from its value before the edge. The interface document
 gives the outcome at the port (section 4).
 
 The change adds no register and no port. Only the next state of the
@@ -2303,22 +2314,22 @@ many of them are LVT.
 
 .. table:: Worst setup path of each unit, run 34 at 833 ps, SS (ps)
 
-   ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
-   Unit                        Slack  Failing  Launch  Clk-Q  Logic  Capture  Credit  Setup  Guarded, LVT
-   ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
-   Predistorter, read to step  -60.3  76       269.6   69.6   766.8  239.3    23.0    19.6   789, 506
-   Predistorter, other         -46.1  19       278.4   144.5  664.4  236.1    26.2    24.1   1,153, 1,097
-   CORDIC ranks                -30.6  72       271.9   100.3  705.3  230.5    32.3    19.0   4,845, 3,666
-   Control                     -12.0  1        295.1   82.6   691.4  250.0    28.2    24.1   72, 59
-   Alignment                   -10.2  3        263.7   66.5   711.6  228.7    24.7    24.7   446, 412
-   Noise shaper code           -7.7   10       266.0   79.6   702.7  235.3    24.7    22.4   121, 82
-   Table address to SRAM       +24.9  0        294.8   101.7  492.3  165.6    0.0     55.0   40, 40
-   Output ports                +161.3 0        276.3   91.0   85.8   281.4    0.0     0.0    0, 0
-   Encoder                     +200.6 0        287.0   66.3   489.1  259.0    0.0     18.9   0, 0
-   Noise shaper loop           +304.3 0        266.0   79.6   388.5  227.8    31.0    23.5   0, 0
-   Input ports                 +281.4 0        281.4   2.2    136.6  247.1    0.0     18.5   0, 0
-   Table SRAM read             +237.7 0        171.8   239.8  395.6  251.2    9.0     18.4   0, 0
-   ==========================  =====  =======  ======  =====  =====  =======  ======  =====  ============
+   ==========================  ======  =======  ======  =====  =====  =======  ======  =====  ============
+   Unit                        Slack   Failing  Launch  Clk-Q  Logic  Capture  Credit  Setup  Guarded, LVT
+   ==========================  ======  =======  ======  =====  =====  =======  ======  =====  ============
+   Predistorter, read to step  -60.3   76       269.6   69.6   766.8  239.3    23.0    19.6   789, 506
+   Predistorter, other         -46.1   19       278.4   144.5  664.4  236.1    26.2    24.1   1,153, 1,097
+   CORDIC ranks                -30.6   72       271.9   100.3  705.3  230.5    32.3    19.0   4,845, 3,666
+   Control                     -12.0   1        295.1   82.6   691.4  250.0    28.2    24.1   72, 59
+   Alignment                   -10.2   3        263.7   66.5   711.6  228.7    24.7    24.7   446, 412
+   Noise shaper code           -7.7    10       266.0   79.6   702.7  235.3    24.7    22.4   121, 82
+   Table address to SRAM       +24.9   0        294.8   101.7  492.3  165.6    0.0     55.0   40, 40
+   Output ports                +161.3  0        276.3   91.0   85.8   281.4    0.0     0.0    0, 0
+   Encoder                     +200.6  0        287.0   66.3   489.1  259.0    0.0     18.9   0, 0
+   Noise shaper loop           +304.3  0        266.0   79.6   388.5  227.8    31.0    23.5   0, 0
+   Input ports                 +281.4  0        281.4   2.2    136.6  247.1    0.0     18.5   0, 0
+   Table SRAM read             +237.7  0        171.8   239.8  395.6  251.2    9.0     18.4   0, 0
+   ==========================  ======  =======  ======  =====  =====  =======  ======  =====  ============
 
 Every path also carries the 30 ps setup uncertainty and the 5% derate, which
 is inside the clock and data figures. 181 endpoints fail, all inside the
@@ -2568,3 +2579,40 @@ the routed slack is not measured. The grade's own tree meets
 routed paths would follow the predistorter's placement: its ranks would
 have to be placed as neighbours first, which the flow's placement does not
 do.
+
+26 ECO 2
+========
+
+In releases 1.0 to 1.2 the bridge reset clears ``reg_ack``, and nothing
+records that the request still on ``reg_req`` has been acknowledged, so the
+bridge takes it again after the reset (section 12.3). ECO 2 adds that record
+to ``ptm_reg_bridge`` as one ``clk_reg`` flop, ``request_done``, which blocks
+the take (``accept``). The flop is set at an edge at which ``reg_ack`` is high
+and cleared at an edge at which ``reg_req`` is low, and ``rst_reg_n`` does not
+reset it. A request whose ``reg_ack`` has risen therefore ends when ``reg_req``
+falls and is not taken again, across a bridge reset too. A request whose
+``reg_ack`` has not risen is taken again after the reset, as before, because
+the master holds it until ``reg_ack`` rises. The edge at which ``reg_ack``
+falls sees ``reg_req`` low and clears the flop, so the next request is taken
+as early as before. The flop adds no port and no clock-domain crossing.
+
+At power-up the flop is unknown until the first ``clk_reg`` edge at which
+``reg_req`` is low, which makes a low ``reg_req`` before the first request a
+rule for the master ("Loach-PTM Interface", section 3.1).
+
+ECO 2 is made as an ECO on the final database of each of the four revisions
+below, and the four ECO 2 revisions make release 1.3. Its RTL change is
+``eco/eco2/rtl.patch``, applied after ECO 1's patches to a copy of the
+sources, so that the released RTL and ECO 1's patches stay as they are. The
+cells that the change adds are given in the ECO's run record.
+
+.. table:: ECO 2 revisions
+
+   ===========================  ========================  ===================
+   Revision                     Start, final database     Release of start
+   ===========================  ========================  ===================
+   ``loach_ptm_eco2``           ``loach_ptm_eco1``        1.1
+   ``loach_ptm_b0_eco2``        ``loach_ptm_b0_eco1``     1.1
+   ``loach_ptm_g1200_eco2``     ``loach_ptm_g1200``       1.2
+   ``loach_ptm_b0_g1200_eco2``  ``loach_ptm_b0_g1200``    1.2
+   ===========================  ========================  ===================

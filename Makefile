@@ -265,3 +265,4 @@ include checks.mk
 include views.mk
 include eco1.mk
 include g1200.mk
+include eco2.mk

@@ -63,13 +63,15 @@ checks-b0: check-floorplan-b0
 # Checks
 # ----------------------------------------------------------------------------
 
-check-slvt check-slvt-b0 check-slvt-eco1 check-slvt-b0-eco1 check-slvt-g1200 check-slvt-b0-g1200:
+check-slvt check-slvt-b0 check-slvt-eco1 check-slvt-b0-eco1 check-slvt-g1200 check-slvt-b0-g1200 \
+  check-slvt-eco2 check-slvt-b0-eco2 check-slvt-g1200-eco2 check-slvt-b0-g1200-eco2:
 	openroad -exit -no_init -python scripts/check_slvt.py --database $(CHECK_DB) 2>&1 | grep -v '^\(OpenROAD\|Features\|This program\|Components\) '
 
 # One session for each corner. The report starts at its database line. A
 # session that ends without its verdict or its SRAM clock table fails. The
 # tables of the three corners are gathered, sorted by SRAM, in one file.
-check-port-clocks check-port-clocks-b0 check-port-clocks-eco1 check-port-clocks-b0-eco1 check-port-clocks-g1200 check-port-clocks-b0-g1200:
+check-port-clocks check-port-clocks-b0 check-port-clocks-eco1 check-port-clocks-b0-eco1 check-port-clocks-g1200 check-port-clocks-b0-g1200 \
+  check-port-clocks-eco2 check-port-clocks-b0-eco2 check-port-clocks-g1200-eco2 check-port-clocks-b0-g1200-eco2:
 	@mkdir -p $(PORT_CLOCKS)
 	@status=0; \
 	for corner in SS TT FF; do \
@@ -99,7 +101,8 @@ check-port-clocks check-port-clocks-b0 check-port-clocks-eco1 check-port-clocks-
 	fi; \
 	exit $$status
 
-scan-shift scan-shift-b0 scan-shift-eco1 scan-shift-b0-eco1 scan-shift-g1200 scan-shift-b0-g1200:
+scan-shift scan-shift-b0 scan-shift-eco1 scan-shift-b0-eco1 scan-shift-g1200 scan-shift-b0-g1200 \
+  scan-shift-eco2 scan-shift-b0-eco2 scan-shift-g1200-eco2 scan-shift-b0-g1200-eco2:
 	bash scripts/scan_shift.sh --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --build $(CHECKS_DIR)/scan_shift
 
 # The B0 outline, pins and macros are held against the base floorplan, whose

@@ -22,14 +22,27 @@ ECO_LIBERTY := $(sort $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(NLDM)/asa
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_COPIED  := $(RTL) $(sort $(wildcard tb/*.sv)) model/ptm_model.py
 
-$(eval $(call content_stamp_in,$(ECO1_DIR),source,$(ECO1_COPIED) $(ECO1_PATCHES)))
+# Arguments: folder, patches. The copy and its synthesis stamp, which reads
+# the patched RTL itself, so that a change of the bench alone leaves the
+# netlist and the layout as they are.
+define patched_sources
+$(eval $(call content_stamp_in,$(1),source,$(ECO1_COPIED) $(2)))
 
-$(ECO1_SRC)/applied: $(ECO1_DIR)/source.hash
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	cp $< $@
+$(1)/src/applied: $(1)/source.hash
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r rtl tb model $(1)/src/
+	for patch in $(2); do patch -s -p1 -d $(1)/src < $$$$patch || exit 1; done
+	cp $$< $$@
+
+$(addprefix $(1)/src/,$(RTL)): $(1)/src/applied
+
+$(eval $(call content_stamp_in,$(1),synth,$(addprefix $(1)/src/,$(RTL)) flow/config.mk))
+$(eval $(call synth_rule,$(1),flow/config.mk,$(addprefix $(1)/src/,$(RTL))))
+$(1)/synth.v: | $(1)/src/applied
+endef
+
+$(eval $(call patched_sources,$(ECO1_DIR),$(ECO1_PATCHES)))
 
 eco1-source: $(ECO1_SRC)/applied
 
@@ -37,17 +50,8 @@ eco1-source: $(ECO1_SRC)/applied
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 
-# Release 1.0's settings, with only the source files changed. The stamp
-# reads the patched RTL itself, so that a change of the bench alone leaves
-# the netlist and the layout as they are.
+# Release 1.0's settings, with only the source files changed
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL))
-
-$(ECO1_RTL): $(ECO1_SRC)/applied
-
-$(eval $(call content_stamp_in,$(ECO1_DIR),synth,$(ECO1_RTL) flow/config.mk))
-
-$(eval $(call synth_rule,$(ECO1_DIR),flow/config.mk,$(ECO1_RTL)))
-$(ECO1_DIR)/synth.v: | $(ECO1_SRC)/applied
 
 eco1-synth: $(ECO1_DIR)/synth.v
 
@@ -60,6 +64,31 @@ eco1-synth: $(ECO1_DIR)/synth.v
 # session, and the base's final stage fills, traces the chains and writes
 # the views.
 ECO1_SESSION := eco/eco1_session.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)
+
+# Arguments: build folder, environment. Up to five rounds of routing, each
+# in a session of its own. A round that finds a neighbour to route again
+# writes no routed database. The merge gives back what the route's DEF
+# leaves out.
+define eco_route_stages
+$(1)/routed.odb: $(1)/routed.hash | $(1)/apply.odb
+	@mkdir -p $(1)/logs
+	rm -f $$@ $(1)/rerouted_nets.txt $(1)/logs/routed_*.log
+	for round in 1 2 3 4 5; do \
+	  $(2) ECO_PATCH=$(1)/patch.tcl ROUTE_ROUND=$$$$round \
+	    $(TIMED) $(OPENROAD) eco/eco1_route.tcl > $(1)/logs/routed_$$$$round.log 2>&1 \
+	    || { tail -30 $(1)/logs/routed_$$$$round.log; exit 1; }; \
+	  grep '^round ' $(1)/logs/routed_$$$$round.log; \
+	  if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/routed_$$$$round.log; then \
+	    rm -f $$@; echo "routed: a constraint matches nothing"; exit 1; fi; \
+	  [ -e $$@ ] && break; \
+	done; \
+	[ -e $$@ ] || { echo "routed: rule violations against other nets after five rounds"; exit 1; }
+
+$(1)/eco.odb: $(1)/routed.odb eco/eco1_merge.py
+	openroad -exit -no_init -threads 1 -python eco/eco1_merge.py --patched $(1)/apply.odb --routed $$< \
+	  --touched $(1)/rerouted_nets.txt --output $$@ > $(1)/logs/merge.log 2>&1 || { tail -20 $(1)/logs/merge.log; rm -f $$@; exit 1; }
+	@tail -1 $(1)/logs/merge.log
+endef
 
 define eco1_revision
 $(eval $(call content_stamp_in,$(1),patch,$(2)/final.hash $(ECO1_DIR)/synth.hash eco/eco1_patch.py))
@@ -76,26 +105,7 @@ $(1)/patch.tcl: $(1)/patch.hash | $(2)/final.odb $(ECO1_DIR)/synth.v
 	@grep -E '^(registers|changed|patch|new cell|removed cell|placed|fill)' $(1)/logs/patch.log
 
 $(call stage_rule,$(1),apply,eco/eco1_apply.tcl,$(1)/patch.tcl,BUILD_DIR=$(1) START_DIR=$(2) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
-# Up to five rounds, each in a session of its own. A round that finds a
-# neighbour to route again writes no routed database.
-$(1)/routed.odb: $(1)/routed.hash | $(1)/apply.odb
-	@mkdir -p $(1)/logs
-	rm -f $$@ $(1)/rerouted_nets.txt $(1)/logs/routed_*.log
-	for round in 1 2 3 4 5; do \
-	  BUILD_DIR=$(1) ECO_PATCH=$(1)/patch.tcl PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC) ROUTE_ROUND=$$$$round \
-	    $(TIMED) $(OPENROAD) eco/eco1_route.tcl > $(1)/logs/routed_$$$$round.log 2>&1 \
-	    || { tail -30 $(1)/logs/routed_$$$$round.log; exit 1; }; \
-	  grep '^round ' $(1)/logs/routed_$$$$round.log; \
-	  if grep -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(1)/logs/routed_$$$$round.log; then \
-	    rm -f $$@; echo "routed: a constraint matches nothing"; exit 1; fi; \
-	  [ -e $$@ ] && break; \
-	done; \
-	[ -e $$@ ] || { echo "routed: rule violations against other nets after five rounds"; exit 1; }
-
-$(1)/eco.odb: $(1)/routed.odb eco/eco1_merge.py
-	openroad -exit -no_init -threads 1 -python eco/eco1_merge.py --patched $(1)/apply.odb --routed $$< \
-	  --touched $(1)/rerouted_nets.txt --output $$@ > $(1)/logs/merge.log 2>&1 || { tail -20 $(1)/logs/merge.log; rm -f $$@; exit 1; }
-	@tail -1 $(1)/logs/merge.log
+$(call eco_route_stages,$(1),BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
 $(call stage_rule,$(1),final,flow/final.tcl,$(1)/eco.odb $(1)/scan_chains.txt,BUILD_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(SDC))
 $(call gds_rule,$(1))
 
@@ -166,7 +176,7 @@ eco1-on-release: $(BUILD)/final.odb $(BUILD)/synth.v $(ECO1_SRC)/applied
 	-signoff run signoff/loach_ptm_eco1.toml --only bench,gatesim -j $(SIGNOFF_CORES) \
 	  -D design_file=eco/eco1/design_release.json -D synth_file=$(BUILD)/synth.v -D revision_dir=$(BUILD) \
 	  --out build/signoff/eco1_on_release > $(ECO1_LOGS)/on_release.log 2>&1
-	python3 tests/eco1_on_release.py build/signoff/eco1_on_release/report.json
+	python3 tests/eco_on_start.py --run core_reset_short --start "release 1.0" build/signoff/eco1_on_release/report.json
 
 # The patch step on an unchanged netlist and the merge step on mismatched
 # blocks must fail.

@@ -64,7 +64,7 @@ GRADE_GOALS     := signoff-g1200 signoff-b0-g1200 checks-grade-own
 .PHONY: signoff signoff-release11 signoff-grade
 
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) $(RELEASE11_GOALS) $(GRADE_GOALS) checks-grade-reference
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(RELEASE11_GOALS) $(GRADE_GOALS) checks-grade-reference $(RELEASE13_GOALS)
 
 signoff-release11:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(RELEASE11_GOALS)
@@ -111,4 +111,4 @@ test-signoff-figures:
 # Everything CI runs
 # ----------------------------------------------------------------------------
 
-ci: test signoff-rtl signoff-rtl-eco1 flow-ci signoff-early
+ci: test reset-xsim-eco2 signoff-rtl signoff-rtl-eco1 signoff-rtl-eco2 flow-ci signoff-early

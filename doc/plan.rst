@@ -2594,7 +2594,9 @@ falls and is not taken again, across a bridge reset too. A request whose
 ``reg_ack`` has not risen is taken again after the reset, as before, because
 the master holds it until ``reg_ack`` rises. The edge at which ``reg_ack``
 falls sees ``reg_req`` low and clears the flop, so the next request is taken
-as early as before. The flop adds no port and no clock-domain crossing.
+as early as before. The flop adds no port and no clock-domain crossing. It
+is a scan flop on chain 16, the ``clk_reg`` chain, placed in the chain where
+it adds the least wire.
 
 At power-up the flop is unknown until the first ``clk_reg`` edge at which
 ``reg_req`` is low, which makes a low ``reg_req`` before the first request a

@@ -119,6 +119,30 @@ loach_ptm_eco1,setup_slack_ns,0.047745
 loach_ptm_eco1,synth_cells,59233
 loach_ptm_eco1,timed_endpoints,19894
 loach_ptm_eco1,wire_length_um,236532
+loach_ptm_eco2,bench_ch0_amp_latency,19
+loach_ptm_eco2,bench_ch0_msps,2125.4
+loach_ptm_eco2,bench_ch0_phase_latency,19
+loach_ptm_eco2,bench_ch1_amp_latency,19
+loach_ptm_eco2,bench_ch1_msps,2125.4
+loach_ptm_eco2,bench_ch1_phase_latency,19
+loach_ptm_eco2,bench_cycles,18048
+loach_ptm_eco2,bench_workload_end_ns,16982.9
+loach_ptm_eco2,bench_workload_start_ns,14122.3
+loach_ptm_eco2,cell_area_um2,7222.84
+loach_ptm_eco2,ch0_latency_difference,0
+loach_ptm_eco2,ch1_latency_difference,0
+loach_ptm_eco2,core_area_um2,25563.2
+loach_ptm_eco2,die_area_um2,26274.4
+loach_ptm_eco2,excepted_endpoints,344
+loach_ptm_eco2,exceptions,10
+loach_ptm_eco2,hold_slack_ns,0.00559
+loach_ptm_eco2,max_delays_ns,0.941
+loach_ptm_eco2,period_ns,0.941
+loach_ptm_eco2,power_mw,75.757
+loach_ptm_eco2,setup_slack_ns,0.047745
+loach_ptm_eco2,synth_cells,56457
+loach_ptm_eco2,timed_endpoints,19898
+loach_ptm_eco2,wire_length_um,236566
 loach_ptm_g1200,bench_ch0_amp_latency,19
 loach_ptm_g1200,bench_ch0_msps,2401
 loach_ptm_g1200,bench_ch0_phase_latency,19

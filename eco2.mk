@@ -185,3 +185,5 @@ $(eval $(call view_set,b0-g1200-eco2,$(B0_G1200_ECO2),$(B0_G1200_ECO2)/views,$(R
 
 .PHONY: views-release13
 views-release13: views-eco2 views-b0-eco2 views-g1200-eco2 views-b0-g1200-eco2
+
+views: views-release13

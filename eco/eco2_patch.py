@@ -318,20 +318,33 @@ def main():
         return output
 
     made_pins = {}
-    # A cut net driven by a buffer keeps its buffer, whose input moves to
-    # the new cone, so that the buffer still drives the loads. Otherwise
-    # every load moves.
-    cut_output = realise(new_net)
-    driver_name, _ = old_drivers[old_net]
-    driver_master, driver_pins = old_cells[driver_name]
-    driver_cell = library[driver_master]
+    # The cut climbs through buffers to the net that computes its function,
+    # and every load of that net moves to the new cone. A cut below a repair
+    # buffer would leave the buffer's other branches, which random patterns
+    # can miss where they meet a rare address decode, on the old function.
     moved_from = old_net
-    moved = sorted(old_loads.get(old_net, ()))
-    if len(driver_cell["inputs"]) == 1:
+    while True:
+        driver_name, _ = old_drivers[moved_from]
+        driver_master, driver_pins = old_cells[driver_name]
+        driver_cell = library[driver_master]
+        if len(driver_cell["inputs"]) != 1:
+            break
         buffer_input = signed.net_key(driver_pins[driver_cell["inputs"][0]])
-        if old_evaluate(buffer_input) == old_signature[old_net] and buffer_input not in cone_inputs:
-            moved_from = buffer_input
-            moved = [(driver_name, driver_cell["inputs"][0])]
+        if buffer_input not in old_drivers or old_evaluate(buffer_input) != old_signature[old_net]:
+            break
+        moved_from = buffer_input
+    if moved_from != old_net:
+        cone = fanout_cone(moved_from, old_cells, library, old_loads)
+        for net, signature in old_signature.items():
+            if by_signature.get(signature) in cone:
+                del by_signature[signature]
+        for net, signature in old_signature.items():
+            if net not in cone:
+                by_signature.setdefault(signature, net)
+        by_signature[old_signature[old_net]] = moved_from
+        by_signature.update(leaf_nets)
+    cut_output = realise(new_net)
+    moved = sorted(old_loads.get(moved_from, ()))
     for name, pin in moved:
         commands.append(f"disconnect {{{name}}} {pin}")
         commands.append(f"connect {{{cut_output}}} {{{name}}} {pin}")

@@ -187,3 +187,15 @@ $(eval $(call view_set,b0-g1200-eco2,$(B0_G1200_ECO2),$(B0_G1200_ECO2)/views,$(R
 views-release13: views-eco2 views-b0-eco2 views-g1200-eco2 views-b0-g1200-eco2
 
 views: views-release13
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: image-eco2 image-b0_eco2 image-g1200_eco2 image-b0_g1200_eco2
+
+image-eco2 image-b0_eco2 image-g1200_eco2 image-b0_g1200_eco2: image-%: build/loach_ptm_%/final.odb
+	@mkdir -p runs/img
+	klayout -zz -r scripts/eco_image.py -rd def=build/loach_ptm_$*/final.def -rd lefs=$(PLACEMENT_LEFS) \
+	  -rd nets=build/loach_ptm_$*/rerouted_nets.txt -rd prefix=eco2_cell_ -rd out=runs/img/loach_ptm_$*.png \
+	  | grep '^eco_image'

@@ -127,6 +127,9 @@ a figure that the stage does not produce.
        + ECO 1           grade
    39  cbff81a     12    sign-off,       +10.1      0         +5.6      0         0    7,649.88    release 1.2
        + ECO 1           grade B0
+   40  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.84    ECO 2, release 1.3
+       + ECO 1           base
+       + ECO 2
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -240,6 +243,9 @@ that they had left. Its six rows give the sign-off command's figures, which
 equal those of runs 34 (release 1.1), 35 (the grade) and 37 (the grade's
 B0); the final products of the base, B0, the grade and the grade's B0 are
 byte for byte run 37's.
+Run 40 rebuilt the starts of ECO 2 from an empty build folder on commit
+0396e67 and made ECO 2 on them (commit 3cbe1e5 and after); its rows give
+the sign-off command's figures of the ECO 2 revisions signed off so far.
 
 2 Records
 =========
@@ -304,4 +310,7 @@ The records of the runs that decided something are listed below.
    ``2026-12-23_release12.rst``          release 1.2 run 39: six revisions on one
                                          commit in two make targets; grade and
                                          grade's B0 built again byte for byte
+   ``2026-12-24_eco2.rst``               ECO 2 and release 1.3, run 40: starts built
+                                         again, one flop added by signature patch,
+                                         ECO 2 revisions signed off
    ====================================  ==============================================

@@ -22,7 +22,8 @@ gds   = "$revision_dir/final.gds"
 [frozen]
 start  = "build/loach_ptm_b0_eco1/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 2 is a functional change made on the final database of B0's ECO 1, with new cells in free sites and no start cell moved"
+except = ["_099930_"]
+reason = "ECO 2 is a functional change made on the final database of B0's ECO 1, with new cells in free sites and no start cell moved; the excepted gate formed the old take of a request and is removed, left without a load by the patch"
 
 # ---------------------------------------------------------------- goals
 

@@ -12,6 +12,63 @@ with an outline notched at its northeast quarter.
 
 ![Placement by chain and unit](runs/img/loach_ptm_placement.png)
 
+## Release 1.3
+
+Release 1.3 is ECO 2: a functional change made on the final databases of
+the four revisions that carry release 1.1's function, so that a register
+port request whose `reg_ack` has risen is not taken again after a bridge
+reset ("Loach-PTM Interface", section 4; "Loach-PTM Polar Transmit
+Modulator", section 26; "Loach-PTM Design Review", R28). The bridge gains
+one `clk_reg` scan flop, `request_done`, which `rst_reg_n` does not reset.
+It is set while `reg_ack` is high, cleared while `reg_req` is low, and
+blocks the take. The change lives in patches under `eco/eco2/` that make
+applies, after ECO 1's, to a copy under `build/eco2/src`. The released RTL,
+its bench and ECO 1's patches are unchanged, so make rebuilds releases 1.0
+to 1.2 as they were, and those releases keep the old outcome.
+
+Release 1.3 is not complete. Its state, from run 40 (run record "ECO 2 and
+release 1.3: run 40"), is listed below.
+
+| Revision | Start (final database) | `clk_core` | State |
+|---|---|---|---|
+| `loach_ptm_eco2` | `loach_ptm_eco1` | 941 ps | SIGNOFF PASS (29 checks passed, 5 not applicable): setup +47.7 ps (func) and +686.6 ps (shift) at SS, hold +10.6, +9.7 and +5.6 ps at SS, TT and FF, drop 1.94% VDD and 1.65% VSS at 75.76 mW (estimate), 58,741 placed cells; own checks pass (SLVT 6.22%, port registers within 22.5 ps of the mean at SS, scan shift through 17 chains, floorplan check, 442 pins unmoved) |
+| `loach_ptm_g1200_eco2` | `loach_ptm_g1200` | 833 ps | laid out again with the patch of commit 1f7410e (the first layout failed `equiv`, run record); the flow reads +18.7 ps setup and +4.8 ps hold, as the grade; SLVT 16.37%; sign-off and the other own checks were running at this commit |
+| `loach_ptm_b0_eco2` | `loach_ptm_b0_eco1` | 941 ps | patched with the patch of commit 1f7410e and in its route stage at this commit; not signed off |
+| `loach_ptm_b0_g1200_eco2` | `loach_ptm_b0_g1200` | 833 ps | not made: its start, the grade's B0, was in its ECO stage at this commit, after its first detailed route was killed for lack of memory; not signed off |
+
+Run 40 rebuilt the starts from an empty build folder on commit 0396e67
+(stage inputs of run 39). The final databases of the base, B0, ECO 1 and the
+grade are byte for byte run 39's by their digests, and so is B0 ECO 1's. ECO 2 on ECO
+1's base was made with the patch stage of commit 3cbe1e5, whose patch and
+chain record that of commit 1f7410e gives again unchanged; the other ECO 2
+layouts were made on commit 1f7410e. The sign-off configurations are those
+of this commit.
+
+The patch step (`eco/eco2_patch.py`) matches every register of the start's
+database with the netlist of the patched RTL by random signatures, adds the
+register that only the netlist has, and mends the 46 registers whose next
+state changed at one database net, the take of a request, rebuilt from the
+netlist's cells. It simulates the patched netlist again and stops unless
+every register's next state equals the netlist's. Each revision gained five
+cells: the flop as a scan twin, which joins chain 16 where it adds the
+least wire, two gates of the take and two of the flop's next state. On ECO
+1's base the old take's AND5 was removed and 23 nets were routed again; on
+the grade the take's placement buffer was kept and 15 nets were routed
+again. Setup and hold are those of the start at the reported digits.
+
+ECO 2's bench adds the run `reg_reset_held`, which sweeps both failing cases
+of a request held through a bridge reset (38 steps: the `rst_reg_n` fall
+from before the take to after the acknowledge, the hold across the edge at
+which the bridge takes requests again), and changes one step of
+`reg_reset`, which now expects no second acknowledge of an ID read held
+across the reset. All 16 bench items pass on the patched RTL and the four-
+state reset simulation passes on it. `make eco2-on-eco1` finds `reg_reset_held` and `reg_reset` alone failing on ECO 1's RTL and on its synthesized and final netlists (10 other runs and 20 other gate simulations pass).
+
+What is open in release 1.3, besides the rows above: `signoff run
+--release` was not run on any ECO 2 revision, the hand-off views of the
+ECO 2 revisions (`make views-release13`) were not built, and no ECO 2
+product has a committed digest.
+
 ## Release 1.2
 
 Release 1.2 is a faster speed grade of release 1.1's function: `clk_core`
@@ -194,6 +251,17 @@ section 21.3).
 
 ### Weaknesses
 
+- ECO 2's patch step judges functions by random signatures, which can miss
+  a difference that needs a rare input pattern such as the bridge's own
+  address decode: its first grade patch left 33 registers on the old take,
+  which sign-off's `equiv` proof found (run 40). The proof, not the patch
+  step, is what shows a patched netlist equal to the RTL.
+- `eco/eco2_patch.py` repeats about 60 lines of `eco/eco1_patch.py` (the
+  cone builder and the sweep of dead cells), because `eco/eco1_patch.py` is
+  a stage input of the released ECO 1 revisions and is kept as it is.
+- Make processes started side by side in one build folder race on shared
+  content stamps (run 40); the release targets run their goals in one make.
+
 - The grade's B0 ECO stage leaves the resizer's setup repair out, because
   the repair stops on routes restored from stale guides (RSZ-0074 in runs
   35 and 36; run record "The grade's B0 ECO stage: run 37"). Its setup rests on the SLVT twins alone, and the stage does
@@ -334,11 +402,14 @@ specification sets for IR and the locked limits add to every instance
 
 What is closed and open is listed below, from run 34 on commit 57a26ee
 (and, for the grade's rows and release 1.2, run 39 on commit 10a94da, which
-rebuilt runs 35 and 37's grade products byte for byte),
+rebuilt runs 35 and 37's grade products byte for byte, and for ECO 2 and
+release 1.3, run 40 on commits 0396e67 to 1f7410e and this commit's
+sign-off configurations),
 the release run of release 1.1, which rebuilt run 30's release 1.0
 databases (commit da0f03e) byte for byte. The RTL was frozen at commit
 3a18787 and changed once after the freeze, at commit cbff81a, for design
-review R16; ECO 1 changes it only through `eco/eco1/rtl.patch`. The outline
+review R16; ECO 1 and ECO 2 change it only through `eco/eco1/rtl.patch` and
+`eco/eco2/rtl.patch`. The outline
 was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 100.116 x 65.610 um notch, and B0 gives up the 20-row (5.40 um) band.
 
@@ -367,6 +438,9 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | Release 1.1 | built by run 34 on commit 57a26ee: both ECO revisions signed off; release 1.0 rebuilt byte for byte; B0 SIGNOFF OPEN on the `tool:` row alone |
 | 1.2 GHz grade, `loach_ptm_g1200` | run 39 (release 1.2), as runs 35 and 37: SIGNOFF PASS at 833 ps (+18.7 ps setup, +5.3 ps hold at FF, 0.76% drop); own checks pass; `--release` SIGNOFF PASS (runs 37 and 39); views written and read back (run 39) |
 | 1.2 GHz grade, `loach_ptm_b0_g1200` | run 39 (release 1.2), byte for byte run 37's with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF OPEN on `frozen` `pin_order` alone (its `tool:` row), `--release` SIGNOFF FAIL on it alone (28 passed); every other check passes (+10.1 ps setup, +5.6 ps hold); own checks and both pin comparisons pass; views written and read back |
+| ECO 2 specification and review | interface, plan (section 26) and design review R28 give release 1.3's outcome for a request held after its `reg_ack` and keep releases 1.0 to 1.2's |
+| ECO 2 bench | `reg_reset_held` and the changed `reg_reset` step pass on the patched RTL (16 of 16 items) with the four-state reset simulation; `make eco2-on-eco1` finds those two runs alone failing on ECO 1's RTL, synthesized and final netlists (run 40) |
+| ECO 2 layout and sign-off | run 40: `loach_ptm_eco2` SIGNOFF PASS; the other three not signed off (Release 1.3) |
 | Release 1.2 | built by run 39 on commit 10a94da (two make targets, each from an empty build folder): the grade and release 1.1's base and ECO revisions SIGNOFF PASS and `--release` SIGNOFF PASS; B0 and the grade's B0 SIGNOFF OPEN on their `pin_order` `tool:` rows alone, with the own pin comparisons standing in; every own check passes; views of all six read back clean |
 
 ## Use
@@ -376,10 +450,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the cross-check of the RTL against the model, the
-four-state reset simulation and the test of the view check, the sign-off
-command's `lock`, `design`, `bench`, `coverage` and `mutants` checks on the
-RTL, its `lock`, `design` and `bench` checks on the ECO 1 sources, the flow through global placement with the floorplan check, and
-`signoff run --early` on the placed database. The main targets are listed
+four-state reset simulation (on the RTL and on ECO 2's patched RTL) and the
+test of the view check, the sign-off command's `lock`, `design`, `bench`,
+`coverage` and `mutants` checks on the RTL, its `lock`, `design` and `bench`
+checks on the ECO 1 and ECO 2 sources, the flow through global placement
+with the floorplan check, and `signoff run --early` on the placed database. The main targets are listed
 below.
 
 | Target | Result |
@@ -390,8 +465,13 @@ below.
 | `make b0` | the B0 refit from the base's final database to `build/loach_ptm_b0/final.gds` |
 | `make eco1`, `make b0-eco1` | ECO 1 on the base's and B0's final databases, to `build/loach_ptm_eco1/final.gds` and `build/loach_ptm_b0_eco1/final.gds` |
 | `make eco1-on-release` | the ECO bench on release 1.0's RTL and netlists, expected to fail in `core_reset_short` alone |
-| `make views` | each revision's hand-off set in `build/REVISION/views` (`loach_ptm`, `loach_ptm_b0`, `loach_ptm_eco1`, `loach_ptm_b0_eco1`, `loach_ptm_g1200`, `loach_ptm_b0_g1200`): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
-| `make signoff` | every sign-off check on the six revisions (release 1.1's four and the grade's two), the own checks on each and the pin comparisons |
+| `make eco2`, `make b0-eco2`, `make g1200-eco2`, `make b0-g1200-eco2` | ECO 2 on the final databases of ECO 1's base and B0 and of the grade and its B0, to `build/loach_ptm_eco2/final.gds` and so on |
+| `make eco2-on-eco1` | ECO 2's bench on ECO 1's RTL and netlists, expected to fail in `reg_reset_held` and `reg_reset` alone |
+| `make signoff-release13` | the four ECO 2 revisions signed off, with their own checks and `eco2-on-eco1`, building their starts on the way (`SIGNOFF_JOBS` make jobs side by side) |
+| `make checks-release13`, `make views-release13` | the own checks and the hand-off views of the four ECO 2 revisions |
+| `make reset-xsim-eco2`, `make signoff-rtl-eco2` | the four-state reset simulation and the sign-off command's `lock`, `design` and `bench` checks on ECO 2's patched sources |
+| `make views` | each revision's hand-off set in `build/REVISION/views` (`loach_ptm`, `loach_ptm_b0`, `loach_ptm_eco1`, `loach_ptm_b0_eco1`, `loach_ptm_g1200`, `loach_ptm_b0_g1200` and the four ECO 2 revisions): GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin list and clock insertion delay, read back |
+| `make signoff` | every sign-off check on the ten revisions (release 1.1's four, the grade's two and the four of ECO 2), the own checks on each and the pin comparisons |
 | `make checks`, `make checks-b0`, `make checks-eco1`, `make checks-b0-eco1` | SLVT share, port-register clocks with the SRAM clock lead and slew, and scan shift on each revision's final views; the floorplan check of each revision (the base's on its global placement); for the ECO revisions, the pin comparison against the start |
 | `make compare-pins` | the base-to-B0 pin comparison, report in `build/loach_ptm_b0/reports/pins.rpt` |
 | `make test-layout-checks` | the tests of the own checks that need routed blocks, each on bad inputs |
@@ -434,7 +514,7 @@ The project needs these tools on the machine:
 | `tests/` | model tests, cross-check harness, own checks and their cases |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `eco/` | B0 refit stages on the base's final database; ECO 1 stages and, in `eco/eco1/`, its RTL and bench patches and design files |
+| `eco/` | B0 refit stages on the base's final database; ECO 1 and ECO 2 stages and, in `eco/eco1/` and `eco/eco2/`, their RTL and bench patches and design files |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, layout pictures, sign-off figures and product digests |

@@ -16,9 +16,8 @@ The build folder was empty at the start of run 40. ``make b0-g1200`` and
 whose stage inputs are those of run 39, and rebuilt the base, the grade,
 ECO 1 and, later, B0 and the grade's B0. The final databases of the base,
 ECO 1 and the grade are byte for byte run 39's (``runs/product_digests.txt``);
-so are those of B0 and B0's ECO 1. The grade's B0 was still in its ECO
-stage at the end of the record, after its first detailed route was killed
-(below).
+so are those of B0, B0's ECO 1 and, last, the grade's B0, whose first
+detailed route was killed (below).
 
 Change in logic
 ---------------
@@ -128,8 +127,36 @@ eco2-on-eco1`` gave:
    PASS on ECO 1: the new outcome fails on ECO 1 alone
 
 The second layout of ``loach_ptm_g1200_eco2`` passed its SLVT check
-(16.374%); its sign-off and other own checks, and the sign-off of
-``loach_ptm_b0_eco2``, had not ended when this record was written.
+(16.374%) and failed sign-off's ``lvs`` on one short:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 393 s
+           fail shorts: 1 shorts: _000731_ to net9244 to the inside of bridge.request_done$_DFF_P_
+
+Both nets are held by the ECO route and run on M2 across the flop's box
+(``_000731_`` from x 64.800 to 65.934 um at y 4.698 um, ``net9244`` from
+64.512 to 65.610 um at y 4.770 um). SDFHx1 draws in M1, V1 and M2, where
+the gates draw in M1 alone, and the patch step takes any run of fill near
+the drivers. The route stage's check keeps only violations between two
+nets, so a held wire against a cell's own shapes passes it. Sign-off's
+``routing`` check found the same shapes:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 7 items passed, 2302 s
+           fail rules/Lef58EolKeepOut/M2: 3 ... _000731_ and inst:bridge.request_done$_DFF_P_ at 65.930 4.698 um
+           fail rules/Short/M2: 3 ... _000731_ and inst:bridge.request_done$_DFF_P_ at 65.166 4.707 um
+
+Every other check of that run that ended passed (``equiv``, ``frozen``,
+``crossings``, ``slack``, ``clocks``, ``ir``, ``sdc``, ``gatesim``, ``drc``
+among them); the run was stopped after ``drc``. A placement that kept the flop's whole box clear of M2 wires
+was tried on the three starts in memory: it left out over 96,000 fill cells,
+put the grade's flop at x 3.564 um, 60 um from the bridge, and moved ECO 1's
+base flop as well, whose layout passed ``lvs``; it was not kept. The fix
+must test the master's own shapes, not its box. ``loach_ptm_b0_eco2`` was
+laid out with the same rule and not signed off, and ECO 2 on the grade's B0
+was not made.
 
 What failed on the way
 ----------------------
@@ -167,8 +194,9 @@ Not run
 -------
 
 ``signoff run --release`` on any ECO 2 revision, ``make views-release13``,
-the product digests of the ECO 2 revisions, and ECO 2 on the grade's B0,
-whose start was not finished. The patch step's own simulation of the
+the product digests of the ECO 2 revisions, the sign-off of B0's ECO 2, and
+ECO 2 on the grade's B0, whose start was finished only at the end of the
+run. The patch step's own simulation of the
 patched netlist was seen to fail once while it was written (a new register
 modelled without its clock pin), and it passed the grade's first, faulty
 patch, which only sign-off's proof caught. ``tests/eco_on_start.py`` was

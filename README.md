@@ -32,13 +32,14 @@ release 1.3: run 40"), is listed below.
 | Revision | Start (final database) | `clk_core` | State |
 |---|---|---|---|
 | `loach_ptm_eco2` | `loach_ptm_eco1` | 941 ps | SIGNOFF PASS (29 checks passed, 5 not applicable): setup +47.7 ps (func) and +686.6 ps (shift) at SS, hold +10.6, +9.7 and +5.6 ps at SS, TT and FF, drop 1.94% VDD and 1.65% VSS at 75.76 mW (estimate), 58,741 placed cells; own checks pass (SLVT 6.22%, port registers within 22.5 ps of the mean at SS, scan shift through 17 chains, floorplan check, 442 pins unmoved) |
-| `loach_ptm_g1200_eco2` | `loach_ptm_g1200` | 833 ps | laid out again with the patch of commit 1f7410e (the first layout failed `equiv`, run record); the flow reads +18.7 ps setup and +4.8 ps hold, as the grade; SLVT 16.37%; sign-off and the other own checks were running at this commit |
-| `loach_ptm_b0_eco2` | `loach_ptm_b0_eco1` | 941 ps | patched with the patch of commit 1f7410e and in its route stage at this commit; not signed off |
-| `loach_ptm_b0_g1200_eco2` | `loach_ptm_b0_g1200` | 833 ps | not made: its start, the grade's B0, was in its ECO stage at this commit, after its first detailed route was killed for lack of memory; not signed off |
+| `loach_ptm_g1200_eco2` | `loach_ptm_g1200` | 833 ps | not signed off: laid out again with the patch of commit 1f7410e after the first layout failed `equiv`; its sign-off failed `lvs` (one short, two held nets' M2 wires through the new scan flop's own M2) and `routing` on the same shapes (run record); every other check that ended before the run was stopped passed (`equiv`, `slack`, `clocks`, `ir`, `gatesim`, `drc` among them); SLVT 16.37% |
+| `loach_ptm_b0_eco2` | `loach_ptm_b0_eco1` | 941 ps | laid out with the patch of commit 1f7410e; not signed off, and its flop was placed by the same rule that gave the grade's short |
+| `loach_ptm_b0_g1200_eco2` | `loach_ptm_b0_g1200` | 833 ps | not made; its start, the grade's B0, was rebuilt byte for byte run 39's at the end of run 40; not signed off |
 
 Run 40 rebuilt the starts from an empty build folder on commit 0396e67
-(stage inputs of run 39). The final databases of the base, B0, ECO 1 and the
-grade are byte for byte run 39's by their digests, and so is B0 ECO 1's. ECO 2 on ECO
+(stage inputs of run 39). The final databases of all six starts (the base, B0,
+both ECO 1 revisions, the grade and the grade's B0) are byte for byte run
+39's by their digests. ECO 2 on ECO
 1's base was made with the patch stage of commit 3cbe1e5, whose patch and
 chain record that of commit 1f7410e gives again unchanged; the other ECO 2
 layouts were made on commit 1f7410e. The sign-off configurations are those
@@ -53,8 +54,7 @@ every register's next state equals the netlist's. Each revision gained five
 cells: the flop as a scan twin, which joins chain 16 where it adds the
 least wire, two gates of the take and two of the flop's next state. On ECO
 1's base the old take's AND5 was removed and 23 nets were routed again; on
-the grade the take's placement buffer was kept and 15 nets were routed
-again. Setup and hold are those of the start at the reported digits.
+the grade its AND5 was removed too and 22 nets were routed again. Setup and hold are those of the start at the reported digits.
 
 ECO 2's bench adds the run `reg_reset_held`, which sweeps both failing cases
 of a request held through a bridge reset (38 steps: the `rst_reg_n` fall
@@ -63,6 +63,15 @@ which the bridge takes requests again), and changes one step of
 `reg_reset`, which now expects no second acknowledge of an ID read held
 across the reset. All 16 bench items pass on the patched RTL and the four-
 state reset simulation passes on it. `make eco2-on-eco1` finds `reg_reset_held` and `reg_reset` alone failing on ECO 1's RTL and on its synthesized and final netlists (10 other runs and 20 other gate simulations pass).
+
+The next work is the patch step's placement: it puts each new cell on fill
+near its drivers, and sign-off's `lvs` found that the scan flop, which draws
+in M1, V1 and M2, can land under routed M2 wires of nets that the ECO does
+not route again. The placement must keep each new cell clear of wires on
+the layers of its own geometry, or the route stage must route those nets
+again. A first try that kept the flop's whole box clear of M2 wires left
+out most fill near the bridge, moved the flop 60 um away on the grade and
+moved it on ECO 1's base too, so it was not kept.
 
 What is open in release 1.3, besides the rows above: `signoff run
 --release` was not run on any ECO 2 revision, the hand-off views of the
@@ -250,6 +259,11 @@ repaired them with 10 hold buffers ("Loach-PTM Polar Transmit Modulator",
 section 21.3).
 
 ### Weaknesses
+
+- ECO 2's patch step places new cells on fill without looking at the
+  routed wires above it; the scan flop's own M2 shorted two held nets on the
+  grade (run 40). `loach_ptm_eco2` passed `lvs`, and the other ECO 2
+  revisions are not signed off.
 
 - ECO 2's patch step judges functions by random signatures, which can miss
   a difference that needs a rare input pattern such as the bridge's own
@@ -440,7 +454,7 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | 1.2 GHz grade, `loach_ptm_b0_g1200` | run 39 (release 1.2), byte for byte run 37's with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF OPEN on `frozen` `pin_order` alone (its `tool:` row), `--release` SIGNOFF FAIL on it alone (28 passed); every other check passes (+10.1 ps setup, +5.6 ps hold); own checks and both pin comparisons pass; views written and read back |
 | ECO 2 specification and review | interface, plan (section 26) and design review R28 give release 1.3's outcome for a request held after its `reg_ack` and keep releases 1.0 to 1.2's |
 | ECO 2 bench | `reg_reset_held` and the changed `reg_reset` step pass on the patched RTL (16 of 16 items) with the four-state reset simulation; `make eco2-on-eco1` finds those two runs alone failing on ECO 1's RTL, synthesized and final netlists (run 40) |
-| ECO 2 layout and sign-off | run 40: `loach_ptm_eco2` SIGNOFF PASS; the other three not signed off (Release 1.3) |
+| ECO 2 layout and sign-off | run 40: `loach_ptm_eco2` SIGNOFF PASS; the grade's ECO 2 failed `lvs` on a short through the new flop, B0's ECO 2 not signed off, the grade B0's not made (Release 1.3) |
 | Release 1.2 | built by run 39 on commit 10a94da (two make targets, each from an empty build folder): the grade and release 1.1's base and ECO revisions SIGNOFF PASS and `--release` SIGNOFF PASS; B0 and the grade's B0 SIGNOFF OPEN on their `pin_order` `tool:` rows alone, with the own pin comparisons standing in; every own check passes; views of all six read back clean |
 
 ## Use

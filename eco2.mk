@@ -76,7 +76,7 @@ $(1)/patch.tcl: $(1)/patch.hash | $(2)/final.odb $(2)/scan_chains.txt $(ECO2_DIR
 	  --netlist $(ECO2_DIR)/synth.v --liberty $(ECO_LIBERTY) --chains $(2)/scan_chains.txt \
 	  --chains-out $(1)/scan_chains.txt --expect-new 1 --patch $$@ \
 	  > $(1)/logs/patch.log 2>&1 || { tail -20 $(1)/logs/patch.log; rm -f $$@ $(1)/scan_chains.txt; exit 1; }
-	@grep -E '^(registers|new register|cut|patched|new cell|loads|removed cell|scan|placed|patch|fill)' $(1)/logs/patch.log
+	@grep -E '^(registers|new register|cut|patched|new cell|loads|removed cell|held|scan|placed|patch|fill)' $(1)/logs/patch.log
 
 $(1)/scan_chains.txt: $(1)/patch.tcl
 

@@ -116,6 +116,88 @@ def write_chains(path, chains):
 # Patch
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Held wires over new cells
+# ----------------------------------------------------------------------------
+
+def cell_shapes(master, x, y, orientation):
+    """The pin and obstruction rectangles of a master placed with its box's
+    lower left corner at (x, y), per layer name."""
+    width, height = master.getWidth(), master.getHeight()
+    boxes = list(master.getObstructions())
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            boxes += list(mpin.getGeometry())
+    shapes = []
+    for box in boxes:
+        layer = box.getTechLayer()
+        if layer is None:
+            sys.exit(f"{master.getName()}: a shape without a layer")
+        xs, ys = [box.xMin(), box.xMax()], [box.yMin(), box.yMax()]
+        if orientation in ("MY", "R180"):
+            xs = [width - value for value in xs]
+        if orientation in ("MX", "R180"):
+            ys = [height - value for value in ys]
+        if orientation not in ("R0", "MX", "MY", "R180"):
+            sys.exit(f"{master.getName()}: orientation {orientation} is not handled")
+        shapes.append((layer.getName(), x + min(xs), y + min(ys), x + max(xs), y + max(ys)))
+    return shapes
+
+
+def wire_pieces(shape):
+    """The rectangles of one wire path shape per layer name: a segment's own
+    rectangle, or each layer rectangle of a via."""
+    if not shape.isVia():
+        return [(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())]
+    via = shape.getTechVia() or shape.getVia()
+    outline = via.getBBox()
+    dx, dy = shape.xMin() - outline.xMin(), shape.yMin() - outline.yMin()
+    return [(box.getTechLayer().getName(), box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
+            for box in via.getBoxes() if box.getTechLayer() is not None]
+
+
+def held_crossings(block, placements, rerouted):
+    """Nets that keep their wires through the ECO route (not in rerouted) and
+    have a wire or via rectangle on a layer of a new cell's pins or
+    obstructions that overlaps it or comes closer than that layer's minimum
+    spacing. The ECO route holds such wires, and the new cell would short or
+    crowd them, so they are rerouted with the touched nets."""
+    tech = block.getDataBase().getTech()
+    spacing = {layer.getName(): layer.getSpacing() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
+    shapes = []
+    for instance, master_name, x, y, orientation in placements:
+        master = block.getDataBase().findMaster(master_name)
+        for layer, x0, y0, x1, y1 in cell_shapes(master, x, y, orientation):
+            margin = spacing.get(layer, 0)
+            shapes.append((instance, layer, x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+    if not shapes:
+        sys.exit("no shape of a new cell found")
+    region = (min(s[2] for s in shapes), min(s[3] for s in shapes), max(s[4] for s in shapes), max(s[5] for s in shapes))
+    crossings = {}
+    scanned = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getName() in rerouted:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                scanned += 1
+                shape = piece.shape
+                if (shape.xMax() <= region[0] or shape.xMin() >= region[2]
+                        or shape.yMax() <= region[1] or shape.yMin() >= region[3]):
+                    continue
+                for layer, x0, y0, x1, y1 in wire_pieces(shape):
+                    for instance, cell_layer, c0, d0, c1, d1 in shapes:
+                        if layer == cell_layer and x0 < c1 and x1 > c0 and y0 < d1 and y1 > d0:
+                            crossings.setdefault(net.getName(), set()).add((instance, layer))
+    if scanned == 0:
+        sys.exit("no routed wire found in the database")
+    return crossings
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
@@ -494,8 +576,15 @@ def main():
 
     changed_instances = [old_states[name][0] for name in changed]
     new_cell_names = [instance for instance, _, _ in new_instances] + [entry["instance"] for entry in new_registers.values()]
-    touched = sorted({net for _, _, nets in placed_instances for net in nets} | {moved_from, cut_output} | touched_extra
-                     | {net for name in removed for net in old_cells[name][1].values()})
+    touched = {net for _, _, nets in placed_instances for net in nets} | {moved_from, cut_output} | touched_extra \
+        | {net for name in removed for net in old_cells[name][1].values()}
+    masters = {instance: master for instance, master, _ in placed_instances}
+    crossings = held_crossings(block, [(instance, masters[instance], x, y, orientation)
+                                      for instance, x, y, orientation in placements], touched)
+    for net, where in sorted(crossings.items()):
+        print(f"held net rerouted: {net}, its wires over {' '.join(f'{i} {l}' for i, l in sorted(where))}")
+    print(f"held nets whose wires cross new cells: {len(crossings)}")
+    touched = sorted(touched | set(crossings))
     with open(arguments.patch, "w") as channel:
         channel.write("# Generated by eco/eco2_patch.py from the database and netlist below\n")
         channel.write(f"# database {arguments.database}\n# netlist  {arguments.netlist}\n")

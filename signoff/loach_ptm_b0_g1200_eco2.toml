@@ -20,7 +20,8 @@ gds   = "$revision_dir/final.gds"
 [frozen]
 start  = "build/loach_ptm_b0_g1200/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 2 is a functional change made on the final database of the grade's B0, with new cells in free sites and no start cell moved"
+except = ["_106007_"]
+reason = "ECO 2 is a functional change made on the final database of the grade's B0, with new cells in free sites and no start cell moved; the excepted gate formed the old take of a request and is removed, left without a load by the patch"
 
 # ---------------------------------------------------------------- goals
 

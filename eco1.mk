@@ -65,7 +65,7 @@ eco1-synth: $(ECO1_DIR)/synth.v
 # the views.
 ECO1_SESSION := eco/eco1_session.tcl flow/annotated.tcl $(SESSION) $(SDC_FILES)
 
-# Arguments: build folder, environment. Up to five rounds of routing, each
+# Arguments: build folder, environment. Up to eight rounds of routing, each
 # in a session of its own. A round that finds a neighbour to route again
 # writes no routed database. The merge gives back what the route's DEF
 # leaves out.
@@ -73,7 +73,7 @@ define eco_route_stages
 $(1)/routed.odb: $(1)/routed.hash | $(1)/apply.odb
 	@mkdir -p $(1)/logs
 	rm -f $$@ $(1)/rerouted_nets.txt $(1)/logs/routed_*.log
-	for round in 1 2 3 4 5; do \
+	for round in 1 2 3 4 5 6 7 8; do \
 	  $(2) ECO_PATCH=$(1)/patch.tcl ROUTE_ROUND=$$$$round \
 	    $(TIMED) $(OPENROAD) eco/eco1_route.tcl > $(1)/logs/routed_$$$$round.log 2>&1 \
 	    || { tail -30 $(1)/logs/routed_$$$$round.log; exit 1; }; \
@@ -82,7 +82,7 @@ $(1)/routed.odb: $(1)/routed.hash | $(1)/apply.odb
 	    rm -f $$@; echo "routed: a constraint matches nothing"; exit 1; fi; \
 	  [ -e $$@ ] && break; \
 	done; \
-	[ -e $$@ ] || { echo "routed: rule violations against other nets after five rounds"; exit 1; }
+	[ -e $$@ ] || { echo "routed: rule violations against other nets after eight rounds"; exit 1; }
 
 $(1)/eco.odb: $(1)/routed.odb eco/eco1_merge.py
 	openroad -exit -no_init -threads 1 -python eco/eco1_merge.py --patched $(1)/apply.odb --routed $$< \

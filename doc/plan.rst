@@ -2187,7 +2187,7 @@ next round, with the rest still held. Each round is a session of its own
 that reads the block from the DEF of the round before, because a second
 global route in one session gave the detailed router guides that missed the
 pins of the added nets (DRT-0218). The stage fails if a violation is left
-after five rounds. The nets routed again are the touched nets and these
+after eight rounds. The nets routed again are the touched nets and these
 neighbours, and sign-off counts them as ``nets_rerouted``.
 
 Two ways of routing only the touched nets were tried first. With the

@@ -71,6 +71,30 @@ loach_ptm_b0_eco1,setup_slack_ns,0.036953
 loach_ptm_b0_eco1,synth_cells,59233
 loach_ptm_b0_eco1,timed_endpoints,19894
 loach_ptm_b0_eco1,wire_length_um,251124
+loach_ptm_b0_eco2,bench_ch0_amp_latency,19
+loach_ptm_b0_eco2,bench_ch0_msps,2125.4
+loach_ptm_b0_eco2,bench_ch0_phase_latency,19
+loach_ptm_b0_eco2,bench_ch1_amp_latency,19
+loach_ptm_b0_eco2,bench_ch1_msps,2125.4
+loach_ptm_b0_eco2,bench_ch1_phase_latency,19
+loach_ptm_b0_eco2,bench_cycles,18048
+loach_ptm_b0_eco2,bench_workload_end_ns,16982.9
+loach_ptm_b0_eco2,bench_workload_start_ns,14122.3
+loach_ptm_b0_eco2,cell_area_um2,7202.27
+loach_ptm_b0_eco2,ch0_latency_difference,0
+loach_ptm_b0_eco2,ch1_latency_difference,0
+loach_ptm_b0_eco2,core_area_um2,24493.6
+loach_ptm_b0_eco2,die_area_um2,25193.2
+loach_ptm_b0_eco2,excepted_endpoints,344
+loach_ptm_b0_eco2,exceptions,10
+loach_ptm_b0_eco2,hold_slack_ns,0.004436
+loach_ptm_b0_eco2,max_delays_ns,0.941
+loach_ptm_b0_eco2,period_ns,0.941
+loach_ptm_b0_eco2,power_mw,75.8856
+loach_ptm_b0_eco2,setup_slack_ns,0.036953
+loach_ptm_b0_eco2,synth_cells,56457
+loach_ptm_b0_eco2,timed_endpoints,19898
+loach_ptm_b0_eco2,wire_length_um,251192
 loach_ptm_b0_g1200,bench_ch0_amp_latency,19
 loach_ptm_b0_g1200,bench_ch0_msps,2401
 loach_ptm_b0_g1200,bench_ch0_phase_latency,19
@@ -95,6 +119,30 @@ loach_ptm_b0_g1200,setup_slack_ns,0.010106
 loach_ptm_b0_g1200,synth_cells,59233
 loach_ptm_b0_g1200,timed_endpoints,19894
 loach_ptm_b0_g1200,wire_length_um,275609
+loach_ptm_b0_g1200_eco2,bench_ch0_amp_latency,19
+loach_ptm_b0_g1200_eco2,bench_ch0_msps,2401
+loach_ptm_b0_g1200_eco2,bench_ch0_phase_latency,19
+loach_ptm_b0_g1200_eco2,bench_ch1_amp_latency,19
+loach_ptm_b0_g1200_eco2,bench_ch1_msps,2401
+loach_ptm_b0_g1200_eco2,bench_ch1_phase_latency,19
+loach_ptm_b0_g1200_eco2,bench_cycles,19940
+loach_ptm_b0_g1200_eco2,bench_workload_end_ns,16609.8
+loach_ptm_b0_g1200_eco2,bench_workload_start_ns,14077.5
+loach_ptm_b0_g1200_eco2,cell_area_um2,7650.46
+loach_ptm_b0_g1200_eco2,ch0_latency_difference,0
+loach_ptm_b0_g1200_eco2,ch1_latency_difference,0
+loach_ptm_b0_g1200_eco2,core_area_um2,24493.6
+loach_ptm_b0_g1200_eco2,die_area_um2,25193.2
+loach_ptm_b0_g1200_eco2,excepted_endpoints,344
+loach_ptm_b0_g1200_eco2,exceptions,10
+loach_ptm_b0_g1200_eco2,hold_slack_ns,0.005625
+loach_ptm_b0_g1200_eco2,max_delays_ns,0.833
+loach_ptm_b0_g1200_eco2,period_ns,0.833
+loach_ptm_b0_g1200_eco2,power_mw,80.7111
+loach_ptm_b0_g1200_eco2,setup_slack_ns,0.010029
+loach_ptm_b0_g1200_eco2,synth_cells,56457
+loach_ptm_b0_g1200_eco2,timed_endpoints,19898
+loach_ptm_b0_g1200_eco2,wire_length_um,275647
 loach_ptm_eco1,bench_ch0_amp_latency,19
 loach_ptm_eco1,bench_ch0_msps,2125.4
 loach_ptm_eco1,bench_ch0_phase_latency,19
@@ -142,7 +190,7 @@ loach_ptm_eco2,power_mw,75.757
 loach_ptm_eco2,setup_slack_ns,0.047745
 loach_ptm_eco2,synth_cells,56457
 loach_ptm_eco2,timed_endpoints,19898
-loach_ptm_eco2,wire_length_um,236566
+loach_ptm_eco2,wire_length_um,236569
 loach_ptm_g1200,bench_ch0_amp_latency,19
 loach_ptm_g1200,bench_ch0_msps,2401
 loach_ptm_g1200,bench_ch0_phase_latency,19
@@ -167,3 +215,27 @@ loach_ptm_g1200,setup_slack_ns,0.018685
 loach_ptm_g1200,synth_cells,59233
 loach_ptm_g1200,timed_endpoints,19894
 loach_ptm_g1200,wire_length_um,251179
+loach_ptm_g1200_eco2,bench_ch0_amp_latency,19
+loach_ptm_g1200_eco2,bench_ch0_msps,2401
+loach_ptm_g1200_eco2,bench_ch0_phase_latency,19
+loach_ptm_g1200_eco2,bench_ch1_amp_latency,19
+loach_ptm_g1200_eco2,bench_ch1_msps,2401
+loach_ptm_g1200_eco2,bench_ch1_phase_latency,19
+loach_ptm_g1200_eco2,bench_cycles,19940
+loach_ptm_g1200_eco2,bench_workload_end_ns,16609.8
+loach_ptm_g1200_eco2,bench_workload_start_ns,14077.5
+loach_ptm_g1200_eco2,cell_area_um2,7745.17
+loach_ptm_g1200_eco2,ch0_latency_difference,0
+loach_ptm_g1200_eco2,ch1_latency_difference,0
+loach_ptm_g1200_eco2,core_area_um2,25563.2
+loach_ptm_g1200_eco2,die_area_um2,26274.4
+loach_ptm_g1200_eco2,excepted_endpoints,344
+loach_ptm_g1200_eco2,exceptions,10
+loach_ptm_g1200_eco2,hold_slack_ns,0.005328
+loach_ptm_g1200_eco2,max_delays_ns,0.833
+loach_ptm_g1200_eco2,period_ns,0.833
+loach_ptm_g1200_eco2,power_mw,80.6462
+loach_ptm_g1200_eco2,setup_slack_ns,0.018685
+loach_ptm_g1200_eco2,synth_cells,56457
+loach_ptm_g1200_eco2,timed_endpoints,19898
+loach_ptm_g1200_eco2,wire_length_um,251257

@@ -20,7 +20,7 @@ from the specification and the plan alone before the grade's first routed
 run. R24 is closed in the plan and R27 by the release run of release 1.2
 (run 39); the fixes of R21, R22, R23, R25 and R26 are not made, and their
 cases passed sign-off in run 39. R28 is the weakness that ECO 2 removes in
-release 1.3 (plan, section 26). Each finding is covered by a testbench run or
+release 1.3 (plan, section 26), closed by run 41. Each finding is covered by a testbench run or
 a flow report, named in the last column. Runs of the
 testbench are named by their ``+test`` argument.
 
@@ -377,7 +377,8 @@ The findings, their fixes and their coverage are listed below.
        placed from before the take to after the acknowledge, on the RTL and
        the netlists. ``reg_reset`` expects no second acknowledge of a read
        held across the bridge reset. Four-state reset simulation of the
-       patched RTL.
+       patched RTL. Closed by run 41: the four ECO 2 revisions signed off,
+       whose ``gatesim`` runs the ECO 2 bench on their netlists.
 
 3 Results
 =========

@@ -2608,6 +2608,18 @@ below, and the four ECO 2 revisions make release 1.3. Its RTL change is
 sources, so that the released RTL and ECO 1's patches stay as they are. The
 cells that the change adds are given in the ECO's run record.
 
+The patch step puts each new cell on fill near its drivers. The scan flop
+(SDFHx1) draws in M1, V1 and M2, where routed M2 runs over the rows, so a
+site clear of M2 lies far from the bridge: keeping the flop's whole box
+clear of M2 wires put it 60 um away on the grade. The patch step instead
+lays each new cell's own pin and obstruction rectangles at its site and
+routes again, with the touched nets, every net that the ECO route would
+hold and whose wire or via rectangles on those layers overlap them or come
+closer than the layer's minimum spacing. The route stage then routes those
+nets around the cell. The rule needs no search for free tracks and keeps
+the flop beside the bridge; its cost is a few more rerouted nets (one to
+three on the four starts).
+
 .. table:: ECO 2 revisions
 
    ===========================  ========================  ===================

@@ -130,6 +130,18 @@ a figure that the stage does not produce.
    40  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.84    ECO 2, release 1.3
        + ECO 1           base
        + ECO 2
+   41  cbff81a     12    ECO sign-off,   +47.7      0         +5.6      0         0    7,222.84    release 1.3
+       + ECO 1           base
+       + ECO 2
+   41  cbff81a     12    ECO sign-off,   +37.0      0         +4.4      0         0    7,202.27    release 1.3
+       + ECO 1           B0
+       + ECO 2
+   41  cbff81a     12    ECO sign-off,   +18.7      0         +5.3      0         0    7,745.17    release 1.3
+       + ECO 1           grade
+       + ECO 2
+   41  cbff81a     12    ECO sign-off,   +10.0      0         +5.6      0         0    7,650.46    release 1.3
+       + ECO 1           grade B0
+       + ECO 2
    ==  ==========  ====  ==============  =========  ========  ========  ========  ===  ==========  =============================
 
 Runs 1 and 3 time ideal clocks with placement parasitics. Runs 4 and 5 time
@@ -246,6 +258,9 @@ byte for byte run 37's.
 Run 40 rebuilt the starts of ECO 2 from an empty build folder on commit
 0396e67 and made ECO 2 on them (commit 3cbe1e5 and after); its rows give
 the sign-off command's figures of the ECO 2 revisions signed off so far.
+Run 41 made ECO 2 again on run 40's starts with the patch step of commit
+359da82, which routes again the held nets whose wires cross a new cell, and
+signed off all four ECO 2 revisions.
 
 2 Records
 =========
@@ -312,5 +327,8 @@ The records of the runs that decided something are listed below.
                                          grade's B0 built again byte for byte
    ``2026-12-24_eco2.rst``               ECO 2 and release 1.3, run 40: starts built
                                          again, one flop added by signature patch,
-                                         ECO 2 revisions signed off
+                                         ECO 2 on ECO 1's base signed off
+   ``2026-12-24_release13.rst``          release 1.3 run 41: held wires over new
+                                         cells routed again, route stage up to eight
+                                         rounds, four ECO 2 revisions signed off
    ====================================  ==============================================

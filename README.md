@@ -26,24 +26,28 @@ applies, after ECO 1's, to a copy under `build/eco2/src`. The released RTL,
 its bench and ECO 1's patches are unchanged, so make rebuilds releases 1.0
 to 1.2 as they were, and those releases keep the old outcome.
 
-Release 1.3 is not complete. Its state, from run 40 (run record "ECO 2 and
-release 1.3: run 40"), is listed below.
+Release 1.3 is built by run 41 (run record "Release 1.3: run 41"): ECO 2
+made on the final databases of run 40's starts, which are byte for byte
+run 39's, with the patch step of commit 359da82 and the route stage of
+commit 53ffd76. All four revisions are signed off by signoff 1.6d. Run 41
+ran the goals of `make signoff-release13` one by one in run 40's build
+folder, not as that one target from an empty folder; the starts' final
+products there equal run 39's by their digests.
 
-| Revision | Start (final database) | `clk_core` | State |
+| Revision | Start (final database) | `clk_core` | State (run 41) |
 |---|---|---|---|
-| `loach_ptm_eco2` | `loach_ptm_eco1` | 941 ps | SIGNOFF PASS (29 checks passed, 5 not applicable): setup +47.7 ps (func) and +686.6 ps (shift) at SS, hold +10.6, +9.7 and +5.6 ps at SS, TT and FF, drop 1.94% VDD and 1.65% VSS at 75.76 mW (estimate), 58,741 placed cells; own checks pass (SLVT 6.22%, port registers within 22.5 ps of the mean at SS, scan shift through 17 chains, floorplan check, 442 pins unmoved) |
-| `loach_ptm_g1200_eco2` | `loach_ptm_g1200` | 833 ps | not signed off: laid out again with the patch of commit 1f7410e after the first layout failed `equiv`; its sign-off failed `lvs` (one short, two held nets' M2 wires through the new scan flop's own M2) and `routing` on the same shapes (run record); every other check that ended before the run was stopped passed (`equiv`, `slack`, `clocks`, `ir`, `gatesim`, `drc` among them); SLVT 16.37% |
-| `loach_ptm_b0_eco2` | `loach_ptm_b0_eco1` | 941 ps | laid out with the patch of commit 1f7410e; not signed off, and its flop was placed by the same rule that gave the grade's short |
-| `loach_ptm_b0_g1200_eco2` | `loach_ptm_b0_g1200` | 833 ps | not made; its start, the grade's B0, was rebuilt byte for byte run 39's at the end of run 40; not signed off |
+| `loach_ptm_eco2` | `loach_ptm_eco1` | 941 ps | SIGNOFF PASS (29 passed, 5 not applicable): setup +47.7 ps (func) and +686.6 ps (shift) at SS, hold +10.6, +9.7 and +5.6 ps at SS, TT and FF, drop 1.94% VDD and 1.65% VSS at 75.76 mW (estimate), 58,741 placed cells; `--release` SIGNOFF PASS (30 passed) |
+| `loach_ptm_b0_eco2` | `loach_ptm_b0_eco1` | 941 ps | SIGNOFF PASS (29 passed): setup +37.0 ps (func) and +733.2 ps (shift), hold +4.4, +6.6 and +4.7 ps, drop 1.92% and 1.48% at 75.89 mW, 58,412 placed cells; `--release` SIGNOFF PASS (30 passed) |
+| `loach_ptm_g1200_eco2` | `loach_ptm_g1200` | 833 ps | SIGNOFF PASS (29 passed): setup +18.7 ps (func) and +603.8 ps (shift), hold +10.0, +10.0 and +5.3 ps, drop 0.73% and 0.76% at 80.65 mW, 64,596 placed cells; `--release` SIGNOFF PASS (30 passed) |
+| `loach_ptm_b0_g1200_eco2` | `loach_ptm_b0_g1200` | 833 ps | SIGNOFF PASS (29 passed): setup +10.0 ps (func) and +599.6 ps (shift), hold +14.1, +13.4 and +5.6 ps, drop 0.76% and 0.74% at 80.71 mW, 63,375 placed cells; `--release` SIGNOFF PASS (30 passed) |
 
-Run 40 rebuilt the starts from an empty build folder on commit 0396e67
-(stage inputs of run 39). The final databases of all six starts (the base, B0,
-both ECO 1 revisions, the grade and the grade's B0) are byte for byte run
-39's by their digests. ECO 2 on ECO
-1's base was made with the patch stage of commit 3cbe1e5, whose patch and
-chain record that of commit 1f7410e gives again unchanged; the other ECO 2
-layouts were made on commit 1f7410e. The sign-off configurations are those
-of this commit.
+Every own check passes on all four (SLVT share, port-register clocks at
+SS, TT and FF, scan shift through 17 chains, floorplan check, every pin
+where the start has it), and `make views-release13` wrote and read back the
+hand-off sets of all four. `runs/product_digests.txt` holds the digests of
+their final products with those of the six starts. Throughput and latency
+are those of each start: 2,125.4 MS/s (941 ps) and 2,401 MS/s (833 ps) per
+chain, 19 and 19 cycles.
 
 The patch step (`eco/eco2_patch.py`) matches every register of the start's
 database with the netlist of the patched RTL by random signatures, adds the
@@ -52,9 +56,14 @@ state changed at one database net, the take of a request, rebuilt from the
 netlist's cells. It simulates the patched netlist again and stops unless
 every register's next state equals the netlist's. Each revision gained five
 cells: the flop as a scan twin, which joins chain 16 where it adds the
-least wire, two gates of the take and two of the flop's next state. On ECO
-1's base the old take's AND5 was removed and 23 nets were routed again; on
-the grade its AND5 was removed too and 22 nets were routed again. Setup and hold are those of the start at the reported digits.
+least wire, two gates of the take and two of the flop's next state; the old
+take's AND5 is removed. New cells go on fill near their drivers, and every
+net whose held wires overlap a new cell's own pin or obstruction shapes, or
+come closer than the layer's minimum spacing, is routed again with the
+touched nets (one net on ECO 1's base, two on the grade, three on the
+grade's B0, none on B0). The route stage then routes again each neighbour
+that its own check finds in a violation, for up to eight rounds; the stage
+routed 20 to 34 nets on each revision.
 
 ECO 2's bench adds the run `reg_reset_held`, which sweeps both failing cases
 of a request held through a bridge reset (38 steps: the `rst_reg_n` fall
@@ -62,21 +71,7 @@ from before the take to after the acknowledge, the hold across the edge at
 which the bridge takes requests again), and changes one step of
 `reg_reset`, which now expects no second acknowledge of an ID read held
 across the reset. All 16 bench items pass on the patched RTL and the four-
-state reset simulation passes on it. `make eco2-on-eco1` finds `reg_reset_held` and `reg_reset` alone failing on ECO 1's RTL and on its synthesized and final netlists (10 other runs and 20 other gate simulations pass).
-
-The next work is the patch step's placement: it puts each new cell on fill
-near its drivers, and sign-off's `lvs` found that the scan flop, which draws
-in M1, V1 and M2, can land under routed M2 wires of nets that the ECO does
-not route again. The placement must keep each new cell clear of wires on
-the layers of its own geometry, or the route stage must route those nets
-again. A first try that kept the flop's whole box clear of M2 wires left
-out most fill near the bridge, moved the flop 60 um away on the grade and
-moved it on ECO 1's base too, so it was not kept.
-
-What is open in release 1.3, besides the rows above: `signoff run
---release` was not run on any ECO 2 revision, the hand-off views of the
-ECO 2 revisions (`make views-release13`) were not built, and no ECO 2
-product has a committed digest.
+state reset simulation passes on it. `make eco2-on-eco1` finds `reg_reset_held` and `reg_reset` alone failing on ECO 1's RTL and on its synthesized and final netlists (10 other runs and 20 other gate simulations pass; run 40, whose inputs run 41 did not change).
 
 ## Release 1.2
 
@@ -260,10 +255,13 @@ section 21.3).
 
 ### Weaknesses
 
-- ECO 2's patch step places new cells on fill without looking at the
-  routed wires above it; the scan flop's own M2 shorted two held nets on the
-  grade (run 40). `loach_ptm_eco2` passed `lvs`, and the other ECO 2
-  revisions are not signed off.
+- ECO 2's patch step places new cells on fill near their drivers and
+  routes again every held net with a wire or via rectangle that overlaps a
+  new cell's pin or obstruction shape on its layer, or comes closer than
+  that layer's minimum spacing. End-of-line and corner rules are not
+  modelled there, and the route stage's own check lists only violations
+  between two nets, so a held wire that breaks only such a rule against a
+  new cell would first be seen at sign-off (none in run 41).
 
 - ECO 2's patch step judges functions by random signatures, which can miss
   a difference that needs a rare input pattern such as the bridge's own
@@ -341,8 +339,9 @@ section 21.3).
   that the router's own check finds in a violation with their new wires,
   because the router does not keep convex corner spacing against held
   wires: 11 neighbours on the base and 6 on B0 in runs 33 and 34, found in
-  five and three rounds, of the five that the stage allows. Their wires are
-  not the start's.
+  five and three rounds, and 5 to 16 on the ECO 2 revisions in run 41,
+  found in three to six rounds, of the eight that the stage allows. Their
+  wires are not the start's.
 - The ECO stages have no timing repair step, where the specification of
   the change asks for sizing and buffering on the touched nets: none was
   needed, since the change left 310 ps of setup and 45 ps of hold on the
@@ -405,6 +404,23 @@ The base and B0 columns equal run 30's (release 1.0), whose databases run
 | Pins | B0: kept edges and notch unmoved, south pins straight north by the band | - | 323 kept pins unmoved, 119 south pins 5.400 um north in order | 442 pins where the base has them | 442 pins where B0 has them | 442 pins where the base has them (`make compare-pins-g1200`) | 442 pins where B0 has them; against the grade 323 kept pins unmoved, 119 south pins 5.400 um north in order (`make compare-pins-b0-g1200-b0`, `make compare-pins-b0-g1200`) | `make compare-pins` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row); `--release` SIGNOFF FAIL on it alone; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS; every own check passes | SIGNOFF PASS; `--release` SIGNOFF PASS (runs 37 and 39); every own check passes | SIGNOFF OPEN: `frozen` open on pin order alone (`tool:` row, run 39); `--release` SIGNOFF FAIL on it alone (28 passed); every own check passes | `make signoff`, `signoff run --release` |
 
+Release 1.3's revisions against the same targets (run 41, commits 359da82
+and 53ffd76; the grade's columns against the grade's limits):
+
+| Target | Specification | Base ECO 2 | B0 ECO 2 | Grade ECO 2 | Grade B0 ECO 2 | Source |
+|---|---|---|---|---|---|---|
+| Throughput per chain | 2,125 MS/s (grade: 2,400) | 2,125.4 MS/s, both chains | 2,125.4 MS/s | 2,401 MS/s | 2,401 MS/s | sign-off `bench`, `gatesim` |
+| Latency, amplitude and phase | at most 24 cycles, equal | 19 and 19 on both chains | 19 and 19 | 19 and 19 | 19 and 19 | sign-off `gatesim` |
+| Setup at SS, 30 ps uncertainty, 5% OCV | slack >= 0 | +47.7 ps (func), +686.6 ps (shift) at 941 ps | +37.0 ps, +733.2 ps at 941 ps | +18.7 ps, +603.8 ps at 833 ps | +10.0 ps, +599.6 ps at 833 ps | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +10.6, +9.7, +5.6 ps | +4.4, +6.6, +4.7 ps | +10.0, +10.0, +5.3 ps | +14.1, +13.4, +5.6 ps | sign-off `slack` |
+| Port budgets | fe_ 330 ps, dac_ 375 ps, pm_ 470 ps, reg_ 4.0 ns | met; port registers within 22.5 ps of their clock's mean at SS | met; 24.1 ps | met; 22.4 ps | met; 24.2 ps | sign-off `clocks`, `make checks-release13` |
+| Clock pin slew at TT | at most 60 ps | 26.3 ps | 26.9 ps | 31.3 ps | 32.7 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.22% | 5.99% | 16.37% | 16.00% | `make checks-release13` |
+| Static IR drop | within 2% per rail | 1.94% VDD, 1.65% VSS at 75.76 mW (estimate) | 1.92%, 1.48% at 75.89 mW | 0.73%, 0.76% at 80.65 mW | 0.76%, 0.74% at 80.71 mW | sign-off `ir` |
+| Size | about 50,000 cells | 56,457 synthesized (ECO 2's RTL), 58,741 placed | 58,412 placed | 64,596 placed | 63,375 placed | sign-off `size`, `placement` |
+| Outline and pins | as the start | 26,274.4 um2; 442 pins unmoved | 25,193.2 um2; 442 pins unmoved | 26,274.4 um2; 442 pins unmoved | 25,193.2 um2; 442 pins unmoved | sign-off `goals`, `frozen`, `make checks-release13` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | SIGNOFF PASS; `--release` SIGNOFF PASS | `make signoff-release13`, `signoff run --release` |
+
 Power of the base is 75.8 mW on the workload at TT. Of it, 11.8 mW is the
 standard cells' (clock tree 2.7, sequential 3.8, combinational 5.4), and
 63.9 mW the macros'. The macro figure is the SRAMs' own Liberty power on the
@@ -417,8 +433,7 @@ specification sets for IR and the locked limits add to every instance
 What is closed and open is listed below, from run 34 on commit 57a26ee
 (and, for the grade's rows and release 1.2, run 39 on commit 10a94da, which
 rebuilt runs 35 and 37's grade products byte for byte, and for ECO 2 and
-release 1.3, run 40 on commits 0396e67 to 1f7410e and this commit's
-sign-off configurations),
+release 1.3, run 41 on commits 359da82 and 53ffd76 over run 40's starts),
 the release run of release 1.1, which rebuilt run 30's release 1.0
 databases (commit da0f03e) byte for byte. The RTL was frozen at commit
 3a18787 and changed once after the freeze, at commit cbff81a, for design
@@ -454,7 +469,8 @@ was derived again on the netlist of that RTL: 200.232 x 131.220 um with its
 | 1.2 GHz grade, `loach_ptm_b0_g1200` | run 39 (release 1.2), byte for byte run 37's with the ECO stage of commit d9d648a (no resizer setup repair, which stopped on RSZ-0074 in runs 35 and 36): SIGNOFF OPEN on `frozen` `pin_order` alone (its `tool:` row), `--release` SIGNOFF FAIL on it alone (28 passed); every other check passes (+10.1 ps setup, +5.6 ps hold); own checks and both pin comparisons pass; views written and read back |
 | ECO 2 specification and review | interface, plan (section 26) and design review R28 give release 1.3's outcome for a request held after its `reg_ack` and keep releases 1.0 to 1.2's |
 | ECO 2 bench | `reg_reset_held` and the changed `reg_reset` step pass on the patched RTL (16 of 16 items) with the four-state reset simulation; `make eco2-on-eco1` finds those two runs alone failing on ECO 1's RTL, synthesized and final netlists (run 40) |
-| ECO 2 layout and sign-off | run 40: `loach_ptm_eco2` SIGNOFF PASS; the grade's ECO 2 failed `lvs` on a short through the new flop, B0's ECO 2 not signed off, the grade B0's not made (Release 1.3) |
+| ECO 2 layout and sign-off | run 41: all four ECO 2 revisions SIGNOFF PASS and `--release` SIGNOFF PASS (30 passed); every own check passes; views of all four written and read back; product digests committed |
+| Release 1.3 | built by run 41 on commits 359da82 and 53ffd76 over run 40's starts: all four ECO 2 revisions SIGNOFF PASS and `--release` SIGNOFF PASS; every own check passes; views of all four read back clean; digests of all ten revisions in `runs/product_digests.txt` |
 | Release 1.2 | built by run 39 on commit 10a94da (two make targets, each from an empty build folder): the grade and release 1.1's base and ECO revisions SIGNOFF PASS and `--release` SIGNOFF PASS; B0 and the grade's B0 SIGNOFF OPEN on their `pin_order` `tool:` rows alone, with the own pin comparisons standing in; every own check passes; views of all six read back clean |
 
 ## Use

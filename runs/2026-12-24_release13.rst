@@ -170,9 +170,17 @@ SPEF the same as run 39's; the GDS of the base, B0 and the grade, which run
 The ``tool:`` rows of ``pin_order`` for B0 and the grade's B0 were tried
 again with ``signoff run --only frozen``: the same seven changes on both.
 
-Not run
--------
+Not run, and run again
+----------------------
 
-``make eco2-on-eco1`` was not run again: its inputs (ECO 1's RTL and
-netlists, ECO 2's sources) are run 40's, where it passed. The starts were
-not built again in this run.
+The starts were not built again in this run, and ``make
+signoff-release13`` was not run as one target from an empty build folder.
+
+``make eco2-on-eco1`` ran again on the same inputs as in run 40 and gave
+the same result:
+
+.. code-block:: text
+
+   ok   bench: 10 runs pass, run/test=reg_reset and run/test=reg_reset_held fail
+   ok   gatesim: 20 runs pass, final/test=reg_reset and final/test=reg_reset_held and synth/test=reg_reset and synth/test=reg_reset_held fail
+   PASS on ECO 1: the new outcome fails on ECO 1 alone

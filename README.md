@@ -71,7 +71,7 @@ from before the take to after the acknowledge, the hold across the edge at
 which the bridge takes requests again), and changes one step of
 `reg_reset`, which now expects no second acknowledge of an ID read held
 across the reset. All 16 bench items pass on the patched RTL and the four-
-state reset simulation passes on it. `make eco2-on-eco1` finds `reg_reset_held` and `reg_reset` alone failing on ECO 1's RTL and on its synthesized and final netlists (10 other runs and 20 other gate simulations pass; run 40, whose inputs run 41 did not change).
+state reset simulation passes on it. `make eco2-on-eco1` finds `reg_reset_held` and `reg_reset` alone failing on ECO 1's RTL and on its synthesized and final netlists (10 other runs and 20 other gate simulations pass; runs 40 and 41).
 
 ## Release 1.2
 

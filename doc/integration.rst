@@ -19,8 +19,8 @@ notch. The register port, the clocks, the resets and scan are on the south
 edge, and the north edge has no pin. Signals use M1 to M7, and M8 and M9
 carry only the two supplies.
 
-The block is built in two revisions with the same function, ports,
-constraints and targets. The B0 revision gives up a full-width band of
+The block is built on two outlines with the same function, ports and
+targets, the base and B0. The B0 outline gives up a full-width band of
 20 rows (5.40 um) along its south edge to the observation-receiver capture
 block below it. Its netlist is equivalent to the base's and differs only in
 sizing, buffering and Vt.
@@ -30,40 +30,30 @@ sizing, buffering and Vt.
 
 Both outlines ship, because the B0 stepping awaits the customer's approval.
 The chip takes the base outline until then, and the B0 outline once the
-customer approves the stepping. Each outline comes in release 1.0 and in
-release 1.1, whose ECO 1 changes the outcome of a high-half table write at a
-core reset and nothing else at the ports ("Loach-PTM Interface", section
-4). An ECO 1 revision has the same die, pins, views and limits as its start.
-The four revisions are listed below.
+customer approves the stepping. Each outline ships in release 1.3, which
+replaces releases 1.0 to 1.2, with ``clk_core`` at 941 ps or, in the 1.2 GHz
+grade, at 833 ps. The releases differ in the outcomes that "Loach-PTM
+Interface", section 4, lists. The four revisions that ship are listed below.
 
 .. table:: Revisions
 
-   ========  ==========================  ========================  ===============================
-   Revision  Die bounding box (um)       Build folder              Sign-off
-   ========  ==========================  ========================  ===============================
-   Base      200.232 x 131.220           ``build/loach_ptm``       SIGNOFF PASS in runs 30 and
-                                                                   34 (and runs 26 and 28);
-                                                                   ``--release``: SIGNOFF PASS
-   B0        200.232 x 125.820           ``build/loach_ptm_b0``    SIGNOFF OPEN in runs 30 and
-                                                                   34, not
-                                                                   signed off: the pin order
-                                                                   item of the frozen check is
-                                                                   open as a fault of that
-                                                                   check, and the own pin
-                                                                   comparison passes; every
-                                                                   other check passes
-   Base      200.232 x 131.220           ``build/loach_ptm_eco1``  SIGNOFF PASS in run 34, the
-   ECO 1                                                           release run of release 1.1;
-                                                                   ``--release``: SIGNOFF PASS
-   B0 ECO 1  200.232 x 125.820           ``build/loach_ptm_b0_``   SIGNOFF PASS in run 34, the
-                                         ``eco1``                  release run of release 1.1;
-                                                                   ``--release``: SIGNOFF PASS
-   ========  ==========================  ========================  ===============================
+   ========  ========  =====================  =================================  ===========================
+   Revision  clk_core  Die bounding box (um)  Build folder                       Sign-off (run 41)
+   ========  ========  =====================  =================================  ===========================
+   Base      941 ps    200.232 x 131.220      ``build/loach_ptm_eco2``           SIGNOFF PASS;
+                                                                                 ``--release``: SIGNOFF PASS
+   B0        941 ps    200.232 x 125.820      ``build/loach_ptm_b0_eco2``        SIGNOFF PASS;
+                                                                                 ``--release``: SIGNOFF PASS
+   Grade     833 ps    200.232 x 131.220      ``build/loach_ptm_g1200_eco2``     SIGNOFF PASS;
+                                                                                 ``--release``: SIGNOFF PASS
+   Grade B0  833 ps    200.232 x 125.820      ``build/loach_ptm_b0_g1200_eco2``  SIGNOFF PASS;
+                                                                                 ``--release``: SIGNOFF PASS
+   ========  ========  =====================  =================================  ===========================
 
-Each revision has its own sign-off configuration, and all four include the
-same locked limits. The ECO revisions are described in the plan
-("Loach-PTM Polar Transmit Modulator", section 24). The B0 refit and its checks are described in the plan
-("Loach-PTM Polar Transmit Modulator", section 23).
+Each revision has its own sign-off configuration. Those at 941 ps include the
+locked limits, and the grade's include the grade's limits, which differ only
+in the period and the throughput. The revisions are described in the plan
+("Loach-PTM Polar Transmit Modulator", sections 23, 25 and 26).
 
 3 Outline
 =========
@@ -163,9 +153,9 @@ each edge is given in the plan (section 14.4).
 4.2 Pin list
 ------------
 
-``make views`` writes a pin list with each revision's hand-off views, in
-``build/loach_ptm/views/`` for the base and ``build/loach_ptm_b0/views/`` for
-B0. It holds one line for each pin with the columns below.
+``make views`` writes a pin list with each revision's hand-off views, in the
+``views`` folder of its build folder (section 2). It holds one line for each
+pin with the columns below.
 
 .. table:: Pin list columns
 
@@ -247,10 +237,10 @@ with the Liberty views alone.
 6.1 Clocks and port budgets
 ---------------------------
 
-``clk_core`` runs at 1.0625 GHz (941 ps) from the transmit synthesizer's
-divider, and ``clk_reg`` at 100 MHz, asynchronous to it. In the ``shift`` mode
-both run at 100 MHz from their pins. ``scan_en`` and ``scan_mode`` must be held
-low in functional operation.
+``clk_core`` runs at 1.0625 GHz (941 ps), or at 1.2 GHz (833 ps) in the grade,
+from the transmit synthesizer's divider, and ``clk_reg`` at 100 MHz,
+asynchronous to it. In the ``shift`` mode both run at 100 MHz from their pins.
+``scan_en`` and ``scan_mode`` must be held low in functional operation.
 
 The port budgets of the specification (330 ps for the ``fe_`` inputs, 375 ps
 for the ``dac_`` lines, 470 ps for the ``pm_`` words and 4.0 ns for the
